@@ -107,7 +107,7 @@ them.
      - ``+test=baseline`` (baseline steps under the sustained load, DAC
        code, ``BASELINE`` and classes against the model)
    * - R8
-     - The specification's ceiling of 62,000 cells passes a design far
+     - The specification's first ceiling of 62,000 cells passed a design far
        larger than the planned 31,000.
      - medium
      - None. The ceiling stands, because synthesis settings alone move the
@@ -115,7 +115,9 @@ them.
        which set ``TRACKED_PULSES`` to 2, the nearest to 31,000 (41,465
        cells, run ``synth-1``). No value from 2 to 4 reached the plan, so the
        planned size is the measured count and the outline is derived from
-       the measured area.
+       the measured area. The limits now set the planned size to that count,
+       41,465 cells, which the size check passes up to 62,198, twice the
+       requirements' 31,000.
      - cell count against 31,000 at every synthesis, in ``runs/`` and the
        README
    * - S1

@@ -523,10 +523,10 @@ block's own sign-off or treat as stated.
 - The driver into each input. Setup and hold are scalars taken at the slew
   that an ``sg13g2_buf_4`` gives, and include that buffer's delay into the
   pin net (about 27 ps on ``adc_sample[0]`` and 74 ps on ``injection_flag``
-  in route-8), which the chip's own driver counts again. This is pessimistic
-  for setup. Hold is optimistic by the same delay on the fast corner, 26 to
-  30 ps on ``injection_flag`` and up to 54 ps on the register-port inputs,
-  whose hold is far from binding.
+  at the slow corner in route-10), which the chip's own driver counts again.
+  This is pessimistic for setup. Hold is optimistic by the same delay on the
+  fast corner, about 26 ps on ``injection_flag`` and up to 55 ps on the
+  register-port inputs (``reg_addr[3]``, route-10), whose hold is far from binding.
 - The clock tree in detail. Insertion delay is given as the earliest and the
   latest register of each clock, and there are no power, transition or
   capacitance limits on the pins.

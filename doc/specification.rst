@@ -445,7 +445,8 @@ of this block is the measured 41,465 cells. The histogram engine (about
 8,000 cells, 2,143 of them flip-flops in queue entries and read and sum
 registers), the configuration registers (830 flip-flops) and the T[1] and
 lead products of the pad channels account for the growth over the plan. The
-specification's ceiling of 62,000 cells holds.
+limits set the planned size to this count, 41,465 cells, and the size check
+passes up to 1.5 times it (62,198), twice the requirements' 31,000.
 
 Floorplan
 ---------

@@ -24,8 +24,9 @@ buffers, which the flow strips before placement.
 
 The plan expected 31,000 cells at 3 tracked pulses. No value from 2 to 4
 reaches it, so ``TRACKED_PULSES`` is set to 2, the nearest, and the planned
-size is corrected to the measured 41,465. The locked ceiling of 62,000 cells
-still holds with margin.
+size is corrected to the measured 41,465. The limits were later set to this
+count, which the size check passes up to 62,198 cells (the ceiling at the time
+of this run was 62,000).
 
 The units that grew past the plan are the histogram engine (about 8,000 cells
 against 4,000, of which 2,143 are flip-flops in queue entries, read registers

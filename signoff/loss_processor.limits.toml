@@ -2,7 +2,9 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+# planned size: the first synthesis at TRACKED_PULSES = 2, the nearest setting to the
+# requirements' 31,000 (Specification, Size); the size check passes up to 1.5 times this
+cells = 41465
 
 [limits]
 ir_drop_pct = 2.0

@@ -41,7 +41,7 @@ route-10 for all 632 trunk nets, width, pin access and spacing.
 | die area | at most 3,536,200 um² | 3,536,139 um² (2,368.32 × 1,493.10 um) | signoff-7 |
 | die aspect, long side south | 1.58 to 1.62 | 1.586 | signoff-7 |
 | utilization | 52% at the RTL freeze | 51.9% at floorplan, 59.4% routed | route-10, signoff-7 |
-| standard cells | about 31,000 planned | 41,282 logic cells at synthesis (`TRACKED_PULSES` 2), planned size corrected to the measured count; the sign-off command's `size` check takes the specification's setting of 62,000 cells as the planned size and passes up to 1.5 times that (93,000) | signoff-7 |
+| standard cells | about 31,000 planned | 41,282 logic cells at synthesis (`TRACKED_PULSES` 2); the specification corrects the planned size to the first synthesis, 41,465 cells, and the sign-off command's `size` check passes up to 1.5 times that (62,198), twice the requirements' 31,000 | signoff-7 |
 | hit queue overflows under the sustained load | 0 | 0 | signoff-7 (`+test=workload`) |
 | permit latency | 14 cycles | 11 cycles | signoff-7 (`+test=workload`) |
 | hits per slot, sustained | at least 4.0 | 4.0 | signoff-7 (`+test=workload`) |
