@@ -63,7 +63,7 @@ $(STAMPS)/2_1_floorplan: FORCE flow/outline.tcl flow/floorplan.tcl flow/tracks.t
 $(STAMPS)/2_floorplan: FORCE flow/pdn.tcl flow/pdn_check.tcl
 	$(write_stamp)
 
-$(STAMPS)/3_3_place_gp: FORCE flow/place.tcl scripts/scan_stitch.tcl
+$(STAMPS)/3_3_place_gp: FORCE flow/place.tcl flow/spare_cells.tcl scripts/scan_stitch.tcl
 	$(write_stamp)
 
 $(STAMPS)/place_timing: FORCE scripts/report_timing.tcl
@@ -241,7 +241,7 @@ build/loss_processor.png: $(RESULTS)/6_final.odb $(STAMPS)/picture
 # project checks of the final layout
 # Each check runs on its own and the list fails as a whole, so one failure does not hide another.
 CHECK_SCRIPTS := scripts/check_clock_tree.tcl scripts/check_clock_slew.tcl scripts/check_trunk_rule.tcl \
-  scripts/scan_flush.sh scripts/four_state_reset.sh scripts/check_tm2_spacing.py
+  scripts/check_spares.tcl scripts/scan_flush.sh scripts/four_state_reset.sh scripts/check_tm2_spacing.py
 CHECK_ENV := FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) CHECK_ODB=$(RESULTS)/6_final.odb \
   CHECK_GDS=$(RESULTS)/6_final.gds SPEF=$(RESULTS)/6_final.spef NETLIST=$(RESULTS)/6_final.v
 run_check = case $(1) in \

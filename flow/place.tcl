@@ -93,6 +93,9 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
 }
 
+# spare-cell islands, after the chains so that no spare joins one
+source $::env(PROJECT_FLOW_DIR)/spare_cells.tcl
+
 # names
 # A net named like an instance makes the netlist and the parasitics file ambiguous to their
 # readers, so such a net gets a suffix.

@@ -408,6 +408,14 @@ foreach inst [$block getInsts] {
   if { [regexp {^sg13g2_(df|sdfb)} $master] } {
     lappend wrong "[$inst getName] is $master"
   }
+  # An unused spare flip-flop (Specification, Spare cells) has its scan enable and scan data on
+  # its island's tie net and is in no chain until a change puts it to use.
+  if { [string match sg13g2_sdfrbp* $master] && [string match spare_* [$inst getName]] } {
+    set scan_enable_net [[$inst findITerm SCE] getNet]
+    if { $scan_enable_net != "NULL" && [regexp {^spare_.*_tie[0-9]+_lo$} [$scan_enable_net getName]] } {
+      continue
+    }
+  }
   if { [string match sg13g2_sdfrbp* $master] } {
     lappend flops $inst
     if { [source_port [$inst findITerm SCE]] != "scan_enable" } {

@@ -71,6 +71,11 @@ run trunk_spacing_broken env CHECK_ODB="$routed" CASE="$cases/trunk_spacing_brok
 expect trunk_spacing_broken "^FAIL check_trunk_rule: .* trunk nets closer than 0\.420 um to other shapes" \
   "^Metal4 .* 0\.300  .* to spacing_probe (signal wire)$"
 
+# spare cells
+run spare_input_floating env CHECK_ODB="$stitched" CASE="$cases/spare_input_floating.tcl" $openroad "$root/scripts/check_spares.tcl"
+expect spare_input_floating "^FAIL spare_c07_r00_nand0/A is on no net" "^FAIL unused spare spare_c07_r00_inv0 drives a load" \
+  "^FAIL spare_c07_r00_flop0/CLK is on no net"
+
 # TopMetal2 spacing
 run tm2_layout "$python" "$cases/tm2_straps.py" "$scratch/tm2_straps.gds"
 run tm2_straps env CHECK_GDS="$scratch/tm2_straps.gds" "$python" "$root/scripts/check_tm2_spacing.py"
