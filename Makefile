@@ -350,6 +350,8 @@ check_floorplan_case: $(RESULTS)/3_3_place_gp.odb
 	grep '^FAIL scan_chains' $(REPORTS)/check_floorplan_case.log
 
 ci:
+	sh scripts/check_frozen_rtl.sh
+	sh tests/frozen_rtl_bad_input.sh
 	sh tests/grade_bad_input.sh
 	mkdir -p $(WORK)
 	tclsh scripts/make_grade.tcl -output $(WORK)/grade.sdc

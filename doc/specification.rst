@@ -625,6 +625,108 @@ The insertion delay, the skew and the layer rule are measured on the final
 layout by the project's own scripts. Sign-off also holds the clock-pin slew at
 the typical corner to 150 ps.
 
+Spare cells
+-----------
+
+The base layout carries spare cells, so that a late functional change can be
+made in metal only, on the base layers of an earlier release. Spares sit in
+islands of 27 cells, on a grid of 150 um over the standard-cell area and at
+the same pitch along the middle of each 111 um channel between two memories
+of a column. A grid point on a memory or within 15 um of one is dropped,
+which leaves 103 islands. The islands are created after global placement and
+legalized with the rest, so each stays within a few rows of its point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per island
+     - in the block
+   * - scan flip-flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 206
+   * - 2-input multiplexer
+     - ``sg13g2_mux2_1``
+     - 2
+     - 206
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 206 each
+   * - NOR2 with one inverted input
+     - ``sg13g2_nor2b_1``
+     - 1
+     - 103
+   * - NAND3, NOR3
+     - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 1 each
+     - 103 each
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - 206
+   * - AND-OR, AND-OR-invert
+     - ``sg13g2_a21o_1``, ``sg13g2_a21oi_1``
+     - 1 each
+     - 103 each
+   * - XOR
+     - ``sg13g2_xor2_1``
+     - 1
+     - 103
+   * - buffers
+     - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 1 each
+     - 103 each
+   * - hold delay
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - 103
+   * - antenna diode
+     - ``sg13g2_antennanp``
+     - 2
+     - 206
+   * - tie low
+     - ``sg13g2_tielo``
+     - 6
+     - 618
+
+The content follows the changes that this block can expect after its base
+is fixed. A new register field of up to eight bits needs a flip-flop and a
+hold multiplexer for each bit, an address compare of two or three gates and a
+read-back AND-OR term for each bit. A gating term on an existing signal needs
+one NAND, NOR or inverted-input NOR, a select needs a multiplexer, and a
+repaired hold path needs a delay cell or a buffer. A change in metal can add
+no cell, so the antenna diodes and the hold cells must already be in place.
+With two flip-flops in each island and a pitch of 150 um, an eight-bit field
+draws on four or five islands, all within about 300 um of its logic.
+
+Every spare input is tied low through a tie cell of its own island, and no
+tie cell drives more than eight pins, the fanout limit of the library. Spare
+outputs are left unconnected. Gates, ties, diodes and tie nets are marked
+``dont_touch``, so that no repair step resizes, buffers or removes them.
+
+The spare flip-flops are clocked from ``core_clk`` and sit on leaves of the
+clock tree like any other register, because a spare flip-flop whose clock
+is tied is unclocked to the timer and would need a new tree branch in metal,
+which would change the tree's sinks and its balance. On a leaf, a change uses
+a spare flip-flop with the tree as it is. Their data, scan data and scan
+enable pins are tied low, and they are in no scan chain until a change puts
+them to use and splices them into a chain. The reset pin of each spare
+flip-flop is on the core reset net of the nearest register clocked directly
+by ``core_clk``, since a new register of this block resets with the core.
+There are no ``reg_clk`` spares, because the register port only carries
+accesses across and holds no configuration.
+
+The spares are measured on the final layout by the project's own script: the
+count of each kind, the ties and loads of every unused spare, the clock of
+every spare flip-flop, and the farthest standard cell from the nearest unused
+spare flip-flop and from the nearest unused spare gate, each at most 220 um
+(Manhattan distance between cell centres). The 220 um allows for the
+corners of the core beside the memories, where the grid leaves the largest
+gaps.
+
 Power grid
 ----------
 

@@ -175,6 +175,14 @@ planted faults of its table instead.
        width, with Metal1 to Metal3 only within 1.0 um of a pin, and every
        Metal4 and Metal5 trunk shape, patches included, at least 0.42 um from
        any shape of another net, supply or macro
+   * - ``scripts/check_spares.tcl``
+     - the count of each spare kind, every unused spare tied low with its
+       output unloaded, no tie cell over eight pins, every spare flip-flop on
+       a ``core_clk`` leaf, and the farthest standard cell from an unused
+       spare flip-flop and gate, with utilization
+   * - ``scripts/check_frozen_rtl.sh``
+     - the base RTL against its hashes at the RTL freeze, in CI
+       (``tests/frozen_rtl_bad_input.sh``)
    * - ``scripts/check_tm2_spacing.py``
      - the TopMetal2 spacing rule TM2.bR, and that the block draws nothing on
        TopMetal2
