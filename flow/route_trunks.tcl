@@ -17,6 +17,7 @@ foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getName] in $trunks } {
     continue
   }
+  $net setDoNotTouch 0
   odb::dbNet_destroy $net
   incr removed
 }
