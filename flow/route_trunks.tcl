@@ -12,6 +12,9 @@ dict for {net trunk} [clock_tree_nets] {
     lappend trunks [$net getName]
   }
 }
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 set removed 0
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getName] in $trunks } {
