@@ -251,7 +251,9 @@ core reset until the first re-arm, and after every trip until the next
 effective re-arm. A hit that takes a sum over its limit changes the outputs at
 edge *e*\ :sub:`p+1` + 11, where *p* is its peak and *p* + 1 the sample that
 completes it. A write of 1 to ``PERMIT_ARM`` bit 0 at access edge *W* reaches
-the permit latch at *W* + 1 and the pins at *W* + 2.
+the permit latch at *W* + 1 and the pins at *W* + 2. The hits of pads masked in
+``PERMIT_PAD_MASK`` take no part in the sums, and reach the histograms and
+``HIT_COUNT`` as before (see *Pad mask* in the specification).
 
 Readout stream
 --------------
@@ -476,6 +478,13 @@ port.
      - 23:0
      - 0xFFFFFF
      - 256-turn injection sum limit
+   * - 0x00D
+     - ``PERMIT_PAD_MASK``
+     - RW
+     - 3:0
+     - 0
+     - bit k set to 1 leaves pad k out of the four permit sums (from
+       release 1.3, unmapped before)
    * - 0x010
      - ``MARKER_ERRORS``
      - RO
@@ -743,6 +752,10 @@ value at the edge that changes it sees the value held before that edge.
        of the first register written and the old value of the other.
    * - class thresholds out of order
      - The class is the number of thresholds reached, whatever their order.
+   * - ``PERMIT_PAD_MASK`` written while hits arrive
+     - The write applies to each hit by the edge at which its tag enters the
+       permit unit, whatever its turn, as given in *Pad mask* in the
+       specification. No sum is cleared and no output is re-armed.
    * - limit written while in use
      - The compare registered at *W* + 1 uses the new limit, so a limit
        set below the present sum trips the output at *W* + 3. A limit

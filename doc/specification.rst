@@ -36,8 +36,8 @@ Units
        one tag stage per pad
    * - ``permit_unit``
      - 1
-     - gap and injection sums over one turn and 256 turns, thresholds,
-       latched outputs
+     - pad mask, gap and injection sums over one turn and 256 turns,
+       thresholds, latched outputs
    * - ``histogram_engine``
      - 1
      - four hit queues, merger, four bank lanes, set control, drain, readout
@@ -199,7 +199,8 @@ stage has passed it, never at the raw marker.
 Permit unit
 -----------
 
-The permit unit takes every tagged hit straight from the tag stages. It keeps
+The permit unit takes every tagged hit straight from the tag stages, except
+the hits of pads that ``PERMIT_PAD_MASK`` leaves out (see *Pad mask*). It keeps
 four sums: gap hits of one turn, gap hits of a 256-turn window, injection hits
 of one turn and injection hits of a 256-turn window. Windows are aligned to
 turn numbers: window *w* holds turns 256·*w* to 256·*w* + 255. A hit counts in
@@ -250,6 +251,59 @@ It is 11 edges without contention, against the limit of 14.
      - 10
    * - output register at the west pins
      - 11
+
+Pad mask
+~~~~~~~~
+
+The pad mask is added in release 1.3, as a change in metal on the spare
+cells of release 1.2 (see *Pad mask change in metal*). Bit *k* of
+``PERMIT_PAD_MASK`` (address 0x00D, bits 3:0) set to 1 leaves pad *k* out of
+all four sums. The mask acts on the sums alone. A masked pad's hits
+are tagged, counted in ``HIT_COUNT``, queued and added to the histograms as
+before, so ``QUEUE_OVERFLOWS`` and the frames on the readout stream are the same
+as without the mask. The mask is 0 after core reset, and every pad counts.
+
+The mask is applied in the permit unit's input register (edge 7 in the table
+above) and adds no edge, so the permit latency of a pad that is not masked
+stays 11 edges. A write is carried out at the access edge *W*, the edge at
+which the core raises its acknowledge (see *Registers* in the interface
+description). It applies to every hit whose tag enters the input register at
+*W* + 1 or later, that is every hit completed by sample *W* − 6 or later,
+whose trip would reach the outputs at *W* + 5 or later. Hits whose tags
+entered the input register at *W* or earlier are counted under the old mask.
+For software this means:
+
+- a hit whose peak sample is captured after ``reg_ack`` rises is always under
+  the new mask, because ``reg_ack`` rises at least two ``reg_clk`` periods
+  after *W*,
+- a hit whose peak sample is captured more than four core cycles (33 ns)
+  before ``reg_req`` rises is always under the old mask, because *W* comes
+  more than three core cycles after the ``reg_clk`` edge that captures the
+  request,
+- hits between the two are under the old or the new mask, depending on where
+  *W* falls.
+
+A change of the mask clears no sum and re-arms nothing. Hits that a pad added
+before the change stay in their one-turn sum until the turn closes and in
+their 256-turn sum until the window closes, and a sum above its limit stays
+above it, so masking a pad never releases a tripped output. A pad that is
+unmasked counts again from the first hit whose tag enters the input register
+at *W* + 1, in the sums of that hit's own turn and window.
+
+The mask is applied to each hit when it reaches the permit unit, whatever its
+turn. A write near a turn boundary therefore divides the hits by their arrival
+and not by their turn. The tag stages run up to 15 samples apart, so the hits
+of the last slots of the old turn from a pad with a large ``SAMPLE_OFFSET``
+arrive after the hits of the first slot of the new turn from a pad with offset
+0, and a write between them applies to the former and not to the latter. A
+masked pad's tag stage still takes part in closing turns and windows, so the
+mask never holds a turn open or closes one early.
+
+``ID`` keeps the value 0x424C4D01 in releases with the mask. Software finds the
+field by writing 0xF to address 0x00D and reading it back. A release without
+the field reads 0, because the address is unmapped there, and ignores the
+write. The probe is made before the outputs are first armed, since every pad is
+out of the sums while 0xF is held, and software then writes the mask it needs.
 
 Histogram engine
 ----------------
