@@ -103,6 +103,15 @@ $(STAMPS)/picture: FORCE flow/layout_picture.py
 $(STAMPS)/paths: FORCE $(SDC_INPUTS) scripts/report_paths.tcl
 	$(write_stamp)
 
+# release 1.3: the permit pad mask, made in metal on the release 1.2 layout
+# The frozen RTL, testbench and design.json stay as they are. The change's sources are a copy
+# of them with eco/pad_mask.patch applied, and have their own sign-off configuration.
+ECO_SOURCE := build/eco/source
+ECO_CONFIG := signoff/loss_processor_eco.toml
+$(ECO_SOURCE)/design.json: eco/pad_mask.patch scripts/eco_source.sh design.json $(VERILOG_FILES) \
+    $(wildcard tb/*.sv)
+	sh scripts/eco_source.sh $(PROJECT)/$(ECO_SOURCE)
+
 # The memory's views give the output load limit as 6.4e-14 in a library that counts in
 # picofarads, which stops the resizer. Its tables end at 0.064 pF, so that is the limit.
 $(WORK)/views/%.lib: $(PLATFORM_DIR)/lib/%.lib
@@ -358,6 +367,9 @@ ci:
 	cmp $(WORK)/grade.sdc constraints/grade.sdc
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/ci_function
 	sh tests/clock_gate_check.sh
+	$(MAKE) $(ECO_SOURCE)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci_eco_function
+	DESIGN_JSON=$(ECO_SOURCE)/design.json sh tests/clock_gate_check.sh
 	$(MAKE) global_place check_setup
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 	$(MAKE) check_floorplan check_floorplan_case

@@ -5,7 +5,9 @@ The self-checking testbench (``tb/loss_processor_tb.sv``) drives the block
 at its ports only and compares every output with the reference model
 (``tb/reference_model.sv``), which defines every residual, hit, tag, record,
 frame and permit decision from the specification. Its eleven runs take about
-3.5 s of simulation together.
+3.5 s of simulation together. Release 1.3 adds ``PERMIT_PAD_MASK`` to the
+testbench and the model through the change's patch (``eco/pad_mask.patch``),
+with a twelfth run, ``+test=mask``, and the twelve runs take about 4 s.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +53,18 @@ frame and permit decision from the specification. Its eleven runs take about
        forward from stage W
    * - ``+test=drain``
      - the header delay after a last-slot hit in each bank
+   * - ``+test=mask`` (release 1.3)
+     - ``PERMIT_PAD_MASK`` reset value, read-back with the upper bits reading 0,
+       and no write through the neighbouring addresses; each pad masked alone
+       with more gap and injection hits than the turn limits, while the other
+       pads trip both outputs at their last hit and the masked pad's
+       ``HIT_COUNT`` and frame records still count its hits; all four masked
+       under a load that would trip; a write placed on a turn boundary, where
+       hits are masked by the edge at which they arrive and not by their turn;
+       a write inside a 256-turn window, with hits on both sides of the first
+       masked edge, after which the window limits set from the model's sums are
+       crossed by exactly the planned hit; latency of every trip exactly 11
+       edges; the mask cleared by core reset
 
 In ``signoff-2`` the runs reached 99.1% of the RTL's lines and 96.7% of its
 branches, passed on the synthesized and final netlists from three random
@@ -109,8 +123,8 @@ that takes the gate's enable and the block's ``scan_enable`` and
 ``test_mode`` ports in place of the test enable pin. A rising edge of the
 gated clock while that copy is low is an error. ``tests/clock_gate_check.sh``
 builds the testbench with the checker and the kit's cell and SRAM models in
-Verilator, and runs all eleven runs on the RTL. It passes on the design as it
-stands, and with the mutant at any one of the 152 gates it fails at the
+Verilator, and runs every run of the testbench on the RTL. It passes on the
+design as it stands, and with the mutant at any one of the 152 gates it fails at the
 first ``core_clk`` edge of ``+test=workload``, naming that gate. One
 representative of each of the five classes is kept as a planted fault under
 ``tests/faults``, which this check must catch.

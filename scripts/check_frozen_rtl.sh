@@ -9,7 +9,7 @@ fail() {
   exit 1
 }
 
-files=$(python3 "$(dirname "$0")/rtl_files.py" "$root" base) || fail "no base file list"
+files=$(python3 "$(dirname "$0")/rtl_files.py" "$root") || fail "no base file list"
 [ -n "$files" ] || fail "empty base file list"
 
 if [ "${1:-}" = "--write" ]; then

@@ -21,9 +21,10 @@ fi
 rm -rf "$work/obj"
 mkdir -p "$work"
 
-# files, runs and clock period from design.json
+# files, runs and clock period from design.json, or from the change's copy named by DESIGN_JSON
+design_json=${DESIGN_JSON:-$root/design.json}
 setting() {
-  python3 -c "import json, sys; design = json.load(open(sys.argv[1])); $1" "$root/design.json"
+  python3 -c "import json, sys; design = json.load(open(sys.argv[1])); $1" "$design_json"
 }
 top=$(setting 'print(design["bench"]["top"])') || fail "cannot read design.json"
 files=$(setting 'print(" ".join(design["files"] + design["bench"]["files"]))') || fail "cannot read design.json"
