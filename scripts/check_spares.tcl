@@ -58,6 +58,11 @@ foreach inst [$block getInsts] {
   dict incr by_type [[$inst getMaster] getName]
   lappend spares $inst
 }
+foreach name [dict keys $used] {
+  if { [$block findInst $name] == "NULL" || ![string match spare_* $name] } {
+    fail "$name, listed as a used spare, is no spare instance"
+  }
+}
 set island_count [dict size $islands]
 if { $island_count == 0 } {
   fail "no spare islands"
