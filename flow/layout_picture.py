@@ -28,6 +28,7 @@ units = [
     ("set control", 0x969600, r"u_histogram_engine\.u_set_control\."),
     ("frame drain, readout", 0xfd8d3c, r"u_histogram_engine\.u_(frame_drain|readout_stage)\."),
     ("register file, port", 0x8c510a, r"u_register_(file|port)\."),
+    ("spare cells", 0x00b8d4, r"spare_"),
 ]
 clock_unit = len(units)
 other_unit = clock_unit + 1
