@@ -131,6 +131,13 @@ proc spare_nearest_reset { x y sources } {
   return $best
 }
 
+# supply pins are joined here, since global_connect passes over a dont_touch cell
+set supply_net [$block findNet VDD]
+set ground_net [$block findNet VSS]
+if { $supply_net == "NULL" || $ground_net == "NULL" } {
+  error "spare_cells: no VDD or VSS net"
+}
+
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set ::spare_instances {}
@@ -197,6 +204,14 @@ foreach point $points {
     incr tie_index
   }
   foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if { $type eq "POWER" } {
+        $iterm connect $supply_net
+      } elseif { $type eq "GROUND" } {
+        $iterm connect $ground_net
+      }
+    }
     if { ![[$inst getMaster] isSequential] } {
       $inst setDoNotTouch 1
     }
@@ -208,4 +223,3 @@ foreach point $points {
   lappend ::spare_instances {*}$cells
 }
 puts "spare cells: [llength $points] islands at a pitch of $spare_pitch_um um, $created cells"
-global_connect

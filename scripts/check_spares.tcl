@@ -83,6 +83,11 @@ foreach inst $spares {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if { $master eq "sg13g2_tielo" } {
+    foreach pin {VDD VSS} {
+      if { [[$inst findITerm $pin] getNet] == "NULL" } {
+        fail "$name/$pin is on no supply net"
+      }
+    }
     set net [[$inst findITerm L_LO] getNet]
     if { $net == "NULL" } {
       fail "$name drives no net"
@@ -95,6 +100,9 @@ foreach inst $spares {
   set loaded 0
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL" } {
+      fail "$name/[$mterm getName] is on no supply net"
+    }
     if { [$mterm getSigType] ni {SIGNAL CLOCK} } {
       continue
     }

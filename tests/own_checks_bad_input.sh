@@ -74,7 +74,7 @@ expect trunk_spacing_broken "^FAIL check_trunk_rule: .* trunk nets closer than 0
 # spare cells
 run spare_input_floating env CHECK_ODB="$stitched" CASE="$cases/spare_input_floating.tcl" $openroad "$root/scripts/check_spares.tcl"
 expect spare_input_floating "^FAIL spare_c07_r00_nand0/A is on no net" "^FAIL unused spare spare_c07_r00_inv0 drives a load" \
-  "^FAIL spare_c07_r00_flop0/CLK is on no net"
+  "^FAIL spare_c07_r00_flop0/CLK is on no net" "^FAIL spare_c07_r00_nor0/VDD is on no supply net"
 run spare_used_misspelt env CHECK_ODB="$stitched" SPARE_USED="$cases/spare_used_misspelt.txt" $openroad "$root/scripts/check_spares.tcl"
 expect spare_used_misspelt "^FAIL spare_c07_r04_flopx, listed as a used spare, is no spare instance"
 
