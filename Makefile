@@ -184,30 +184,80 @@ $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
+# release 1.3: the change on the base's final database
+# The reference netlist is the synthesis of the change's sources. The change itself reads the
+# base's final database and its trunk route, routes the rewired nets incrementally with the
+# trunks held, and writes a fill stage of its own variant, from which the flow makes the final
+# database, netlist, parasitics and GDS.
+ECO_RESULTS := $(WORK)/results/ihp-sg13g2/loss_processor/eco
+ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/loss_processor/eco
+ECO_LOGS := $(WORK)/logs/ihp-sg13g2/loss_processor/eco
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
+  TRACKED_PULSES=$(TRACKED_PULSES) SDC_FILE=$(FLOW_SDC) \
+  VERILOG_FILES="$$(python3 scripts/rtl_files.py $(PROJECT) $(ECO_SOURCE)/design.json)" \
+  OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) \
+  YOSYS_EXE=$(shell command -v yosys)
+
+$(STAMPS)/eco_synth: FORCE $(ECO_SOURCE)/design.json eco/pad_mask.patch $(SDC_INPUTS) flow/config.mk
+	$(write_stamp)
+
+$(STAMPS)/eco_pad_mask: FORCE flow/eco_pad_mask.tcl flow/detail_route.tcl flow/detail_route_post.tcl \
+    flow/wire_patches.tcl flow/clock_nets.tcl
+	$(write_stamp)
+
+$(ECO_RESULTS)/1_2_yosys.v: $(STAMPS)/eco_synth $(WORK)/parameters $(FLOW_SDC) $(SRAM_LIBS)
+	$(ECO_ORFS) do-yosys-canonicalize do-yosys
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/5_1_trunks.odb $(RESULTS)/5_route.sdc \
+    $(ECO_RESULTS)/1_2_yosys.v $(STAMPS)/eco_pad_mask
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(WORK)/eco_trunk
+	cp $(RESULTS)/5_1_trunks.odb $(WORK)/eco_trunk/5_1_trunks.odb
+	PROJECT_FLOW_DIR=$(PROJECT)/flow BASE_ODB=$< TRUNK_ODB=$(WORK)/eco_trunk/5_1_trunks.odb \
+	  BASE_SCAN_REPORT=$(REPORTS)/3_3_scan_chains.rpt ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+	  MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
+	  SCAN_CHAINS=$(call setting,SCAN_CHAINS) \
+	  $(OPENROAD) flow/eco_pad_mask.tcl > $(ECO_LOGS)/6_1_eco.log 2>&1 || (tail -5 $(ECO_LOGS)/6_1_eco.log; false)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_RESULTS)/spares_used.txt $(ECO_REPORTS)/3_3_scan_chains.rpt: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+
+# The views, reports, pictures and checks below read the final layout of FINAL.
+FINAL := $(RESULTS)
+
 # hand-off views
-$(VIEWS)/loss_processor.gds: $(RESULTS)/6_final.gds
+$(VIEWS)/loss_processor.gds: $(FINAL)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/loss_processor.v: $(RESULTS)/6_final.v
+$(VIEWS)/loss_processor.v: $(FINAL)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/loss_processor.spef: $(RESULTS)/6_final.spef
+$(VIEWS)/loss_processor.spef: $(FINAL)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/loss_processor.lef: $(RESULTS)/6_final.odb $(STAMPS)/views_lef
+$(VIEWS)/loss_processor.lef: $(FINAL)/6_final.odb $(STAMPS)/views_lef
 	mkdir -p $(@D)
 	FINAL_ODB=$< OUTPUT=$@ $(OPENROAD) flow/write_lef.tcl > $(LOGS)/views_lef.log 2>&1
 
 # Each corner's constraints are written in a session with only that corner's libraries, so the
 # grade's derates are the corner's own. The slow corner's set is the one handed over.
 corner_libs = $(if $(filter fast,$(1)),$(FAST_LIBS),$(SLOW_LIBS))
-$(WORK)/views/loss_processor_%.sdc: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(STAMPS)/views_sdc
+$(WORK)/views/loss_processor_%.sdc: $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(STAMPS)/views_sdc
 	mkdir -p $(@D)
 	MODE=$(word 1,$(subst _, ,$*)) LIBERTY="$(call corner_libs,$(word 2,$(subst _, ,$*)))" FINAL_ODB=$< \
-	  FINAL_SPEF=$(RESULTS)/6_final.spef OUTPUT=$@ $(OPENROAD) flow/write_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1
+	  FINAL_SPEF=$(FINAL)/6_final.spef OUTPUT=$@ $(OPENROAD) flow/write_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1
 
 .PRECIOUS: $(WORK)/views/loss_processor_%.sdc
 $(VIEWS)/loss_processor_%.sdc: $(WORK)/views/loss_processor_%_slow.sdc
@@ -218,25 +268,25 @@ $(VIEWS)/loss_processor_%.sdc: $(WORK)/views/loss_processor_%_slow.sdc
 # the block is signed off.
 $(VIEWS)/loss_processor_%.lib: $(WORK)/views/loss_processor_func_%.sdc $(STAMPS)/views_liberty
 	mkdir -p $(@D)
-	CORNER=$* LIBERTY="$(call corner_libs,$*)" FINAL_ODB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef \
+	CORNER=$* LIBERTY="$(call corner_libs,$*)" FINAL_ODB=$(FINAL)/6_final.odb FINAL_SPEF=$(FINAL)/6_final.spef \
 	  SDC=$< OUTPUT=$@ $(OPENROAD) flow/write_liberty.tcl > $(LOGS)/views_liberty_$*.log 2>&1
 
-$(VIEWS)/loss_processor_front_end.rpt: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(STAMPS)/views_front_end
+$(VIEWS)/loss_processor_front_end.rpt: $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(STAMPS)/views_front_end
 	mkdir -p $(@D)
 	rm -f $@.part
 	for corner in slow fast; do \
 	  CORNER=$$corner LIBERTY="$$( [ $$corner = fast ] && echo '$(FAST_LIBS)' || echo '$(SLOW_LIBS)' )" \
-	    FINAL_ODB=$< FINAL_SPEF=$(RESULTS)/6_final.spef SDC_SOURCE=$(abspath $(SDC)) OUTPUT=$@.part \
+	    FINAL_ODB=$< FINAL_SPEF=$(FINAL)/6_final.spef SDC_SOURCE=$(abspath $(SDC)) OUTPUT=$@.part \
 	    $(OPENROAD) flow/front_end_report.tcl > $(LOGS)/views_front_end_$$corner.log 2>&1 || exit 1; \
 	done
 	mv $@.part $@
 
 # twenty worst setup paths at the slow corner and hold paths at the fast corner, each mode
 PATH_REPORTS := $(foreach mode,func shift,build/paths/$(mode)_setup_slow.rpt build/paths/$(mode)_hold_fast.rpt)
-build/paths/%.rpt: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(STAMPS)/paths
+build/paths/%.rpt: $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(STAMPS)/paths
 	mkdir -p $(@D)
 	MODE=$(word 1,$(subst _, ,$*)) CHECK=$(word 2,$(subst _, ,$*)) CORNER=$(word 3,$(subst _, ,$*)) \
-	  LIBERTY="$(call corner_libs,$(word 3,$(subst _, ,$*)))" FINAL_ODB=$< FINAL_SPEF=$(RESULTS)/6_final.spef \
+	  LIBERTY="$(call corner_libs,$(word 3,$(subst _, ,$*)))" FINAL_ODB=$< FINAL_SPEF=$(FINAL)/6_final.spef \
 	  SDC_SOURCE=$(PROJECT)/constraints/loss_processor_$(word 1,$(subst _, ,$*)).sdc \
 	  $(OPENROAD) scripts/report_paths.tcl > $@.part 2>&1
 	mv $@.part $@
@@ -244,15 +294,17 @@ build/paths/%.rpt: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(STAMPS)/path
 VIEW_FILES := $(addprefix $(VIEWS)/loss_processor,.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc _front_end.rpt)
 
 # Without -exit, openroad stays at its Python prompt after the script.
-build/loss_processor.png: $(RESULTS)/6_final.odb $(STAMPS)/picture
+build/loss_processor.png: $(FINAL)/6_final.odb $(STAMPS)/picture
 	openroad -no_init -exit -python flow/layout_picture.py $< $@ 800
 
 # project checks of the final layout
 # Each check runs on its own and the list fails as a whole, so one failure does not hide another.
 CHECK_SCRIPTS := scripts/check_clock_tree.tcl scripts/check_clock_slew.tcl scripts/check_trunk_rule.tcl \
   scripts/check_spares.tcl scripts/scan_flush.sh scripts/four_state_reset.sh scripts/check_tm2_spacing.py
-CHECK_ENV := FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) CHECK_ODB=$(RESULTS)/6_final.odb \
-  CHECK_GDS=$(RESULTS)/6_final.gds SPEF=$(RESULTS)/6_final.spef NETLIST=$(RESULTS)/6_final.v
+CHECK_ENV := FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) CHECK_ODB=$(FINAL)/6_final.odb \
+  CHECK_GDS=$(FINAL)/6_final.gds SPEF=$(FINAL)/6_final.spef NETLIST=$(FINAL)/6_final.v \
+  $(if $(filter $(ECO_RESULTS),$(FINAL)),SPARE_USED=$(ECO_RESULTS)/spares_used.txt \
+    SCAN_REPORT=$(ECO_REPORTS)/3_3_scan_chains.rpt FOUR_STATE_SOURCE=$(ECO_RESULTS)/6_final.v)
 run_check = case $(1) in \
   *.tcl) openroad -no_init -threads $(NUM_CORES) -exit $(1) ;; \
   *.sh) sh $(1) ;; \
@@ -261,7 +313,7 @@ run_check = case $(1) in \
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan global_place place cts global_route route final views picture checks signoff report congestion \
+.PHONY: synth floorplan global_place place cts global_route route final eco views picture checks signoff report congestion \
   check_setup check_floorplan check_floorplan_case check_views ci clean paths FORCE
 synth: $(RESULTS)/1_synth.odb
 
@@ -278,13 +330,15 @@ global_route: $(RESULTS)/5_1_grt.odb
 
 route: $(RESULTS)/5_route.odb
 
-final: $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
+final: $(FINAL)/6_final.gds $(FINAL)/6_final.v $(FINAL)/6_final.spef
+
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef
 
 views: $(VIEW_FILES)
 
 picture: build/loss_processor.png
 
-checks: $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef
+checks: $(FINAL)/6_final.gds $(FINAL)/6_final.spef
 	@mkdir -p build/checks
 	@failed=""; \
 	for check in $(CHECK_SCRIPTS); do \
@@ -308,17 +362,17 @@ signoff: final views picture paths
 # then each view check against its bad inputs
 check_views: $(VIEWS)/loss_processor.lef $(VIEWS)/loss_processor_slow.lib $(VIEWS)/loss_processor_fast.lib \
     $(VIEWS)/loss_processor_front_end.rpt $(WORK)/views/loss_processor_func_slow.sdc \
-    $(WORK)/views/loss_processor_func_fast.sdc $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
+    $(WORK)/views/loss_processor_func_fast.sdc $(FINAL)/6_final.odb $(FINAL)/6_final.v $(FINAL)/6_final.spef
 	@mkdir -p build/checks
 	@failed=""; \
-	FINAL_ODB=$(RESULTS)/6_final.odb LEF=$(VIEWS)/loss_processor.lef $(OPENROAD) scripts/check_lef.tcl \
+	FINAL_ODB=$(FINAL)/6_final.odb LEF=$(VIEWS)/loss_processor.lef $(OPENROAD) scripts/check_lef.tcl \
 	  > build/checks/check_lef.log 2>&1 || failed="$$failed check_lef"; \
 	for corner in slow fast; do \
 	  libs="$$( [ $$corner = fast ] && echo '$(FAST_LIBS)' || echo '$(SLOW_LIBS)' )"; \
-	  CORNER=$$corner LIBERTY="$$libs" FINAL_ODB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef \
+	  CORNER=$$corner LIBERTY="$$libs" FINAL_ODB=$(FINAL)/6_final.odb FINAL_SPEF=$(FINAL)/6_final.spef \
 	    MODEL=$(VIEWS)/loss_processor_$$corner.lib $(OPENROAD) scripts/check_liberty.tcl \
 	    > build/checks/check_liberty_$$corner.log 2>&1 || failed="$$failed check_liberty_$$corner"; \
-	  CORNER=$$corner LIBERTY="$$libs" NETLIST=$(RESULTS)/6_final.v FINAL_SPEF=$(RESULTS)/6_final.spef \
+	  CORNER=$$corner LIBERTY="$$libs" NETLIST=$(FINAL)/6_final.v FINAL_SPEF=$(FINAL)/6_final.spef \
 	    SDC=$(WORK)/views/loss_processor_func_$$corner.sdc MODEL=$(VIEWS)/loss_processor_$$corner.lib \
 	    NUM_CORES=$(NUM_CORES) sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/compare_model.tcl \
 	    > build/checks/compare_model_$$corner.log 2>&1 || failed="$$failed compare_model_$$corner"; \

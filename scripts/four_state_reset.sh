@@ -10,7 +10,7 @@ fail() {
 }
 
 # the RTL by default, or a netlist given as the first argument
-source=${1:-rtl}
+source=${1:-${FOUR_STATE_SOURCE:-rtl}}
 rtl=${FOUR_STATE_RTL:-$root/rtl}
 if [ "$source" = rtl ]; then
   [ -d "$rtl" ] || fail "no RTL folder $rtl"

@@ -17,7 +17,7 @@ if [ -z "$database" ]; then
   database=$results/6_final.odb
   [ -f "$database" ] || database=$results/3_place.odb
 fi
-chains=${2:-$reports/3_3_scan_chains.rpt}
+chains=${2:-${SCAN_REPORT:-$reports/3_3_scan_chains.rpt}}
 [ -f "$database" ] || fail "no database $database"
 [ -f "$chains" ] || fail "no scan report $chains"
 for tool in openroad yosys verilator; do
