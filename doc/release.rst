@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the release 1.1 design with spare-cell islands in its base
+layers (see *Spare cells* in the specification), so that a late functional
+change can be made in metal only. The RTL, constraints and floorplan are
+release 1.1's. The release commit is the one that adds these notes. Its
+layout was built from commit 596c0d5, cloned into a new folder with an
+empty build folder, by ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record``
+(run route-11). The release commit adds the views and figures of that build
+and the records, none of which the flow reads, and the sign-off command's
+release run judged the same build from it. The run record *Release build
+1.2* gives the steps and figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - verdict
+   * - signoff-8
+     - ``signoff run signoff/loss_processor.toml -j 12 --record``, from
+       ``make signoff``
+     - SIGNOFF FAIL on ``rebuilt`` alone, since the committed views were
+       still release 1.1's; 29 checks passed, lock, frozen, levels and
+       record with nothing to judge
+   * - release-3
+     - ``signoff run signoff/loss_processor.toml --release -j 12``, from the
+       release commit on the same build
+     - see the closing lines of this section
+   * - own checks
+     - ``make checks``
+     - clock tree, clock slew, trunk rule, spares, scan flush, four-state
+       reset and TopMetal2 spacing pass
+   * - view checks
+     - ``make check_views``
+     - LEF, both Liberty models, both model comparisons and the front-end
+       report pass, and every view check fails on its bad inputs
+
+Changes since release 1.1:
+
+- 103 spare islands of 27 cells each, made after global placement
+  (``flow/spare_cells.tcl``), with their own check
+  (``scripts/check_spares.tcl``).
+- The trunk route clears ``dont_touch`` in its scratch copy, and the spares
+  join the supplies when they are made.
+- The base RTL is held by its hashes at the freeze (``rtl/frozen.sha256``,
+  checked in CI).
+- Power rose from 46.76 to 50.67 mW, skew from 0.436 to 0.470 ns and clock
+  slew from 0.186 to 0.202 ns, from the 206 spare flip-flops on the tree.
+  The shift-mode slow setup figure fell from +3.970 to +3.221 ns, since the
+  worst check is now the recovery of a far spare flip-flop from
+  ``core_rst_n``. Every other margin held or rose.
+
 Release 1.1
 -----------
 

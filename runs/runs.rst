@@ -153,4 +153,15 @@ cell area after it.
      - 0
      - 0.849 placed
      - :doc:`release-build-1.1`
+   * - route-11, signoff-8, release-3
+     - 596c0d5 (built), release 1.2 commit (judged)
+     - clean checkout with spare cells to GDS, views, sign-off with
+       ``--record`` and with ``--release``
+     - +0.245
+     - 0
+     - +0.111 (func), +0.058 (shift)
+     - 0
+     - 0
+     - 0.894 placed
+     - :doc:`release-build-1.2`
 

@@ -11,42 +11,45 @@ SG13G2, closed at the slow corner with the end-of-life derate.
 
 ## Status
 
-Release 1.1 closes the clock trunk rule. Its layout was built from a clean
-checkout into an empty build folder (run route-10), and the sign-off
-command's release run on it gave SIGNOFF PASS (release-2). The *Release
-notes* give the commits, the verdicts, what changed since release 1.0 and
-what is open. Release 1.0 is commit f048116 (built as route-8).
+Release 1.2 gives the base layers 103 islands of spare cells (2,781 cells,
+1.1% of the core), so that a late functional change can be made in metal
+only. Its layout was built from a clean checkout into an empty build folder
+(run route-11), and the sign-off command's release run on it gave SIGNOFF
+PASS (release-3). The *Release notes* give the commits, the verdicts, what
+changed and what is open. Release 1.1 is commit 4bb03cb (route-10) and
+release 1.0 commit f048116 (route-8).
 
-The trunk nets are now routed first, on their own, on Metal4 and Metal5, and
+The clock trunks are routed first, on their own, on Metal4 and Metal5, and
 held while the other nets are routed. The project's trunk check passes on
-route-10 for all 632 trunk nets, width, pin access and spacing.
+route-11 for all 652 trunk nets, width, pin access and spacing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner with end-of-life derate | 8.333 ns (120 MHz) | setup +0.222 ns func slow, hold +0.091 ns func fast, +0.037 ns shift fast | signoff-7 |
-| register clock | 40 ns (25 MHz) | met in both modes | signoff-7 |
-| clock uncertainty, setup and hold | 0.25 ns and 0.05 ns | in force, `sdc` check passes | signoff-7 |
-| late cell derate at the slow corner | 1.113 (5% OCV and 6% ageing) | in force, `sdc` check and own clock check pass | signoff-7, own check on route-10 |
-| maximum transition, data and clock | 1.0 ns and 0.4 ns | met; clock at most 0.186 ns at every tree pin | signoff-7, own check on route-10 |
-| clock insertion delay | 2.7 ns | 2.069 ns | own check on route-10 |
-| clock skew | 0.6 ns | 0.436 ns over every register and SRAM clock pin | own check on route-10 |
-| clock trunks on Metal4 and Metal5 at double width and spacing | every net above the leaf buffers | all 632 trunk nets: 37.4 mm Metal4 and 57.3 mm Metal5, no lower-layer piece away from a pin, no shape of another net within 0.42 um | own check on route-10 |
-| front-end delays at the pin | 5.4 ns each way | met, worst setup +0.254 ns (`dac_baseline[29]`), worst hold +0.263 ns (fast) | front-end report of route-10 |
-| turn marker and injection flag input delay | 3.7 ns | met | signoff-7 |
-| permit output delay | 3.3 ns | met | signoff-7 |
-| readout delays | 4.2 ns each way | met | signoff-7 |
-| register port delays | 18 ns each way | met | signoff-7 |
-| scan shift delays at 25 MHz | 16 ns each way | met, setup +3.970 ns, hold +0.037 ns | signoff-7 |
-| static drop per rail | 2% | 0.20% (2.45 mV), fed where TopMetal2 straps every 300 um cross | signoff-7 |
-| die area | at most 3,536,200 um² | 3,536,139 um² (2,368.32 × 1,493.10 um) | signoff-7 |
-| die aspect, long side south | 1.58 to 1.62 | 1.586 | signoff-7 |
-| utilization | 52% at the RTL freeze | 51.9% at floorplan, 59.4% routed | route-10, signoff-7 |
-| standard cells | about 31,000 planned | 41,282 logic cells at synthesis (`TRACKED_PULSES` 2); the specification corrects the planned size to the first synthesis, 41,465 cells, and the sign-off command's `size` check passes up to 1.5 times that (62,198), twice the requirements' 31,000 | signoff-7 |
-| hit queue overflows under the sustained load | 0 | 0 | signoff-7 (`+test=workload`) |
-| permit latency | 14 cycles | 11 cycles | signoff-7 (`+test=workload`) |
-| hits per slot, sustained | at least 4.0 | 4.0 | signoff-7 (`+test=workload`) |
-| DRC and LVS | clean, no waiver | DRC 0 markers, LVS clean | signoff-7, release-2 |
-| power on the workload | none | 46.8 mW | signoff-7 |
+| core clock, slow corner with end-of-life derate | 8.333 ns (120 MHz) | setup +0.245 ns func slow, hold +0.111 ns func fast, +0.058 ns shift fast | signoff-8 |
+| register clock | 40 ns (25 MHz) | met in both modes | signoff-8 |
+| clock uncertainty, setup and hold | 0.25 ns and 0.05 ns | in force, `sdc` check passes | signoff-8 |
+| late cell derate at the slow corner | 1.113 (5% OCV and 6% ageing) | in force, `sdc` check and own clock check pass | signoff-8, own check on route-11 |
+| maximum transition, data and clock | 1.0 ns and 0.4 ns | met; clock at most 0.202 ns at every tree pin | signoff-8, own check on route-11 |
+| clock insertion delay | 2.7 ns | 2.087 ns | own check on route-11 |
+| clock skew | 0.6 ns | 0.470 ns over every register and SRAM clock pin, spares included | own check on route-11 |
+| clock trunks on Metal4 and Metal5 at double width and spacing | every net above the leaf buffers | all 652 trunk nets: 42.9 mm Metal4 and 62.9 mm Metal5, no lower-layer piece away from a pin, no shape of another net within 0.42 um | own check on route-11 |
+| front-end delays at the pin | 5.4 ns each way | met, worst setup +0.270 ns (`dac_baseline[23]`), worst hold +0.266 ns (fast) | front-end report of route-11 |
+| turn marker and injection flag input delay | 3.7 ns | met | signoff-8 |
+| permit output delay | 3.3 ns | met | signoff-8 |
+| readout delays | 4.2 ns each way | met | signoff-8 |
+| register port delays | 18 ns each way | met | signoff-8 |
+| scan shift delays at 25 MHz | 16 ns each way | met, setup +3.221 ns, hold +0.058 ns | signoff-8 |
+| static drop per rail | 2% | 0.19% (2.31 mV), fed where TopMetal2 straps every 300 um cross | signoff-8 |
+| die area | at most 3,536,200 um² | 3,536,139 um² (2,368.32 × 1,493.10 um) | signoff-8 |
+| die aspect, long side south | 1.58 to 1.62 | 1.586 | signoff-8 |
+| utilization | 52% at the RTL freeze | 51.9% at floorplan, 60.7% routed with 1.1% of spares | route-11, signoff-8 |
+| standard cells | about 31,000 planned | 41,282 logic cells at synthesis (`TRACKED_PULSES` 2); the specification corrects the planned size to the first synthesis, 41,465 cells, and the sign-off command's `size` check passes up to 1.5 times that (62,198), twice the requirements' 31,000 | signoff-8 |
+| hit queue overflows under the sustained load | 0 | 0 | signoff-8 (`+test=workload`) |
+| permit latency | 14 cycles | 11 cycles | signoff-8 (`+test=workload`) |
+| hits per slot, sustained | at least 4.0 | 4.0 | signoff-8 (`+test=workload`) |
+| DRC and LVS | clean, no waiver | DRC 0 markers, LVS clean | signoff-8, release-3 |
+| power on the workload | none | 50.7 mW (46.8 mW without spares in release 1.1) | signoff-8 |
+| spare cells | near every unit | 103 islands; farthest standard cell 188.5 um from a spare flip-flop and 166.4 um from a spare gate (limit 220 um) | own check on route-11 |
 
 ## Build and test
 
@@ -59,7 +62,7 @@ make paths         # the twenty worst setup and hold paths by mode and corner
 ```
 
 `make` alone does what `make signoff` does. Each flow step reruns when the
-content of its inputs changes. `make signoff` took 86 minutes at 12
+content of its inputs changes. `make signoff` took about 80 minutes at 12
 threads and runs outside CI. The project needs these tools:
 
 - the `signoff` command, which signs the block off
