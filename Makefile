@@ -2,7 +2,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 TRACKED_PULSES ?= 2
 SDC ?= constraints/loss_processor_func.sdc
-SIGNOFF_CONFIG ?= signoff/loss_processor.toml
+SIGNOFF_CONFIG ?= signoff/loss_processor_eco.toml
+BASE_CONFIG := signoff/loss_processor.toml
 SIGNOFF_ARGS ?=
 .DEFAULT_GOAL := signoff
 
@@ -199,6 +200,9 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) \
   YOSYS_EXE=$(shell command -v yosys)
 
+# The change's router runs on a fixed thread count, so that its wiring repeats from run to run.
+ECO_THREADS := 4
+
 $(STAMPS)/eco_synth: FORCE $(ECO_SOURCE)/design.json eco/pad_mask.patch $(SDC_INPUTS) flow/config.mk
 	$(write_stamp)
 
@@ -217,7 +221,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/5_1_trunks.odb $(
 	  BASE_SCAN_REPORT=$(REPORTS)/3_3_scan_chains.rpt ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
 	  MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
 	  SCAN_CHAINS=$(call setting,SCAN_CHAINS) \
-	  $(OPENROAD) flow/eco_pad_mask.tcl > $(ECO_LOGS)/6_1_eco.log 2>&1 || (tail -5 $(ECO_LOGS)/6_1_eco.log; false)
+	  openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_pad_mask.tcl > $(ECO_LOGS)/6_1_eco.log 2>&1 \
+	  || (tail -5 $(ECO_LOGS)/6_1_eco.log; false)
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
@@ -231,8 +236,9 @@ $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
 
-# The views, reports, pictures and checks below read the final layout of FINAL.
-FINAL := $(RESULTS)
+# The views, reports, pictures and checks below read the final layout of FINAL, which is the
+# change's since release 1.3. Release 1.2's own views and sign-off stand at its commit.
+FINAL := $(ECO_RESULTS)
 
 # hand-off views
 $(VIEWS)/loss_processor.gds: $(FINAL)/6_final.gds
@@ -338,7 +344,7 @@ views: $(VIEW_FILES)
 
 picture: build/loss_processor.png
 
-checks: $(FINAL)/6_final.gds $(FINAL)/6_final.spef
+checks: $(FINAL)/6_final.gds $(FINAL)/6_final.spef $(ECO_RESULTS)/spares_used.txt $(ECO_REPORTS)/3_3_scan_chains.rpt
 	@mkdir -p build/checks
 	@failed=""; \
 	for check in $(CHECK_SCRIPTS); do \
@@ -419,13 +425,13 @@ ci:
 	mkdir -p $(WORK)
 	tclsh scripts/make_grade.tcl -output $(WORK)/grade.sdc
 	cmp $(WORK)/grade.sdc constraints/grade.sdc
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/ci_function
+	signoff run $(BASE_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/ci_function
 	sh tests/clock_gate_check.sh
 	$(MAKE) $(ECO_SOURCE)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci_eco_function
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage -j $(NUM_CORES) --out build/signoff/ci_eco_function
 	DESIGN_JSON=$(ECO_SOURCE)/design.json sh tests/clock_gate_check.sh
 	$(MAKE) global_place check_setup
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
+	signoff run $(BASE_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 	$(MAKE) check_floorplan check_floorplan_case
 
 clean:

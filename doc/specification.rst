@@ -781,6 +781,269 @@ spare flip-flop and from the nearest unused spare gate, each at most 220 um
 corners of the core beside the memories, where the grid leaves the largest
 gaps.
 
+Pad mask change in metal
+------------------------
+
+Release 1.3 adds ``PERMIT_PAD_MASK`` at word address 0x00D (bits 3:0, read and
+write, reset 0). A pad whose bit is set is left out of all four permit sums,
+and its hits still reach the histograms and the readout. The change is made in
+metal only on the release 1.2 layout. No cell is added, removed, moved or
+resized, and only connections and wiring change. Its logic is built from 28
+spare cells of four islands (see Spare cells). The reference for the change
+is the synthesis of the release 1.3 RTL, and sign-off proves the final netlist
+equal to it register by register.
+
+The logic is the following.
+
+* ``offset_select[13]``, the decode of offset 13, is a new decode register. In
+  the RTL it sits on the gated decode clock like the other decode registers.
+  The spare flip-flops are on leaves of the free-running ``core_clk``, so the
+  register holds its value through a multiplexer whose select is the decode
+  enable, the net on the decode clock gate's ``GATE`` pin. Sign-off proves a
+  clock gate as an enable, so both forms compare equal.
+* The mask write enable is ``access_strobe`` and ``write_select`` and
+  ``group_select[0]`` and ``offset_select[13]``. The first three are already
+  formed in the base by a NAND3 whose output (low-active) drives the write
+  enables of the other global registers, so one inverted-input NOR2 adds the
+  fourth term. The enable reaches four hold multiplexers up to 350 um apart,
+  and the NOR2 alone gave them 1.007 ns of slew at the slow corner in a trial of the change,
+  against the limit of 1.0 ns, so the island's ``sg13g2_buf_2`` repeats it.
+* The four mask bits are plain enabled registers, each a spare flip-flop with a
+  hold multiplexer that takes ``access_wdata[k]`` when the write enable is
+  high.
+* The permit unit's input registers ``gap_hit[k]`` and ``inj_hit[k]`` are fed
+  by a NAND2 of ``tag_valid[k]`` and the gap or injection tag and an inverter.
+  Both NAND2 gates of pad *k* serve the permit unit alone, so their
+  ``tag_valid[k]`` input is moved to a new net that carries ``tag_valid[k]``
+  and not ``permit_pad_mask[k]``. Pad 0 uses an inverted-input NOR2, and pads
+  1 to 3 an inverter and a NOR2.
+* Read-back ORs ``group_select[0]`` and ``offset_select[13]`` and
+  ``permit_pad_mask[k]`` into bit *k* of the read value, ahead of the repeater
+  that drives each ``access_rdata[k]`` register. Bits 0 and 2 use an AND-OR gate, bits 1
+  and 3 an AND-OR-invert gate and an inverter, and the select is a NAND2 and
+  an inverter.
+
+The offset decode needs one gate, because the base already forms the two
+halves of the address compare for offsets 5 and 12. Net ``_060774_`` is low
+for address bits 4:3 equal to 01, and ``_060733_`` is low for bits 2:0 equal
+to 101. A NOR2 of the two is high for offset 13 alone.
+
+Islands and their use
+~~~~~~~~~~~~~~~~~~~~~
+
+The register file's decode, write-data and global configuration logic and the
+permit unit's input gates lie together around (1,200, 700) um in the route-11
+placement, and the last gates of the read multiplexer for bits 0 to 3 around
+(1,320, 435) um. The islands are the nearest to each group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - island
+     - place (um)
+     - cells used
+     - function
+   * - c07_r04
+     - (1,147, 686)
+     - flop0, flop1, mux0, mux1, nor0, nor1, norb0, inv0
+     - mask bits 0 and 1, offset 13 decode, gating of pads 0 and 1
+   * - c08_r04
+     - (1,293, 690)
+     - flop0, flop1, mux0, mux1, norb0, bufw0, nor0, nor1, inv0, inv1
+     - ``offset_select[13]``, mask bit 2, mask write enable and its repeater,
+       gating of pads 2 and 3
+   * - c08_r03
+     - (1,298, 535)
+     - flop0, mux1, nand0, inv0, inv1, ao0, aoi0
+     - mask bit 3, read-back select, read-back of bits 0 and 1
+   * - c08_r02
+     - (1,293, 387)
+     - ao0, aoi0, inv1
+     - read-back of bits 2 and 3
+
+Island c07_r04 lies 40 um from the address registers and the offset decode
+gates and 50 um from the permit unit's input gates. Island c08_r04 lies 20 um
+from the repeater of the write qualifier and 100 um from the write-data
+registers. Islands c08_r03 and c08_r02 lie within 120 um of the four read
+repeaters. Every used island keeps its antenna diodes and hold delay cell
+for the repairs below, and all but c08_r04 keep both buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare cell
+     - inputs
+     - output
+   * - ``spare_c07_r04_nor0``
+     - ``_060774_``, ``_060733_``
+     - ``offset_decode[13]``
+   * - ``spare_c08_r04_mux0``
+     - A0 ``offset_select[13]``, A1 ``offset_decode[13]``, S decode enable
+       (``net20509``)
+     - ``offset_select_next[13]``
+   * - ``spare_c08_r04_flop0``
+     - D ``offset_select_next[13]``
+     - ``offset_select[13]``
+   * - ``spare_c08_r04_norb0``
+     - A write qualifier (``net18416``), B_N ``offset_select[13]``
+     - ``pad_mask_write_unbuffered``
+   * - ``spare_c08_r04_bufw0``
+     - ``pad_mask_write_unbuffered``
+     - ``pad_mask_write``
+   * - ``spare_c07_r04_mux0``, ``mux1``, ``spare_c08_r04_mux1``,
+       ``spare_c08_r03_mux1``
+     - A0 ``permit_pad_mask[k]``, A1 ``access_wdata[k]``, S
+       ``pad_mask_write``
+     - ``permit_pad_mask_next[k]``
+   * - ``spare_c07_r04_flop0``, ``flop1``, ``spare_c08_r04_flop1``,
+       ``spare_c08_r03_flop0``
+     - D ``permit_pad_mask_next[k]``
+     - ``permit_pad_mask[k]``
+   * - ``spare_c07_r04_norb0``
+     - A ``permit_pad_mask[0]``, B_N ``tag_valid[0]``
+     - ``tag_valid_unmasked[0]``
+   * - ``spare_c07_r04_inv0``, ``nor1``
+     - ``tag_valid[1]``, ``permit_pad_mask[1]``
+     - ``tag_valid_unmasked[1]``
+   * - ``spare_c08_r04_inv0``, ``nor1``
+     - ``tag_valid[2]``, ``permit_pad_mask[2]``
+     - ``tag_valid_unmasked[2]``
+   * - ``spare_c08_r04_inv1``, ``nor0``
+     - ``tag_valid[3]``, ``permit_pad_mask[3]``
+     - ``tag_valid_unmasked[3]``
+   * - ``spare_c08_r03_nand0``, ``inv1``
+     - ``group_select[0]`` (``net15418``), ``offset_select[13]``
+     - ``pad_mask_select``
+   * - ``spare_c08_r03_ao0``, ``spare_c08_r02_ao0``
+     - A1 ``permit_pad_mask[k]``, A2 ``pad_mask_select``, B1 read value bit
+       *k*
+     - ``read_value_masked[k]``, k = 0, 2
+   * - ``spare_c08_r03_aoi0``, ``inv0``, ``spare_c08_r02_aoi0``, ``inv1``
+     - as above
+     - ``read_value_masked[k]``, k = 1, 3
+
+The five flip-flops are spares on ``core_clk`` leaves, and their reset pins
+are on the core reset tree, traced back to the core reset multiplexer. The
+clock tree therefore keeps its sinks, cells and balance, and no clock or reset
+wire is added.
+
+Routes
+~~~~~~
+
+The change rewires 66 nets, 28 of them new. In eco-2, the change made on
+route-11, they carry 9.0 mm of routing against 4.4 mm for the same nets in
+the base, so 4.6 mm is added. The longest connections are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - from
+     - to
+     - routed (um)
+     - in the base (um)
+   * - ``net15418`` (``group_select[0]``)
+     - repeater at (1,266, 1,136)
+     - read-back select, island c08_r03
+     - 747
+     - 581
+   * - ``access_wdata[3]``
+     - register port
+     - mask bit 3, island c08_r03
+     - 485
+     - 430
+   * - ``net20509`` (decode enable)
+     - repeater at (1,200, 1,053)
+     - hold multiplexer, island c08_r04
+     - 455
+     - 167
+   * - ``net16651`` (``tag_valid[2]``)
+     - repeater at (1,189, 735)
+     - gating, island c08_r04
+     - 396
+     - 228
+   * - ``pad_mask_write``
+     - repeater, island c08_r04
+     - four hold multiplexers
+     - 361
+     - new
+   * - ``permit_pad_mask[0]`` to ``[3]``
+     - mask flip-flop
+     - gating and read-back
+     - 327 to 358
+     - new
+   * - ``pad_mask_select``
+     - island c08_r03
+     - four read-back gates
+     - 206
+     - new
+
+The long connections run on Metal4 and Metal5, and the short ones inside
+an island on Metal2 and Metal3.
+
+Only the rewired nets are rerouted. Global routing runs incrementally around
+the edits, the wiring of every rewired net is removed, and the detailed
+router completes them. The router moved 4 further nets to clear its own
+violations, so sign-off counts 70 rerouted nets, and it ended with no
+violation. The clock trunks are held during detailed routing exactly as in
+the base route (see Clock tree). Their wiring from the trunk route stands on
+one special net, grown by the trunk rule's extra spacing, and is put back
+afterwards. The change then compares every trunk net's wiring with the base
+and stops on any difference. All 652 trunk nets came back unchanged.
+
+Scan
+~~~~
+
+Each new flip-flop joins the scan chain that passes through its island, and
+its scan enable joins the nearest leaf of the scan enable tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - spares inserted ahead of
+     - new length
+   * - 3
+     - ``u_slot_tagger.line_set[1]``
+     - 631
+   * - 4
+     - ``u_histogram_engine.u_set_control.overrun_count[3]``
+     - 631
+   * - 5
+     - ``u_histogram_engine.queue_overflows[8]``
+     - 630
+
+The chain report is rewritten with these lengths, and the scan flush test
+reads them.
+
+Hold and antennas
+~~~~~~~~~~~~~~~~~
+
+The new paths are short. Hold is checked on the final layout at the fast
+corner in both modes, and a miss would be mended with the delay cell
+(``sg13g2_dlygate4sd3_1``) or the ``sg13g2_buf_2`` of the nearest island,
+wired into the path. After detailed routing every rewired net is checked for
+antenna violations. A violation is mended with an ``sg13g2_antennanp`` of the
+nearest island, connected beside the load farthest from the driver, followed
+by a second incremental route. The four islands hold eight such diodes.
+
+In eco-2 neither repair was needed. The worst hold slack of a path through
+the new cells is +0.196 ns at the fast corner (a scan hop into
+``spare_c07_r04_flop0``), and no rewired net breaks an antenna rule. At the
+slow corner the read path into ``access_rdata[0]`` keeps +1.98 ns of setup
+slack (+2.75 ns in the base), the permit unit's input registers keep at
+least +5.95 ns, and the repeated write enable has 0.24 ns of slew.
+
+Verification
+~~~~~~~~~~~~
+
+Sign-off's ``frozen`` check compares the final layout with the release 1.2
+database and keeps its base layers, pins, outline, ports and clock tree.
+``equiv`` proves the netlist equal to the synthesis of the release 1.3 RTL,
+and ``rtl`` to the RTL itself. The project's checks of the trunk rule, the
+spares (with the used spares listed), the scan flush and the four-state reset
+run on the final layout of the change.
+
 Power grid
 ----------
 
