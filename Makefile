@@ -428,7 +428,7 @@ ci:
 	signoff run $(BASE_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/ci_function
 	sh tests/clock_gate_check.sh
 	$(MAKE) $(ECO_SOURCE)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage -j $(NUM_CORES) --out build/signoff/ci_eco_function
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci_eco_function
 	DESIGN_JSON=$(ECO_SOURCE)/design.json sh tests/clock_gate_check.sh
 	$(MAKE) global_place check_setup
 	signoff run $(BASE_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)

@@ -276,3 +276,75 @@ them.
        the fast model holds the earliest clock-to-output, and the
        ignore-latency ports keep latency out of their arcs.
      - ``scripts/compare_model.tcl`` at both corners
+   * - E1
+     - The first plan of the change did not say from which cycle a mask
+       write acts or what a change inside a 256-turn window does to hits
+       already summed.
+     - high
+     - The specification gives the access edge from which a write applies,
+       that no sum is cleared and that a masked pad still closes turns and
+       windows (*Pad mask*).
+     - ``+test=mask`` of the change's testbench (fault
+       ``pad_mask_gap_only``)
+   * - E2
+     - The mask write enable drives four hold multiplexers in three islands
+       from one inverted-input NOR2, which gave 1.08 ns of transition at the
+       slow corner on a trial placement, over the 1.0 ns limit.
+     - high
+     - The island's ``sg13g2_buf_2`` repeats the enable.
+     - ``electrical`` on the change
+   * - E3
+     - The plan's checks left out the testbench, gate-level simulation,
+       timing and electrical checks at every corner, crossings, antennas,
+       DRC, LVS, drop and the clock targets.
+     - high
+     - The change has its own sign-off configuration, which runs every check
+       of the sign-off command, and the project's own checks run on its
+       final layout.
+     - ``signoff/loss_processor_eco.toml``, ``make checks``
+   * - E4
+     - The change destroys the wiring of every rewired net, long functional
+       nets among them, and the router may move neighbouring wires.
+     - medium
+     - The change compares every trunk net's wiring with the base and stops
+       on a difference. The sign-off ``frozen`` check records the rerouted
+       nets.
+     - ``frozen`` (``nets_rerouted``), trunk comparison in
+       ``flow/eco_pad_mask.tcl``
+   * - E5
+     - Antenna repair by a diode beside the farthest load may not mend the
+       violating gate, and one round may not be enough.
+     - medium
+     - Antennas of the rewired nets are checked after each detailed route,
+       and up to two rounds place spare diodes.
+     - ``antenna`` on the change
+   * - E6
+     - Using both flip-flops of two islands moves the farthest standard cell
+       from an unused spare flip-flop closer to the 220 um limit.
+     - medium
+     - The spare check runs on the change with the used spares listed.
+     - ``scripts/check_spares.tcl`` with ``SPARE_USED``
+   * - E7
+     - The change's RTL was first kept as modules beside the frozen ones,
+       while the requirements ask for the frozen RTL to stay as it is and
+       for the change to be a patch that make applies to a copy.
+     - medium
+     - ``eco/pad_mask.patch`` holds the RTL and testbench changes, make
+       applies it under ``build/eco/source``, and the change has its own
+       sign-off configuration with a ``[frozen]`` table.
+     - ``scripts/check_frozen_rtl.sh`` in CI, ``frozen``
+   * - E8
+     - In test mode the RTL's ``offset_select[13]`` is on the gated decode
+       clock, which passes every edge, while the spare holds its value
+       through a multiplexer on the decode enable. Sign-off compares the
+       two in functional mode only.
+     - low
+     - None. Scan patterns come from the netlist, so only an RTL simulation
+       in test mode would see the difference.
+     - not covered
+   * - E9
+     - The change clears ``dont_touch`` on the spares and tie nets it uses and
+       does not set it again.
+     - low
+     - None in release 1.3. A later repair step could resize a used spare.
+     - not covered
