@@ -9,7 +9,9 @@ sign-off command (signoff-8), the project's own checks and the view checks.
 The flow took 29 minutes to the final database and 34 to the GDS. The
 sign-off command took 44 minutes, 29 of them in its DRC run. Run
 release-3 then applied the release bars to the same build from the release
-commit, whose changes since 596c0d5 the flow does not read.
+commit 6bcc92f, whose changes since 596c0d5 the flow does not read, and gave
+SIGNOFF PASS with 32 checks passed, lock, rebuilt, faults and record among
+them.
 
 Two earlier starts of the same build stopped in the trunk route, which
 destroys every net but the trunks in a scratch copy and met the spares'
