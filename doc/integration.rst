@@ -15,7 +15,9 @@ Outline and orientation
 
 The block must be placed in R0, because every pin group is on the edge that
 faces its partner. The core has the size fixed at the RTL freeze, and the
-figures are those of route-10.
+figures are those of route-10 (release 1.1), whose outline, pins and supply
+grid releases 1.2 and 1.3 keep. Figures that the spare cells or the change
+moved name their run.
 
 .. list-table::
    :header-rows: 1
@@ -429,8 +431,9 @@ the block. Clock gates are open while ``scan_enable`` or ``test_mode`` is
 high.
 
 There are eight chains from ``scan_in[i]`` to ``scan_out[i]``. The lengths
-below were traced in the route-10 database, and the order of every chain is
-in the netlist.
+below were traced in the database of release 1.3 (run eco-1), where the five
+flip-flops of the pad mask joined chains 3, 4 and 5, and the order of every
+chain is in the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -439,10 +442,14 @@ in the netlist.
      - scan cells
    * - 0, 1
      - 630 each
-   * - 2, 3, 5, 6, 7
+   * - 2, 6, 7
      - 629 each
+   * - 3
+     - 631
    * - 4
-     - 629, of which the last 78 are the ``reg_clk`` registers
+     - 631, of which the last 78 are the ``reg_clk`` registers
+   * - 5
+     - 630
 
 Chain 4 passes from its ``core_clk`` cells into the ``reg_clk`` segment
 through the lockup latch ``scan_lockup_4`` (``sg13g2_dllrq_1``), the only latch
@@ -462,6 +469,15 @@ access takes eight ``reg_clk`` cycles with a requester that answers at the next
 edge. The phases, the register map and the outcome of requests that meet are
 given in *Loss processor interface*, sections *Register port*, *Registers* and
 *Requests that meet*.
+
+From release 1.3 the register map has ``PERMIT_PAD_MASK`` at word address
+0x00D (bits 3:0, reset 0). A pad whose bit is 1 is left out of the four
+permit sums, and its hits still reach the histograms, ``HIT_COUNT`` and the
+readout. Software finds the field by writing 0xF and reading it back, since
+release 1.2 and earlier read 0 at that address. The change was made in metal
+on the spare cells of release 1.2, so the outline, the pins, the supply grid
+and the clock tree are release 1.2's, and the views of release 1.3 replace
+release 1.2's at the chip.
 
 Decap cells
 -----------

@@ -930,7 +930,7 @@ wire is added.
 Routes
 ~~~~~~
 
-The change rewires 66 nets, 28 of them new. In eco-2, the change made on
+The change rewires 66 nets, 28 of them new. In eco-1, the change made on
 route-11, they carry 9.0 mm of routing against 4.4 mm for the same nets in
 the base, so 4.6 mm is added. The longest connections are listed below.
 
@@ -1027,7 +1027,7 @@ antenna violations. A violation is mended with an ``sg13g2_antennanp`` of the
 nearest island, connected beside the load farthest from the driver, followed
 by a second incremental route. The four islands hold eight such diodes.
 
-In eco-2 neither repair was needed. The worst hold slack of a path through
+In eco-1 neither repair was needed. The worst hold slack of a path through
 the new cells is +0.196 ns at the fast corner (a scan hop into
 ``spare_c07_r04_flop0``), and no rewired net breaks an antenna rule. At the
 slow corner the read path into ``access_rdata[0]`` keeps +1.98 ns of setup
@@ -1037,12 +1037,18 @@ least +5.95 ns, and the repeated write enable has 0.24 ns of slew.
 Verification
 ~~~~~~~~~~~~
 
-Sign-off's ``frozen`` check compares the final layout with the release 1.2
-database and keeps its base layers, pins, outline, ports and clock tree.
-``equiv`` proves the netlist equal to the synthesis of the release 1.3 RTL,
-and ``rtl`` to the RTL itself. The project's checks of the trunk rule, the
-spares (with the used spares listed), the scan flush and the four-state reset
-run on the final layout of the change.
+The frozen RTL, testbench and ``design.json`` stay as they are. The RTL and
+testbench changes are one patch (``eco/pad_mask.patch``) that make applies
+to a copy under ``build/eco/source``, and the change has its own sign-off
+configuration (``signoff/loss_processor_eco.toml``) with the same limits. It
+runs every check of the sign-off command on the change. Its ``frozen`` check
+compares the final layout with the release 1.2 database and keeps the base
+layers, pins, outline, ports and clock tree, and its goals allow no added,
+removed, moved or resized cell. ``equiv`` proves the netlist equal to the
+synthesis of the patched RTL, and ``rtl`` to that RTL. The project's checks
+of the clock tree, the trunk rule, the spares (with the used spares listed),
+the scan flush (with the new chain lengths) and the four-state reset (on the
+change's netlist) run on the final layout of the change.
 
 Power grid
 ----------
