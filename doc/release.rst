@@ -1,6 +1,70 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``PERMIT_PAD_MASK`` (address 0x00D), which leaves chosen
+pads out of the four permit sums, as a change in metal only on the spare
+cells of release 1.2 (see *Pad mask* and *Pad mask change in metal* in the
+specification). The frozen RTL, testbench and ``design.json`` stay as they
+are. The RTL and testbench changes are ``eco/pad_mask.patch``, which make
+applies to a copy under ``build/eco/source``, and the change has its own
+sign-off configuration, ``signoff/loss_processor_eco.toml``, with the same
+limits, a ``[frozen]`` table on release 1.2's database and goals of no
+added, removed, moved or resized cell. ``make signoff`` builds the base from
+the frozen RTL and then the change, and signs off the change.
+
+Release 1.3 is commit b16ff92, which release-4 judged. Its layout (run eco-1) was
+built from commit 8709a86 in the build folder of release 1.2's clean build,
+where make reran only the change's stages. The run record *Release build
+1.3* gives the steps and figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - verdict
+   * - signoff-9
+     - ``signoff run signoff/loss_processor_eco.toml -j 12 --record``, from
+       ``make signoff``
+     - SIGNOFF FAIL on ``rebuilt`` alone, since the committed views were
+       still release 1.2's; 30 checks passed, ``frozen`` among them, lock,
+       levels and record with nothing to judge
+   * - release-4
+     - ``signoff run signoff/loss_processor_eco.toml --release -j 12``, from
+       commit b16ff92 on the same build
+     - RELEASE4_VERDICT
+   * - own checks
+     - ``make checks`` on the change
+     - OWN_CHECKS
+   * - view checks
+     - ``make check_views`` on the change
+     - VIEW_CHECKS
+
+Open items of release 1.3:
+
+- A build of the base and the change from an empty build folder was not
+  run for release 1.3. The change's stages ran in release 1.2's clean build,
+  whose base stages make left alone because their inputs are unchanged in
+  content.
+- ``equiv`` and ``rtl`` compare the change in functional mode only. In test
+  mode the RTL's ``offset_select[13]`` follows the gated decode clock,
+  which passes every edge, while the spare holds its value through a
+  multiplexer on the decode enable (design review E8). No test covers this.
+- The used spares are left without ``dont_touch`` (design review E9).
+- After the change the farthest standard cell lies 219.0 um from an unused
+  spare flip-flop, against the limit of 220 um, so a further change near
+  ``_141921_`` has few spare flip-flops left close by.
+- The integration notes give route-10's figures where the spare cells and
+  the change moved them only slightly (clock arrivals, front-end slack,
+  decap count), and name eco-1 where the change moved them (chain lengths).
+- The sign-off ``mutants`` draw did not reach the mask logic. Eight hand
+  faults of the mask logic were each caught by ``+test=mask`` when the
+  testbench was written, and ``pad_mask_gap_only`` is kept as a planted
+  fault.
+
 Release 1.2
 -----------
 

@@ -11,45 +11,67 @@ SG13G2, closed at the slow corner with the end-of-life derate.
 
 ## Status
 
-Release 1.2 gives the base layers 103 islands of spare cells (2,781 cells,
-1.1% of the core), so that a late functional change can be made in metal
-only. Its layout was built from a clean checkout into an empty build folder
-(run route-11), and the sign-off command's release run on it gave SIGNOFF
-PASS (release-3). The *Release notes* give the commits, the verdicts, what
-changed and what is open. Release 1.1 is commit 4bb03cb (route-10) and
-release 1.0 commit f048116 (route-8).
+Release 1.3 adds the register field `PERMIT_PAD_MASK` (address 0x00D), which
+leaves chosen pads out of the four permit sums, as a change in metal only on
+the spare cells of release 1.2. The change rewires 66 nets through 28 spare
+cells of four islands, and the sign-off command's `frozen` check finds no
+cell added, removed, moved or resized and the base layers, pins, outline,
+ports and clock tree unchanged (signoff-9 on run eco-1). The release run of
+the change gave RELEASE4_SHORT (release-4). The *Release notes* give the
+commits, the verdicts, what changed and what is open.
+
+| release | commit | layout | what it adds | release run |
+|---|---|---|---|---|
+| 1.3 | b16ff92 | eco-1 (the change on route-11) | `PERMIT_PAD_MASK`, in metal on spare cells | release-4 |
+| 1.2 | 6bcc92f | route-11 | 103 spare-cell islands in the base layers | release-3, SIGNOFF PASS |
+| 1.1 | 4bb03cb | route-10 | clock trunks routed first, trunk rule met | release-2, SIGNOFF PASS |
+| 1.0 | f048116 | route-8 | first closure and hand-off views | release-1, SIGNOFF PASS |
+
+The base RTL in `rtl/` is frozen since the RTL freeze, and `rtl/frozen.sha256`
+holds its hashes, which CI checks. `tb/` and `design.json` are the base's
+too. The RTL and testbench changes of release 1.3 are `eco/pad_mask.patch`,
+which make applies to a copy under `build/eco/source`. `make signoff` builds
+the base from the frozen RTL (flow variant `base`), then the change
+(`flow/eco_pad_mask.tcl` on the base's final database, variant `eco`), writes
+the views of the change and signs it off with `signoff/loss_processor_eco.toml`.
+`signoff/loss_processor.toml` is the base's configuration, which release 1.2
+was signed off with at its commit. Release 1.3's layout was built in release
+1.2's clean build folder, where make reran only the change's stages; a build
+of both from an empty folder was not run for release 1.3.
 
 The clock trunks are routed first, on their own, on Metal4 and Metal5, and
-held while the other nets are routed. The project's trunk check passes on
-route-11 for all 652 trunk nets, width, pin access and spacing.
+held while the other nets are routed, and the change holds them again while
+it routes. The project's trunk check passes on eco-1 for all 652 trunk nets,
+width, pin access and spacing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner with end-of-life derate | 8.333 ns (120 MHz) | setup +0.245 ns func slow, hold +0.111 ns func fast, +0.058 ns shift fast | signoff-8 |
-| register clock | 40 ns (25 MHz) | met in both modes | signoff-8 |
-| clock uncertainty, setup and hold | 0.25 ns and 0.05 ns | in force, `sdc` check passes | signoff-8 |
-| late cell derate at the slow corner | 1.113 (5% OCV and 6% ageing) | in force, `sdc` check and own clock check pass | signoff-8, own check on route-11 |
-| maximum transition, data and clock | 1.0 ns and 0.4 ns | met; clock at most 0.202 ns at every tree pin | signoff-8, own check on route-11 |
-| clock insertion delay | 2.7 ns | 2.087 ns | own check on route-11 |
-| clock skew | 0.6 ns | 0.470 ns over every register and SRAM clock pin, spares included | own check on route-11 |
-| clock trunks on Metal4 and Metal5 at double width and spacing | every net above the leaf buffers | all 652 trunk nets: 42.9 mm Metal4 and 62.9 mm Metal5, no lower-layer piece away from a pin, no shape of another net within 0.42 um | own check on route-11 |
-| front-end delays at the pin | 5.4 ns each way | met, worst setup +0.270 ns (`dac_baseline[23]`), worst hold +0.266 ns (fast) | front-end report of route-11 |
-| turn marker and injection flag input delay | 3.7 ns | met | signoff-8 |
-| permit output delay | 3.3 ns | met | signoff-8 |
-| readout delays | 4.2 ns each way | met | signoff-8 |
-| register port delays | 18 ns each way | met | signoff-8 |
-| scan shift delays at 25 MHz | 16 ns each way | met, setup +3.221 ns, hold +0.058 ns | signoff-8 |
-| static drop per rail | 2% | 0.19% (2.31 mV), fed where TopMetal2 straps every 300 um cross | signoff-8 |
-| die area | at most 3,536,200 um² | 3,536,139 um² (2,368.32 × 1,493.10 um) | signoff-8 |
-| die aspect, long side south | 1.58 to 1.62 | 1.586 | signoff-8 |
-| utilization | 52% at the RTL freeze | 51.9% at floorplan, 60.7% routed with 1.1% of spares | route-11, signoff-8 |
-| standard cells | about 31,000 planned | 41,282 logic cells at synthesis (`TRACKED_PULSES` 2); the specification corrects the planned size to the first synthesis, 41,465 cells, and the sign-off command's `size` check passes up to 1.5 times that (62,198), twice the requirements' 31,000 | signoff-8 |
-| hit queue overflows under the sustained load | 0 | 0 | signoff-8 (`+test=workload`) |
-| permit latency | 14 cycles | 11 cycles | signoff-8 (`+test=workload`) |
-| hits per slot, sustained | at least 4.0 | 4.0 | signoff-8 (`+test=workload`) |
-| DRC and LVS | clean, no waiver | DRC 0 markers, LVS clean | signoff-8, release-3 |
-| power on the workload | none | 50.7 mW (46.8 mW without spares in release 1.1) | signoff-8 |
-| spare cells | near every unit | 103 islands; farthest standard cell 188.5 um from a spare flip-flop and 166.4 um from a spare gate (limit 220 um) | own check on route-11 |
+| core clock, slow corner with end-of-life derate | 8.333 ns (120 MHz) | setup +0.245 ns func slow, hold +0.111 ns func fast, +0.058 ns shift fast | signoff-9 |
+| register clock | 40 ns (25 MHz) | met in both modes | signoff-9 |
+| clock uncertainty, setup and hold | 0.25 ns and 0.05 ns | in force, `sdc` check passes | signoff-9 |
+| late cell derate at the slow corner | 1.113 (5% OCV and 6% ageing) | in force, `sdc` check and own clock check pass | signoff-9, own check on eco-1 |
+| maximum transition, data and clock | 1.0 ns and 0.4 ns | met; clock at most 0.202 ns at every tree pin | signoff-9, own check on eco-1 |
+| clock insertion delay | 2.7 ns | 2.088 ns | own check on eco-1 |
+| clock skew | 0.6 ns | 0.470 ns over every register and SRAM clock pin, spares included | own check on eco-1 |
+| clock trunks on Metal4 and Metal5 at double width and spacing | every net above the leaf buffers | all 652 trunk nets: 42.9 mm Metal4 and 62.9 mm Metal5, no lower-layer piece away from a pin, no shape of another net within 0.42 um | own check on eco-1 |
+| front-end delays at the pin | 5.4 ns each way | met, worst setup +0.270 ns (`dac_baseline[23]`), worst hold +0.265 ns (fast) | front-end report of eco-1 |
+| turn marker and injection flag input delay | 3.7 ns | met | signoff-9 |
+| permit output delay | 3.3 ns | met | signoff-9 |
+| readout delays | 4.2 ns each way | met | signoff-9 |
+| register port delays | 18 ns each way | met | signoff-9 |
+| scan shift delays at 25 MHz | 16 ns each way | met, setup +3.225 ns, hold +0.058 ns | signoff-9 |
+| static drop per rail | 2% | 0.19% (2.31 mV), fed where TopMetal2 straps every 300 um cross | signoff-9 |
+| die area | at most 3,536,200 um² | 3,536,139 um² (2,368.32 × 1,493.10 um) | signoff-9 |
+| die aspect, long side south | 1.58 to 1.62 | 1.586 | signoff-9 |
+| utilization | 52% at the RTL freeze | 51.9% at floorplan, 60.7% routed with 1.1% of spares | route-11, signoff-9 |
+| standard cells | about 31,000 planned | 41,282 logic cells at synthesis (`TRACKED_PULSES` 2), 41,733 in the reference synthesis of the change; the specification corrects the planned size to the first synthesis, 41,465 cells, and the sign-off command's `size` check passes up to 1.5 times that (62,198), twice the requirements' 31,000 | signoff-8, signoff-9 |
+| hit queue overflows under the sustained load | 0 | 0 | signoff-9 (`+test=workload`) |
+| permit latency | 14 cycles | 11 cycles, masked pads or not | signoff-9 (`+test=workload`, `+test=mask`) |
+| hits per slot, sustained | at least 4.0 | 4.0 | signoff-9 (`+test=workload`) |
+| DRC and LVS | clean, no waiver | DRC 0 markers, LVS clean | signoff-9 |
+| power on the workload | none | 50.7 mW (46.8 mW without spares in release 1.1) | signoff-9 |
+| spare cells | near every unit | 103 islands; farthest standard cell 188.5 um from a spare flip-flop and 166.4 um from a spare gate in the base (route-11), 219.0 um and 166.4 um from an unused one after the change (limit 220 um) | own check on route-11 and eco-1 |
+| metal-only change | no cell added, removed, moved or resized; base layers, pins, outline, ports and clock tree kept | 0, 0, 0, 0; 70 nets rerouted; `frozen` passes | signoff-9 |
 
 ## Build and test
 
