@@ -164,4 +164,15 @@ cell area after it.
      - 0
      - 0.894 placed
      - :doc:`release-build-1.2`
+   * - eco-1, signoff-9, release-4
+     - 8709a86 (built), b16ff92 (judged)
+     - the pad mask in metal on route-11 to GDS, views, sign-off with
+       ``--record`` and with ``--release``
+     - +0.245
+     - 0
+     - +0.111 (func), +0.058 (shift)
+     - 0
+     - 0
+     - 0.894 placed
+     - :doc:`release-build-1.3`
 

@@ -76,16 +76,20 @@ width, pin access and spacing.
 ## Build and test
 
 ```
-make ci            # every landing: grade tests, testbench, mutants, coverage, flow to global placement, early sign-off
-make signoff       # the whole flow from the sources to the hand-off views, the sign-off command and the own checks
+make ci            # every landing: frozen RTL, grade tests, testbench of the base and of the change, mutants, coverage,
+                   # flow to global placement, early sign-off
+make signoff       # the base from the frozen RTL, the change on it, the hand-off views, the sign-off command and the own checks
+make eco           # the base and the change to the change's final database and GDS
 make checks        # the project's own layout checks on the routed database
 make check_views   # the hand-off views against the routed block, and each view check against its bad inputs
 make paths         # the twenty worst setup and hold paths by mode and corner
 ```
 
 `make` alone does what `make signoff` does. Each flow step reruns when the
-content of its inputs changes. `make signoff` took about 80 minutes at 12
-threads and runs outside CI. The project needs these tools:
+content of its inputs changes. From an empty build folder, the base took
+about 35 minutes to its GDS at 12 threads (route-11) and the change about 25
+more (eco-1), and the sign-off command about 45 minutes. `make signoff` runs
+outside CI. The project needs these tools:
 
 - the `signoff` command, which signs the block off
 - OpenROAD-flow-scripts, with OpenROAD and OpenSTA
@@ -100,7 +104,7 @@ The sign-off command does not measure utilization, clock skew and insertion
 delay over every sink, clock slew at every tree pin, the Metal4/Metal5 trunk
 rule (its routing check holds nets with a non-default rule to the LEF's
 spacing, not to the rule's), the end-of-life derate in force, scan flush and
-four-state reset. The project's own checks do (`make checks`), each with a
+four-state reset, nor the spare cells. The project's own checks do (`make checks`), each with a
 failing case under `tests/cases`. `tests/clock_gate_check.sh` (in `make ci`)
 runs the testbench with a checker bound into every clock gate, which the
 sign-off bench may not hold, and five planted faults show that it fails.
@@ -136,8 +140,9 @@ a reason from a report, a review or a failing test.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file, frozen, with the hashes of the freeze |
 | `tb/` | self-checking testbench and reference model |
+| `eco/` | the RTL and testbench changes of release 1.3 as one patch |
 | `constraints/` | SDC by mode and the grade settings |
 | `flow/` | flow configuration and the project's hooks for every stage |
 | `scripts/` | the project's own checks and reports |
