@@ -214,7 +214,7 @@ $(ECO_RESULTS)/1_2_yosys.v: $(STAMPS)/eco_synth $(WORK)/parameters $(FLOW_SDC) $
 	$(ECO_ORFS) do-yosys-canonicalize do-yosys
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/5_1_trunks.odb $(RESULTS)/5_route.sdc \
-    $(ECO_RESULTS)/1_2_yosys.v $(STAMPS)/eco_pad_mask
+    $(REPORTS)/3_3_scan_chains.rpt $(ECO_RESULTS)/1_2_yosys.v $(STAMPS)/eco_pad_mask
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(WORK)/eco_trunk
 	cp $(RESULTS)/5_1_trunks.odb $(WORK)/eco_trunk/5_1_trunks.odb
 	PROJECT_FLOW_DIR=$(PROJECT)/flow BASE_ODB=$< TRUNK_ODB=$(WORK)/eco_trunk/5_1_trunks.odb \
@@ -394,8 +394,9 @@ check_views: $(VIEWS)/loss_processor.lef $(VIEWS)/loss_processor_slow.lib $(VIEW
 	  build/checks/check_front_end_report.log build/checks/view_checks_bad_input.log; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed (logs in build/checks)"; exit 1; fi
 
-# Four-state reset on the final netlist. It fails on scan_out[3], which shows the last register of
-# chain 3, a tail register that is reset but loads unknown data for 15 cycles after reset.
+# Four-state reset on the final netlist. It fails on scan_out[4], which shows the last register of
+# chain 4, access_addr[11] of the register port, a held register without reset that is unknown
+# until reg_clk first captures the address after reset.
 four_state_netlist: $(FINAL)/6_final.v
 	FOUR_STATE_WORK=$(PROJECT)/build/four_state_netlist sh scripts/four_state_reset.sh $<
 

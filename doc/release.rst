@@ -61,9 +61,9 @@ Open items of release 1.3:
   the change moved them only slightly (clock arrivals, front-end slack,
   decap count), and name eco-1 where the change moved them (chain lengths).
 - Four-state reset fails on the final netlist of route-11 and of eco-1
-  alike (``make four_state_netlist``, 15 checks of ``scan_out[3]`` unknown
-  after reset), since the last register of chain 3 loads unknown data for 15
-  cycles. ``make checks`` runs it on the RTL, as for every release before.
+  alike (``make four_state_netlist``, 15 checks of ``scan_out[4]`` unknown
+  after reset), since chain 4 ends on ``access_addr[11]``, a held register of
+  the register port without reset. ``make checks`` runs it on the RTL, as for every release before.
 - The sign-off ``mutants`` draw did not reach the mask logic. Eight hand
   faults of the mask logic were each caught by ``+test=mask`` when the
   testbench was written, and ``pad_mask_gap_only`` is kept as a planted

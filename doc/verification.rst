@@ -206,10 +206,10 @@ planted faults of its table instead.
      - no control output unknown after reset, in Icarus from an all-X start,
        on the RTL (the change's RTL since release 1.3). On the final netlist
        (``make four_state_netlist``) it fails for route-11 and eco-1 alike,
-       because ``scan_out[3]`` shows the last register of chain 3, a tail
-       register that is reset but loads unknown data for 15 cycles after
-       reset, while the RTL ties the scan outputs low. This miss stays
-       listed
+       because ``scan_out[4]`` shows the last register of chain 4,
+       ``access_addr[11]`` of the register port, which has no reset by design
+       and is unknown until ``reg_clk`` first captures the address, while the
+       RTL ties the scan outputs low. This miss stays listed
    * - ``scripts/report_derate.tcl``
      - the end-of-life derate in force, sourced by the clock tree check
    * - ``scripts/check_floorplan.tcl``
