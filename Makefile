@@ -387,7 +387,7 @@ check_views: $(VIEWS)/loss_processor.lef $(VIEWS)/loss_processor_slow.lib $(VIEW
 	done; \
 	python3 scripts/check_front_end_report.py $(VIEWS)/loss_processor_front_end.rpt \
 	  > build/checks/check_front_end_report.log 2>&1 || failed="$$failed check_front_end_report"; \
-	RESULTS=$(RESULTS) VIEWS=$(VIEWS) FLOW_VIEWS=$(WORK)/views LIBERTY="$(SLOW_LIBS)" FAST_LIBERTY="$(FAST_LIBS)" \
+	RESULTS=$(FINAL) VIEWS=$(VIEWS) FLOW_VIEWS=$(WORK)/views LIBERTY="$(SLOW_LIBS)" FAST_LIBERTY="$(FAST_LIBS)" \
 	  NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
 	  sh tests/view_checks_bad_input.sh > build/checks/view_checks_bad_input.log 2>&1 \
 	  || failed="$$failed view_checks_bad_input"; \
