@@ -35,10 +35,19 @@ where make reran only the change's stages. The run record *Release build
    * - release-4
      - ``signoff run signoff/loss_processor_eco.toml --release -j 12``, from
        commit b16ff92 on the same build
-     - RELEASE4_VERDICT
+     - SIGNOFF PASS, 33 checks passed, among them lock, frozen (no change
+       to the base layers, pins, outline, ports or clock tree), rebuilt (LEF
+       and both Liberty models equal to eco-1's), goals (no cell added,
+       removed, moved or resized), faults (12 of 12) and record (every
+       recorded figure within 2% of signoff-9's); levels with nothing to
+       judge
    * - own checks
      - ``make checks`` on the change
-     - OWN_CHECKS
+     - clock tree (insertion 2.088 ns, skew 0.470 ns), clock slew (0.202
+       ns), trunk rule (all 652 nets, spacing included), spares (with the
+       used spares listed; farthest cell 219.0 um from an unused spare
+       flip-flop), scan flush (the change's chain report), four-state reset
+       (the change's RTL) and TopMetal2 spacing pass
    * - view checks
      - ``make check_views`` on the change
      - VIEW_CHECKS

@@ -13,7 +13,9 @@ GDS of the change, the views, the sign-off command (signoff-9, 44 minutes),
 the own checks and the view checks. A build of the base and the change from
 an empty folder was not run for release 1.3. Run release-4 then applied the
 release bars to the same build from commit b16ff92, which adds the views and
-figures of signoff-9.
+figures of signoff-9, and gave SIGNOFF PASS with 33 checks passed, lock,
+frozen, rebuilt, goals, faults and record among them
+(``runs/excerpts-1.2-1.3.txt``).
 
 The change
 ----------
@@ -89,3 +91,30 @@ planted faults, ``pad_mask_gap_only`` among them.
    * - bench
      - 4.0 hits per slot, 0 overflows, permit latency 11 cycles
      - the same
+   * - insertion delay, skew, clock slew
+     - 2.088 ns, 0.470 ns, 0.202 ns
+     - 2.087 ns, 0.470 ns, 0.202 ns
+   * - trunk rule
+     - 652 of 652 trunk nets pass, lengths equal to the base, no spacing
+       offence
+     - 652 of 652
+   * - spares
+     - 28 used; farthest standard cell 219.0 um from an unused spare
+       flip-flop, 166.4 um from an unused spare gate
+     - 188.5 um and 166.4 um
+   * - scan flush
+     - 8 chains, 1,518 shift cycles, chains 3, 4 and 5 one or two cells
+       longer
+     - 8 chains, 1,516 shift cycles
+   * - front end, worst setup and hold
+     - +0.270 ns, +0.265 ns (fast)
+     - +0.270 ns, +0.266 ns
+
+Every margin of release 1.2 holds on the change within 4 ps. The worst new
+path is the read-back into ``access_rdata[0]`` at +1.98 ns of setup at the
+slow corner (+2.75 ns in the base), and the worst hold through a new cell is
+a scan hop into ``spare_c07_r04_flop0`` at +0.196 ns at the fast corner.
+Four-state reset passes on the change's RTL in ``make checks`` and fails on
+the final netlist of route-11 and eco-1 alike (``make four_state_netlist``),
+because ``scan_out[4]`` shows ``access_addr[11]``, a held register of the
+register port without reset. That miss is listed in the release notes.

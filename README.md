@@ -17,12 +17,12 @@ the spare cells of release 1.2. The change rewires 66 nets through 28 spare
 cells of four islands, and the sign-off command's `frozen` check finds no
 cell added, removed, moved or resized and the base layers, pins, outline,
 ports and clock tree unchanged (signoff-9 on run eco-1). The release run of
-the change gave RELEASE4_SHORT (release-4). The *Release notes* give the
+the change gave SIGNOFF PASS (release-4, 33 checks passed). The *Release notes* give the
 commits, the verdicts, what changed and what is open.
 
 | release | commit | layout | what it adds | release run |
 |---|---|---|---|---|
-| 1.3 | b16ff92 | eco-1 (the change on route-11) | `PERMIT_PAD_MASK`, in metal on spare cells | release-4 |
+| 1.3 | b16ff92 | eco-1 (the change on route-11) | `PERMIT_PAD_MASK`, in metal on spare cells | release-4, SIGNOFF PASS |
 | 1.2 | 6bcc92f | route-11 | 103 spare-cell islands in the base layers | release-3, SIGNOFF PASS |
 | 1.1 | 4bb03cb | route-10 | clock trunks routed first, trunk rule met | release-2, SIGNOFF PASS |
 | 1.0 | f048116 | route-8 | first closure and hand-off views | release-1, SIGNOFF PASS |
