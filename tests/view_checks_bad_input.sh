@@ -164,7 +164,8 @@ awk -f "$cases/model_slow_arc.awk" "$fast_model" > "$scratch/fast_slow_arc.lib"
 model_check model_fast_slow_arc fast "$scratch/fast_slow_arc.lib"
 expect model_fast_slow_arc "^beam_permit  *hold  *[-0-9.]*  *[-0-9.]*  *+0\.\(19\|20\)[0-9]*  *[0-9.]*  *FAIL$"
 model_check model_fast_hold_off fast "$scratch/fast_hold_off.lib"
-expect model_fast_hold_off "^adc_sample\[12\]  *hold  *[-0-9.]*  *[-0-9.]*  *-0\.1[0-9]*  *[0-9.]*  *FAIL$"
+# the planted 100 ps comes out within a few picoseconds of it, beside the model's own error
+expect model_fast_hold_off "^adc_sample\[12\]  *hold  *[-0-9.]*  *[-0-9.]*  *-0\.\(09[5-9]\|10[0-5]\)[0-9]*  *[0-9.]*  *FAIL$"
 
 # front-end report
 report=$views/loss_processor_front_end.rpt

@@ -86,9 +86,9 @@ make paths         # the twenty worst setup and hold paths by mode and corner
 ```
 
 `make` alone does what `make signoff` does. Each flow step reruns when the
-content of its inputs changes. From an empty build folder, the base took
-about 35 minutes to its GDS at 12 threads (route-11) and the change about 25
-more (eco-1), and the sign-off command about 45 minutes. `make signoff` runs
+content of its inputs changes. From an empty build folder the base took
+about 35 minutes to its GDS at 12 threads (route-11), the change about 25
+more on top of it (eco-1), and the sign-off command about 45 minutes. `make signoff` runs
 outside CI. The project needs these tools:
 
 - the `signoff` command, which signs the block off
