@@ -305,14 +305,30 @@ VIEW_FILES := $(addprefix $(VIEWS)/loss_processor,.gds .lef .v .spef _slow.lib _
 build/loss_processor.png: $(FINAL)/6_final.odb $(STAMPS)/picture
 	openroad -no_init -exit -python flow/layout_picture.py $< $@ 800
 
+# scan chains and enable trees counted on the final database
+# The change's own chain report keeps the base's enable lines, which miss the scan enables of
+# the spare flip-flops that it puts in chains, so the checks read this report instead.
+FINAL_REPORTS := $(WORK)/reports/ihp-sg13g2/loss_processor/$(notdir $(FINAL))
+FINAL_LOGS := $(WORK)/logs/ihp-sg13g2/loss_processor/$(notdir $(FINAL))
+FINAL_SCAN_REPORT := $(FINAL_REPORTS)/scan_chains_final.rpt
+
+$(STAMPS)/scan_chains_final: FORCE scripts/scan_chain_report.tcl
+	$(write_stamp)
+
+$(FINAL_SCAN_REPORT): $(FINAL)/6_final.odb $(STAMPS)/scan_chains_final
+	mkdir -p $(@D) $(FINAL_LOGS)
+	ODB=$< CHAINS=$(call setting,SCAN_CHAINS) OUT=$@ openroad -no_init -threads 1 -exit scripts/scan_chain_report.tcl \
+	  > $(FINAL_LOGS)/scan_chains_final.log 2>&1 || (tail -5 $(FINAL_LOGS)/scan_chains_final.log; false)
+
 # project checks of the final layout
 # Each check runs on its own and the list fails as a whole, so one failure does not hide another.
 CHECK_SCRIPTS := scripts/check_clock_tree.tcl scripts/check_clock_slew.tcl scripts/check_trunk_rule.tcl \
   scripts/check_spares.tcl scripts/scan_flush.sh scripts/four_state_reset.sh scripts/check_tm2_spacing.py
 CHECK_ENV := FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) CHECK_ODB=$(FINAL)/6_final.odb \
   CHECK_GDS=$(FINAL)/6_final.gds SPEF=$(FINAL)/6_final.spef NETLIST=$(FINAL)/6_final.v \
+  SCAN_REPORT=$(FINAL_SCAN_REPORT) \
   $(if $(filter $(ECO_RESULTS),$(FINAL)),SPARE_USED=$(ECO_RESULTS)/spares_used.txt \
-    SCAN_REPORT=$(ECO_REPORTS)/3_3_scan_chains.rpt FOUR_STATE_RTL=$(PROJECT)/$(ECO_SOURCE)/rtl)
+    FOUR_STATE_RTL=$(PROJECT)/$(ECO_SOURCE)/rtl)
 run_check = case $(1) in \
   *.tcl) openroad -no_init -threads $(NUM_CORES) -exit $(1) ;; \
   *.sh) sh $(1) ;; \
@@ -346,7 +362,7 @@ views: $(VIEW_FILES)
 
 picture: build/loss_processor.png
 
-checks: $(FINAL)/6_final.gds $(FINAL)/6_final.spef $(ECO_RESULTS)/spares_used.txt $(ECO_REPORTS)/3_3_scan_chains.rpt
+checks: $(FINAL)/6_final.gds $(FINAL)/6_final.spef $(ECO_RESULTS)/spares_used.txt $(FINAL_SCAN_REPORT)
 	@mkdir -p build/checks
 	@failed=""; \
 	for check in $(CHECK_SCRIPTS); do \
@@ -441,6 +457,7 @@ ci:
 	$(MAKE) global_place check_setup
 	signoff run $(BASE_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 	$(MAKE) check_floorplan check_floorplan_case
+	CHAIN_ODB=$(RESULTS)/3_3_place_gp.odb sh tests/scan_chain_report_bad_input.sh
 
 clean:
 	rm -rf $(WORK) $(VIEWS) build/checks build/loss_processor.*.txt build/loss_processor.png

@@ -1,0 +1,98 @@
+#!/bin/sh
+# the chain report must be written from the final database and refused on every bad input, for the reason given
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+cases=$root/tests/cases
+results=${RESULTS:-$root/build/flow/results/ihp-sg13g2/loss_processor/eco}
+database=${CHAIN_ODB:-$results/6_final.odb}
+chains=${CHAINS:-8}
+openroad="openroad -no_init -no_splash -exit -threads 1"
+unset CASE
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+status=0
+
+run() {
+  name=$1
+  shift
+  "$@" > "$scratch/$name.log" 2>&1
+  echo $? > "$scratch/$name.status"
+}
+
+report() {
+  name=$1
+  shift
+  run "$name" env ODB="$database" CHAINS="$chains" OUT="$scratch/$name.rpt" "$@" $openroad "$root/scripts/scan_chain_report.tcl"
+}
+
+expect() {
+  name=$1
+  shift
+  if [ "$(cat "$scratch/$name.status")" = 0 ]; then
+    echo "FAIL: $name passed"
+    status=1
+    return
+  fi
+  if [ -e "$scratch/$name.rpt" ] || [ -e "$scratch/$name.rpt.part" ]; then
+    echo "FAIL: $name failed but left a report"
+    status=1
+    return
+  fi
+  for pattern in "$@"; do
+    if ! grep -q -- "$pattern" "$scratch/$name.log"; then
+      echo "FAIL: $name: no line matches '$pattern'; the log ends with:"
+      tail -n 5 "$scratch/$name.log"
+      status=1
+      return
+    fi
+  done
+  echo "ok: $name: $(grep -m 1 -- "$1" "$scratch/$name.log" | cut -c 1-160)"
+}
+
+# the database as built, whose report has every chain and both trees
+report built
+if [ "$(cat "$scratch/built.status")" != 0 ]; then
+  echo "FAIL: built: no report from $database; the log ends with:"
+  tail -n 5 "$scratch/built.log"
+  status=1
+elif [ "$(grep -c '^chain [0-9][0-9]* length [0-9][0-9]* first [^ ]* last [^ ]*$' "$scratch/built.rpt")" != "$chains" ] \
+    || ! grep -q '^scan_enable: [0-9][0-9]* loads, ' "$scratch/built.rpt" \
+    || ! grep -q '^test_enable: [0-9][0-9]* loads, ' "$scratch/built.rpt"; then
+  echo "FAIL: built: the report lacks a chain or a tree:"
+  cat "$scratch/built.rpt"
+  status=1
+else
+  echo "ok: built: $(grep '^scan_enable' "$scratch/built.rpt")"
+fi
+
+# a chain broken and a scan enable detached
+# The case cuts chain 5 ahead of its fortieth flop, which leaves that flop and the rest of the
+# chain out of every chain.
+length=$(sed -n 's/^chain 5 length \([0-9]*\) .*/\1/p' "$scratch/built.rpt" 2>/dev/null)
+report broken CASE="$cases/scan_chain_report_broken.tcl"
+expect broken "^FAIL scan_chain_report: chain 5 breaks after " \
+  "^FAIL scan_chain_report: $((${length:-39} - 39)) flops have their scan enable on scan_enable but are in no chain: " \
+  "^FAIL scan_chain_report: .* of chain 2 has its scan enable off the scan_enable tree"
+broken_after=$(sed -n 's/^broken: chain 5 after //p' "$scratch/broken.log")
+if [ "$(cat "$scratch/broken.status")" != 0 ] \
+    && ! grep -qF "chain 5 breaks after $broken_after" "$scratch/broken.log"; then
+  echo "FAIL: broken: chain 5 is not reported broken after $broken_after"
+  status=1
+fi
+
+# chain count that does not match the block's scan ports
+report too_many CHAINS=$((chains + 1))
+expect too_many "^FAIL scan_chain_report: scan_in\[$chains\] drives nothing"
+report too_few CHAINS=$((chains - 1))
+expect too_few "^FAIL scan_chain_report: the block has more than $((chains - 1)) scan inputs"
+
+# missing inputs
+run missing env ODB="$scratch/missing.odb" CHAINS="$chains" OUT="$scratch/missing.rpt" $openroad "$root/scripts/scan_chain_report.tcl"
+expect missing "missing.odb does not exist"
+echo "no database" > "$scratch/garbage.odb"
+run garbage env ODB="$scratch/garbage.odb" CHAINS="$chains" OUT="$scratch/garbage.rpt" $openroad "$root/scripts/scan_chain_report.tcl"
+expect garbage "is not an OpenDB Database"
+run unset env -u CHAINS ODB="$database" OUT="$scratch/unset.rpt" $openroad "$root/scripts/scan_chain_report.tcl"
+expect unset "^FAIL scan_chain_report: CHAINS is not set"
+
+exit $status
