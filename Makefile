@@ -338,7 +338,7 @@ run_check = case $(1) in \
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan global_place place cts global_route route final eco views picture checks signoff report congestion \
-  check_setup check_floorplan check_floorplan_case check_views ci clean paths four_state_netlist FORCE
+  check_setup check_floorplan check_floorplan_case check_views ci clean paths four_state_netlist power_breakdown FORCE
 synth: $(RESULTS)/1_synth.odb
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -417,6 +417,14 @@ check_views: $(VIEWS)/loss_processor.lef $(VIEWS)/loss_processor_slow.lib $(VIEW
 # until reg_clk first captures the address after reset.
 four_state_netlist: $(FINAL)/6_final.v
 	FOUR_STATE_WORK=$(PROJECT)/build/four_state_netlist sh scripts/four_state_reset.sh $<
+
+# power by group of a sign-off run's final layout on the workload, then the breakdown against its bad inputs
+POWER_RUN ?= build/signoff/loss_processor_eco
+power_breakdown: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl $(POWER_RUN)/layout/final.odb
+	@mkdir -p build/power
+	RUN=$(POWER_RUN) OUT=build/power/groups.tsv FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 1 -exit scripts/power_groups.tcl
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --table build/power/groups.tsv --out build/power/breakdown.txt
+	RUN=$(POWER_RUN) FLOW_HOME=$(FLOW_HOME) sh tests/power_breakdown_bad_input.sh
 
 report: build/loss_processor.place_timing.txt
 

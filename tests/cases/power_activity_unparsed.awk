@@ -1,0 +1,3 @@
+# an activity line cut short
+NR == 100 { sub(/ [^ ]*\}$/, "") }
+{ print }

@@ -1,0 +1,3 @@
+# the leakage column dropped
+BEGIN { FS = OFS = "\t" }
+{ print $1, $2, $3, $4, $6 }
