@@ -338,7 +338,7 @@ run_check = case $(1) in \
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan global_place place cts global_route route final eco views picture checks signoff report congestion \
-  check_setup check_floorplan check_floorplan_case check_views ci clean paths four_state_netlist power_breakdown FORCE
+  check_setup check_floorplan check_floorplan_case check_views ci clean paths four_state_netlist power_breakdown spare_islands FORCE
 synth: $(RESULTS)/1_synth.odb
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -425,6 +425,13 @@ power_breakdown: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity
 	RUN=$(POWER_RUN) OUT=build/power/groups.tsv FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 1 -exit scripts/power_groups.tcl
 	python3 scripts/power_breakdown.py --run $(POWER_RUN) --table build/power/groups.tsv --out build/power/breakdown.txt
 	RUN=$(POWER_RUN) FLOW_HOME=$(FLOW_HOME) sh tests/power_breakdown_bad_input.sh
+
+# spare islands against the logic, and the clock tree that reaches only spares, on a sign-off run's layout
+spare_islands: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/layout/final.odb
+	@mkdir -p build/spares
+	RUN=$(POWER_RUN) OUT=build/spares openroad -no_init -no_splash -threads 1 -exit scripts/spare_islands.tcl
+	RUN=$(POWER_RUN) OUT=build/spares openroad -no_init -no_splash -threads 1 -exit scripts/spare_tree_cost.tcl
+	RUN=$(POWER_RUN) sh tests/spare_islands_bad_input.sh
 
 report: build/loss_processor.place_timing.txt
 
