@@ -433,6 +433,20 @@ spare_islands: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/layout/final.odb
 	RUN=$(POWER_RUN) OUT=build/spares openroad -no_init -no_splash -threads 1 -exit scripts/spare_tree_cost.tcl
 	RUN=$(POWER_RUN) sh tests/spare_islands_bad_input.sh
 
+# plans for the next base, each from the base's floorplan to the clock tree in build/trials, at two threads,
+# with the power estimated on the workload of the last sign-off run
+POWER_ACTIVITY := build/signoff/loss_processor_eco/activity/activity.tcl
+trial-%: $(RESULTS)/2_floorplan.odb $(POWER_ACTIVITY)
+	BASE_RESULTS=$(RESULTS) ACTIVITY=$(PROJECT)/$(POWER_ACTIVITY) sh scripts/run_trial.sh $*
+
+# activity what-ifs on the base's tree-stage database, with no netlist change
+whatif-%: $(RESULTS)/4_cts.odb $(POWER_ACTIVITY)
+	@mkdir -p build/trials
+	ODB=$< ACTIVITY=$(POWER_ACTIVITY) OVERRIDE=trials/$*/override.tcl OUT=build/trials/$* \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/power_estimate.tcl > build/trials/$*.log 2>&1 \
+	  || (tail -5 build/trials/$*.log; false)
+	cat build/trials/$*/summary.txt
+
 report: build/loss_processor.place_timing.txt
 
 paths: $(PATH_REPORTS)

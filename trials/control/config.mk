@@ -1,0 +1,1 @@
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../flow/config.mk)
