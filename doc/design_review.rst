@@ -5,7 +5,10 @@ The loss processor's plan was reviewed before design work by working concrete
 cases through it, and the specification was reviewed a second time in the
 same way. Rows R1 to R8 come from the first review, S1 to S6
 from the second, S7 and S8 from the pad channel's own model runs, and C1 to C7
-from the closure of the layout. Each fault is given with its failing case, the fix now in the
+from the closure of the layout. E1 to E9 come from the review of the spare and
+change plans of releases 1.2 and 1.3, and P1 to P8 from the power analysis
+of release 1.3 (*Workload power of release 1.3*), whose fixes are planned for
+release 2.0 and are covered so far by trial runs only. Each fault is given with its failing case, the fix now in the
 specification (*Loss processor specification* and *Loss processor
 interface*), and the bench run or sign-off check that covers it. Severity is
 high where normal operation gives wrong or lost results, and medium where a
@@ -348,3 +351,71 @@ them.
      - low
      - None in release 1.3. A later repair step could resize a used spare.
      - not covered
+   * - P1
+     - The 201 unused spare flip-flops sit on leaves of their own across the
+       core. Their clock pins take 1.04 mW and the tree that reaches only
+       them 2.12 mW (71 buffers, 55 dummy loads), 6.8% of the workload's
+       50.68 mW.
+     - medium
+     - The plan of release 2.0 takes the spare flip-flops off the tree, with
+       their clock tied low (*Release 2.0 plan*).
+     - ``make spare_islands`` on signoff-10, trial ``spare_flops_unclocked``
+       (-4.30 mW at the tree stage)
+   * - P2
+     - Islands lie in die regions that hold little logic: 10 have no logic
+       cell within 75 um and one none within 150 um, though every island has
+       a port, scan or repair buffer within 188 um. Four are the nearest
+       island of no logic cell.
+     - low
+     - Dropping the islands that serve no logic cell saves no measurable
+       power. Release 2.0 drops them for area only.
+     - ``make spare_islands`` on signoff-10, trials ``islands_with_logic``
+       and ``islands_serving_logic``
+   * - P3
+     - The tree builder makes every leaf and branch a ``sg13g2_buf_16``,
+       leaves ungated clusters at 4.9 sinks on average where 8 are allowed,
+       and adds 330 dummy loads. The tree takes 16.1 mW, a third of the
+       block, most of it in the buffers' own internal power.
+     - medium
+     - Release 2.0 builds the tree with ``sg13g2_buf_8`` clusters and top
+       tree, a 100 um cluster diameter and no dummy loads.
+     - trials ``clock_light_tree`` (-8.16 mW, skew 0.463 ns) and
+       ``clock_small_leaves`` (skew 0.645 ns, rejected)
+   * - P4
+     - Spare flip-flops behind a spare clock gate that is a sink of the tree
+       make the tree builder balance 103 gates: 880 delay buffers, 14.8 mW
+       more, and the gated flip-flops 2 ns late once a gate opens.
+     - high
+     - Spare clock gates are not used in release 2.0.
+     - trials ``spare_flops_gated`` and ``spare_flops_gated_leaf``
+   * - P5
+     - Registers that change once a turn or on a rare event (the upper bits
+       of the permit sums, the tracked-list taps and products, event
+       counters) are clocked every cycle. The slot tagger and the permit unit
+       have no clock gate at all.
+     - low
+     - Release 2.0 gates them on enables that the RTL already forms.
+     - what-if ``idle_register_gating`` (-2.88 mW)
+   * - P6
+     - The three speculative tail multipliers of each pad compute every
+       cycle, and their product is used in 28% of the workload's cycles.
+     - low
+     - Release 2.0 loads their operand into a register only when a product
+       can be used.
+     - what-if ``multiplier_isolation`` (-0.93 mW)
+   * - P7
+     - An idle macro keeps ``A_REN`` high, which costs 0.35 pJ a cycle. The
+       timer weighs a macro's enable states as independent and books its
+       clock power about 1.4 mW low on the workload.
+     - low
+     - Release 2.0 drives ``A_REN`` with the enable. The power figures say
+       that they are estimates.
+     - what-if ``memory_read_enable`` (0.29 mW from the macro's states)
+   * - P8
+     - On the final netlist ``scan_out[4]`` is unknown after reset, because
+       chain 4 ends on ``u_register_port.access_addr[11]``, which has no
+       reset.
+     - medium
+     - The stitcher of release 2.0 ends every chain on a register with an
+       asynchronous reset (``u_register_port.reset_done`` for chain 4).
+     - ``make four_state_netlist`` (fails on release 1.3)

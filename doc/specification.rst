@@ -1225,3 +1225,172 @@ The front-end report gives, for each of the 40 ``adc_sample`` and 32
 ``dac_baseline`` bits at the slow and the fast corner, the budget, the
 arrival, the clock latency at the register and the slack of the setup and the
 hold check, and every slack must be zero or positive.
+
+Release 2.0 plan
+----------------
+
+Release 2.0 is the next base. It takes the pad mask into the RTL with its
+function unchanged, lowers the workload power by the measures that the
+analysis of release 1.3 supports (*Workload power of release 1.3*), redesigns
+the spare cells around that analysis, and orders the scan chains so that every
+``scan_out`` is known after reset. The outline, the pins, the supply grid, the
+trunk rule and every budget of release 1.3 stay as they are.
+
+Pad mask in the RTL
+~~~~~~~~~~~~~~~~~~~
+
+``PERMIT_PAD_MASK`` keeps its address, reset value and timing (*Pad mask*).
+The four modules that release 1.3 changes by its patch (the package, the
+register file, the permit unit and the top) become the base RTL, with the
+mask as a plain enabled register on ``core_clk`` and its decode on the
+register file's gated decode clock. The netlist is then synthesized from the
+RTL that the testbench runs, so the test-mode difference of the spare decode
+flop in release 1.3 goes away. The RTL hashes are taken again at the freeze
+of release 2.0, and the change's patch and its own sign-off configuration are
+retired.
+
+Power
+~~~~~
+
+The workload of the testbench (``+test=workload``) drew 50.68 mW in release
+1.3 (signoff-10), 54% of it in the clock network. Each measure below was judged
+by a trial to the clock tree, or by an activity what-if on the base's
+tree-stage database, against the base at the same stage (51.39 mW in that
+estimate). The layout measures were also built together in trial
+``plan_2_0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - change
+     - saving (mW)
+     - cost
+   * - lighter clock tree
+     - the tree builder gets ``-sink_clustering_buffer sg13g2_buf_8
+       -sink_clustering_max_diameter 100 -tree_buf sg13g2_buf_8
+       -dont_use_dummy_load``
+     - 8.2
+     - insertion delay +39 ps, skew -55 ps at the tree stage
+   * - spare flip-flops off the tree
+     - clock pin tied low (see *Spare cells of release 2.0*)
+     - 4.3 alone, 2.4 more with the lighter tree (10.5 for both)
+     - a change clocks a used flip-flop in metal
+   * - clock gates on rarely updated registers
+     - ``clock_gate`` on the enables that the RTL already forms: the upper
+       bits of the permit sums and their open turn, the tracked-list taps
+       and products, the tail products, the event counters, the set
+       control's frame registers and the tag stages' turn positions
+     - 2.7 net
+     - 26 gates and 8 flip-flops, about 1,600 um²
+   * - operand register of the speculative tail multipliers
+     - the residual is loaded into a 12-bit register of each pad only when
+       a product can be used (no peak and a sample over the hit threshold)
+     - 0.7 net
+     - 13 flip-flops a pad, about 3,500 um² in all
+   * - read enable of an idle macro
+     - ``A_REN`` driven by the enable and not the write, in ``bank_sram``
+     - 0.3
+     - 8 ``sg13g2_nor2b_1`` in place of inverters
+
+Trial ``plan_2_0`` gives 40.85 mW at the tree stage for the two layout
+measures together, and 37.04 mW with the what-ifs of the clock gates and the
+operand register on top. With the read enable, the estimate's 1.4% over
+sign-off on the base, and about 0.4 mW for the new gates, registers and the
+mask, the plan expects 36.6 mW on the workload, 28% below release 1.3. The
+plan holds 40 mW as its limit, a margin of 3.4 mW (9%) for what the tree
+stage cannot show: the routed tree, the timing repair of the new enables, and
+the gates' own trees. The measures left out are spare clock gates (a gate that
+is a sink of the tree is balanced by the tree builder, which added 880 delay
+buffers and 14.8 mW in trial ``spare_flops_gated``), and macro enables beyond
+the read enable, since a macro is already enabled only in the cycles that
+access it.
+
+The clock gates must keep the gate's enable timing at the slow corner. The
+tracked-list enable has 1.09 ns of slack in release 1.3 and is the tightest.
+The operand register adds no logic in front of the multipliers, whose path is
+the worst in the pad channel, and its enable path keeps about 2 ns. The new
+registers follow the reset rules of their unit, and the operand register,
+which holds data qualified by ``peak``, has none.
+
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The islands keep their content and the 150 um grid, and the grid points that
+serve no logic are dropped: after global placement, an island that is the
+nearest island of no logic cell is removed with its cells and tie nets. On
+the base placement that removes five islands (c00_r00, c03_r00, c09_r09,
+c12_r00 and c15_r00), 98 remain, and the farthest standard cell is 179.5 um
+from a spare flip-flop and 157.4 um from a spare gate (trial ``plan_2_0``),
+under the 220 um limit. The power saved is too small to measure, so the rule
+serves area and keeps no island in a region that no change can use.
+
+The spare flip-flops are not clocked. Their clock pin is tied low through a
+tie cell of the island, like their other inputs, and they stay out of the
+tree and the chains. On the leaves, the 196 spare flip-flops and the leaves
+that reach only them cost about 3.4 mW of a workload that may never need
+them. The alternatives cost more. A spare clock gate that is a sink of the
+tree is balanced by the tree builder and costs 14.8 mW, and spare gates put
+on the leaves after the tree save 0.9 mW but move a used flip-flop 0.21 ns
+past the latest sink, which breaks the skew limit.
+
+A change that uses a spare flip-flop connects its clock in metal to a leaf
+net of ``core_clk`` that drives fewer than eight loads. In the lighter tree
+the ungated leaves carry 6.5 sinks on average and about one in three has a
+free load. The spare check of release 2.0 must therefore measure, for every
+island, the distance to the nearest such leaf buffer, and the island's
+``sg13g2_buf_8`` serves as a new leaf where none is near. The change adds a
+sink to the tree, so its configuration lists the used flip-flops under the
+``[frozen]`` table's exceptions for the clock tree, and its own sign-off
+judges the skew, the clock slew and hold with them.
+
+Scan chains
+~~~~~~~~~~~
+
+Every chain ends on a register with an asynchronous reset, so that every
+``scan_out`` is known after reset in functional mode. In release 1.3 chain 4
+ends on ``u_register_port.access_addr[11]``, which has no reset, and the
+four-state reset check on the final netlist fails on ``scan_out[4]``. After
+ordering by location and after the rule for synchronizer stages, the stitcher
+moves to the end of such a chain the reset register of the chain's last clock
+segment whose move adds the least wire, which keeps the chain's clock order
+and needs no second lockup latch. On release 1.3 that is
+``u_register_port.reset_done`` for chain 4, which shortens the chain's wire
+by 41 um and keeps its length of 631 cells. The four-state reset check then
+runs on the final netlist in ``make checks``.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.3
+     - release 2.0 plan
+   * - outline
+     - 2,368.32 × 1,493.10 um
+     - unchanged
+   * - utilization at the floorplan
+     - 51.9%
+     - 52.1% with the mask, gates and registers (about 5,600 um²)
+   * - clock trunks on Metal4 and Metal5 at double width and spacing
+     - 652 trunk nets
+     - 653 trunk nets in trial ``clock_light_tree``, to be judged on the
+       routed build
+   * - insertion delay, limit 2.7 ns
+     - 2.088 ns
+     - 2.154 ns at the tree stage in trial ``plan_2_0``, as in the base at
+       that stage
+   * - skew, limit 0.6 ns
+     - 0.470 ns
+     - 0.498 ns at the tree stage (base 0.518 ns at that stage)
+   * - port budgets
+     - all met, DAC outputs +0.270 ns at the worst
+     - unchanged: the early branches, the port registers and their
+       placement stay as they are, and the front-end branch arrives at
+       1.869 ns at the tree stage in trial ``clock_light_tree`` (base
+       1.868 ns)
+   * - workload power
+     - 50.68 mW
+     - 36.6 mW expected, 40 mW limit

@@ -109,7 +109,16 @@ if { [llength $clock_rc] != 1 } {
   fail "no single clock wire setting in flow/clock_prepare.tcl"
 }
 eval [lindex $clock_rc 0]
-estimate_parasitics -placement
+if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
+  if { ![file isfile $::env(SPEF)] } {
+    fail "no SPEF file $::env(SPEF)"
+  }
+  read_spef $::env(SPEF)
+  set parasitics "from $::env(SPEF)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
 
 # The clocks are removed once the clock nets have their wire, because the timer gives every pin
 # of a clock network the full clock rate over any annotation, so gated or tied branches would
@@ -497,7 +506,7 @@ puts $summary "database [file normalize $::env(ODB)]"
 puts $summary "activity [file normalize $::env(ACTIVITY)]"
 puts $summary "override [expr {$override eq "" ? "none" : [file normalize $override]}]"
 puts $summary "libraries $libraries"
-puts $summary "parasitics estimated from placement"
+puts $summary "parasitics $parasitics"
 foreach part {total internal switching leakage} {
   puts $summary [format "%s %.6e W" $part [dict get $totals $part]]
 }

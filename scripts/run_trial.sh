@@ -1,7 +1,7 @@
 #!/bin/sh
 set -eu
 
-name=${1:?usage: scripts/run_trial.sh NAME [figures]}
+name=${1:?usage: scripts/run_trial.sh NAME [figures|route]}
 stage=${2:-flow}
 project=$(cd "$(dirname "$0")/.." && pwd)
 trial=$project/trials/$name
@@ -20,7 +20,7 @@ fail() {
 [ -f "$trial/config.mk" ] || fail "no trials/$name/config.mk"
 [ -f "$base/2_floorplan.odb" ] || fail "no 2_floorplan.odb in $base"
 [ -f "$activity" ] || fail "no activity file $activity"
-case $stage in flow|figures) ;; *) fail "unknown stage $stage (flow or figures)" ;; esac
+case $stage in flow|figures|route) ;; *) fail "unknown stage $stage (flow, figures or route)" ;; esac
 
 # trial flows run on a fixed thread count, on fixed cores when TRIAL_CPUS is given
 pin=""
@@ -58,6 +58,41 @@ if [ "$stage" = flow ]; then
   orfs do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
   orfs do-4_1_cts do-4_cts
   echo $(( $(date +%s) - start )) > "$work/flow_seconds"
+fi
+
+# routing of a trial that the tree stage could not judge, on four threads
+if [ "$stage" = route ]; then
+  [ -f "$results/4_cts.odb" ] || fail "no 4_cts.odb in $results"
+  threads=4
+  reports=$work/reports/ihp-sg13g2/loss_processor/base
+  mkdir -p "$reports"
+  orfs() {
+    $pin make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$trial/config.mk" WORK_HOME="$work" \
+      NUM_CORES=$threads TRACKED_PULSES=2 SDC_FILE="$work/loss_processor.sdc" \
+      VERILOG_FILES="$(python3 "$project/scripts/rtl_files.py" "$project")" \
+      OPENROAD_EXE="$(command -v openroad)" OPENSTA_EXE="$(command -v sta)" YOSYS_EXE="$(command -v yosys)" "$@"
+  }
+  start=$(date +%s)
+  orfs do-5_1_grt
+  PROJECT_FLOW_DIR=$project/flow GRT_ODB=$results/5_1_grt.odb TRUNK_ODB=$results/5_1_trunks.odb \
+    TRUNK_DRC=$reports/5_1_trunks_drc.rpt $pin openroad -no_init -threads $threads -exit "$project/flow/route_trunks.tcl" \
+    > "$logs/5_1_trunks.log" 2>&1 || { tail -5 "$logs/5_1_trunks.log"; fail "trunk route failed"; }
+  TRUNK_ODB=$results/5_1_trunks.odb orfs do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+  orfs do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+  echo $(( $(date +%s) - start )) > "$work/route_seconds"
+
+  # power on the flow's extraction, and the project's clock checks on the routed trial
+  ODB=$results/6_final.odb SPEF=$results/6_final.spef ACTIVITY=$activity OUT=$work/power_routed \
+    openroad -no_init -threads 1 -exit "$project/scripts/power_estimate.tcl" > "$work/power_routed.log" 2>&1 \
+    || { tail -5 "$work/power_routed.log"; fail "power estimate failed"; }
+  status=0
+  for check in check_clock_tree check_clock_slew check_trunk_rule; do
+    FLOW_HOME=$FLOW_HOME NUM_CORES=$threads CHECK_ODB=$results/6_final.odb SPEF=$results/6_final.spef \
+      openroad -no_init -threads $threads -exit "$project/scripts/$check.tcl" > "$work/$check.log" 2>&1 || status=1
+    tail -3 "$work/$check.log"
+  done
+  grep '^total\|^group' "$work/power_routed/summary.txt"
+  exit $status
 fi
 
 [ -f "$results/4_cts.odb" ] || fail "no 4_cts.odb in $results"
