@@ -250,12 +250,12 @@ and 1,361.34, which gives 155 feed points a net. The chip's straps must be at
 least that dense. Wider spacing moves the feed points apart and raises the
 block's share of the drop, which must then be analysed again.
 
-With those feed points and the workload's power of 46.76 mW, sign-off read a
-worst static drop of 2.45 mV (signoff-7 on route-10), which is 0.20% of the
-1.2 V typical supply. The specification's limit of 2% per rail covers the whole path from
+With those feed points and the workload's power of 50.68 mW, sign-off read a
+worst static drop of 2.31 mV (signoff-10 on eco-2, release 1.3), which is
+0.19% of the 1.2 V typical supply. The specification's limit of 2% per rail covers the whole path from
 the chip's supply pads to the block's cells, because the drops of the levels
 add. The chip's pads, package and TopMetal2 grid may therefore drop at most
-the remaining 1.79% (21.5 mV) up to the feed points.
+the remaining 1.81% (21.7 mV) up to the feed points.
 
 The chip's TopMetal2 lines must keep rule TM2.bR of the SG13G2 layout rules
 (section 5.25, TopMetal2). Two TopMetal2 lines of which at least one is wider
@@ -264,7 +264,7 @@ least 5.0 um apart, in straps and rings alike. Straps across the block run
 side by side for its full width, and every neighbouring pair with a strap
 wider than 5.0 um is held to 5.0 um. The kit's DRC deck checks the rule among
 its recommended rules, which a chip DRC run must keep enabled. The block
-draws nothing on TopMetal2 (the project's own TopMetal2 check on route-10 finds
+draws nothing on TopMetal2 (the project's own TopMetal2 check on eco-2 finds
 no shape in any TopMetal2 datatype), and all of TopMetal2 over the outline is
 the chip's.
 
@@ -282,8 +282,10 @@ root buffer (``reg_clk_root_buffer``) and reaches the 78 registers of the
 ``reg_clk`` domain. It is asynchronous to ``core_clk``, and the chip does not
 balance the two.
 
-The project's own clock check on route-10 gave the figures below, at the slow
-corner with the late derate and extracted parasitics.
+The project's own clock check on eco-2 (release 1.3, built from an empty
+folder) gave the figures below, at the slow corner with the late derate and
+extracted parasitics. The registers include the 206 spare flip-flops, five of
+which the change uses.
 
 .. list-table::
    :header-rows: 1
@@ -292,23 +294,26 @@ corner with the late derate and extracted parasitics.
      - count
      - insertion delay (ns)
    * - registers
-     - 4,885
-     - 1.632 to 2.069, mean 1.916
+     - 5,091
+     - 1.618 to 2.088, mean 1.928
    * - front-end registers
      - 72
-     - 1.818 to 1.825
+     - 1.808 to 1.819
    * - SRAM clock pins
      - 8
-     - 1.642 to 1.758
+     - 1.650 to 1.761
    * - all sinks
-     - 4,965
-     - 1.632 to 2.069, mean 1.915, skew 0.436
+     - 5,171
+     - 1.618 to 2.088, mean 1.926, skew 0.470
+   * - clock gates (inputs of gated branches, not sinks)
+     - 152
+     - 0.922 to 1.542, mean 1.391
 
 When the chip balances its own ``core_clk`` tree, the block's pin is a sink
-with about 1.92 ns of internal insertion delay (2.069 ns at most). The delays
+with about 1.93 ns of internal insertion delay (2.088 ns at most). The delays
 of the machine-timing, protection and readout ports count from the mean
 arrival at the block's registers. Their budgets in the interface description
-therefore hold for a chip register clocked about 1.92 ns after the block's
+therefore hold for a chip register clocked about 1.93 ns after the block's
 pin, and a chip register clocked earlier or later shifts them by the
 difference. The front-end delays count from the pin itself.
 The chip only has to keep the clock of the ADC and DAC latches aligned with
@@ -325,8 +330,9 @@ pin, with 0.25 ns of setup and 0.05 ns of hold uncertainty. The block keeps
 its output buffer. The ADC data may change at the clock edge at the pin,
 because the input paths are padded to hold at the fast corner.
 
-The figures are from the front-end report of route-10, which lists every bit,
-with extracted parasitics and the grade's derates.
+The figures are from the front-end report of eco-2 (release 1.3, built from
+an empty folder), which lists every bit, with extracted parasitics and the
+grade's derates.
 
 .. list-table::
    :header-rows: 1
@@ -335,24 +341,24 @@ with extracted parasitics and the grade's derates.
      - slow corner
      - fast corner
    * - ``adc_sample`` setup slack, worst
-     - +1.019 ns (``adc_sample[27]``)
-     - +2.108 ns
+     - +1.018 ns (``adc_sample[38]``)
+     - +2.105 ns
    * - ``adc_sample`` hold slack, worst
-     - +0.635 ns
-     - +0.263 ns (``adc_sample[20]`` and ``[21]``)
+     - +0.639 ns
+     - +0.265 ns (``adc_sample[18]``)
    * - ``dac_baseline`` setup slack, worst
-     - +0.254 ns (``dac_baseline[29]``)
-     - +1.682 ns
+     - +0.270 ns (``dac_baseline[23]``)
+     - +1.686 ns
    * - ``dac_baseline`` hold slack, worst
-     - +1.978 ns
-     - +0.836 ns (``dac_baseline[14]``)
+     - +1.974 ns
+     - +0.834 ns (``dac_baseline[22]``)
    * - ``dac_baseline`` change after the clock edge at the pin
-     - 2.429 ns, latest
-     - 0.886 ns, earliest
+     - 2.413 ns, latest
+     - 0.884 ns, earliest
 
-A DAC code is therefore stable at the pins from 2.429 ns after an edge at the
-pin until at least 0.886 ns after the next one. The block's worst functional
-setup path is also that of a DAC bit, at +0.222 ns in signoff-7, which takes
+A DAC code is therefore stable at the pins from 2.413 ns after an edge at the
+pin until at least 0.884 ns after the next one. The block's worst functional
+setup path is also that of a DAC bit, at +0.245 ns in signoff-10, which takes
 12% more wire capacitance at the slow corner than the flow's extraction.
 
 Resets
@@ -487,9 +493,10 @@ The fill step places the kit's decap cells (``sg13g2_decap_8`` and
 rest. They are thin-oxide MOS capacitors between ``VDD`` and ``VSS``. The kit
 gives no capacitance for them, so they were simulated from their netlists with
 the typical MOS models at 1.2 V and 27 °C, which gives 35.5 fF for
-``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4``. The release layout,
-route-10, holds 90,992 and 9,418 of them, about 3.4 nF, at a leakage of about
-76 uW at the typical corner. Placed after routing, they broke no
+``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4``. The layout of
+release 1.3 (eco-2) holds 87,700 and 9,048 of them, about 3.3 nF, at a
+leakage of about 73 uW at the typical corner. The spare islands took the
+room of about 3,700 of route-10's. Placed after routing, they broke no
 Metal1 rule of the kit on route-4, where the closest approach was 0.235 um
 beside ``sg13g2_and2_1`` (M1.b asks for 0.18 um). The chip adds its own
 decoupling outside the block.
@@ -560,7 +567,7 @@ What the chip provides
    * - supply grid
      - TopMetal2 straps of each net at most 300 um apart over the block, with
        TopVia2 at every crossing of their own net, the rings, and the pads and
-       package within the remaining 1.79% of drop, all keeping TM2.bR
+       package within the remaining 1.81% of drop, all keeping TM2.bR
    * - TopMetal2 fill
      - fill and density over the outline, where the block draws nothing
    * - ``core_clk``

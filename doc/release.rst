@@ -56,12 +56,39 @@ where make reran only the change's stages. The run record *Release build
        runner's expected figure for the planted fast hold offset was widened
        to 95 to 105 ps (it read 99.8 ps)
 
+A clean clone of commit 57f5b4e later built release 1.3 again from an empty
+build folder by ``make signoff NUM_CORES=12`` (runs route-12 and eco-2, 1 h
+50 min). Its databases, netlists and parasitics are equal to route-11's and
+eco-1's, and its GDS equals eco-1's apart from timestamps. The run record
+*Release 1.3 from an empty folder* gives the stages and their times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - verdict
+   * - signoff-10
+     - ``signoff run signoff/loss_processor_eco.toml -j 12``, from
+       ``make signoff``
+     - SIGNOFF PASS, 32 checks passed, ``record`` among them (all 20
+       recorded figures within tolerance); of 102 figures, all but the RTL
+       simulation's run time equal to release-4's; lock and levels with
+       nothing to judge
+   * - release-5
+     - ``signoff run signoff/loss_processor_eco.toml --release -j 10``, from
+       commit 57f5b4e on the same build
+     - SIGNOFF PASS with 33 checks passed (lock, frozen, rebuilt, goals, faults 12 of 12 and record 20 of 20 among them; levels with nothing to judge)
+   * - own checks and view checks
+     - ``make checks`` and ``make check_views`` in ``make signoff``
+     - pass, with the figures of eco-1
+
+The power of release 1.3 on the workload is broken down by group in the run
+record *Workload power of release 1.3*, and the specification's *Release 2.0
+plan* takes from it the measures for the next base.
+
 Open items of release 1.3:
 
-- A build of the base and the change from an empty build folder was not
-  run for release 1.3. The change's stages ran in release 1.2's clean build,
-  whose base stages make left alone because their inputs are unchanged in
-  content.
 - ``equiv`` and ``rtl`` compare the change in functional mode only. In test
   mode the RTL's ``offset_select[13]`` follows the gated decode clock,
   which passes every edge, while the spare holds its value through a
@@ -70,9 +97,13 @@ Open items of release 1.3:
 - After the change the farthest standard cell lies 219.0 um from an unused
   spare flip-flop, against the limit of 220 um, so a further change near
   ``_141921_`` has few spare flip-flops left close by.
-- The integration notes give route-10's figures where the spare cells and
-  the change moved them only slightly (clock arrivals, front-end slack,
-  decap count), and name eco-1 where the change moved them (chain lengths).
+- The integration notes give eco-2's clock arrivals, front-end slack, drop
+  and decap count, and still give route-10's placement of the pad channels
+  and its input driver delays, which the spare cells moved only slightly.
+- The change's own chain report (``3_3_scan_chains.rpt`` of the change) keeps
+  the base's scan-enable line, five loads short. The checks now read the
+  report that ``scripts/scan_chain_report.tcl`` writes from the final
+  database (5,040 scan-enable loads on eco-1).
 - Four-state reset fails on the final netlist of route-11 and of eco-1
   alike (``make four_state_netlist``, 15 checks of ``scan_out[4]`` unknown
   after reset), since chain 4 ends on ``access_addr[11]``, a held register of

@@ -226,3 +226,49 @@ planted faults of its table instead.
      - each corner's Liberty model as one cell in a wrapper against the
        routed block flat in the same wrapper, port by port
 
+   * - ``scripts/scan_chain_report.tcl``
+     - each chain traced from ``scan_in`` to ``scan_out`` on the final
+       database, and the scan-enable and test-enable trees counted there; it
+       writes the report that scan flush reads
+       (``tests/scan_chain_report_bad_input.sh``, in CI on the global
+       placement)
+
+Power analysis
+--------------
+
+The power figures of sign-off are broken down and the next base's measures
+are judged by scripts of their own, which measure and check nothing that
+sign-off judges. Each refuses a bad input under ``tests/cases`` by its own
+runner, since a line it cannot read or an instance it cannot place would
+otherwise read as a zero. They need a routed build and a sign-off run, so
+they run outside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - does
+     - bad inputs
+   * - ``scripts/power_groups.tcl``, ``scripts/power_breakdown.py``
+     - power of a sign-off run by group and unit, clock wire by layer,
+       clock gating, groups adding up to the run's total
+     - ``tests/power_breakdown_bad_input.sh`` (ten cases)
+   * - ``scripts/spare_islands.tcl``, ``scripts/spare_tree_cost.tcl``
+     - spare islands against the logic, the tree that reaches only spares,
+       skew and clock slew with and without them
+     - ``tests/spare_islands_bad_input.sh`` (seven cases)
+   * - ``scripts/power_estimate.tcl``
+     - power of a database at the tree stage or later, on the workload's
+       activity, for trials and what-ifs
+     - ``tests/power_estimate_bad_input.sh`` (missing database, missing
+       SPEF, unparsed line, bad duty)
+   * - ``scripts/clock_topology.py``
+     - the clock tree by level, role and cell size with its power
+     - ``tests/clock_topology_bad_input.sh``
+   * - ``trials/*/override.tcl`` with ``scripts/power_override.tcl``
+     - activity what-ifs on the base's tree stage
+     - ``tests/power_whatif_bad_input.sh`` (misspelt pin, misspelt register)
+
+All six runners passed on the empty-folder build of release 1.3 (signoff-10
+on eco-2, and route-12's tree stage for the estimate and the what-ifs), each
+bad input failing for its stated reason.

@@ -175,4 +175,143 @@ cell area after it.
      - 0
      - 0.894 placed
      - :doc:`release-build-1.3`
-
+   * - route-12, eco-2, signoff-10, release-5
+     - 57f5b4e (built and judged)
+     - clean clone with an empty build folder: base and change to GDS, views, sign-off, own and view checks, then ``--release``
+     - +0.245
+     - 0
+     - +0.111 (func), +0.058 (shift)
+     - 0
+     - 0
+     - 0.894 placed
+     - :doc:`release-build-1.3-empty`
+   * - trial control
+     - 97a77c8
+     - clock tree, base configuration at 2 threads
+     - +0.149 (placement parasitics)
+     - not reported
+     - +0.150
+     - not routed
+     - not routed
+     - 0.887 placed
+     - :doc:`trial-control`
+   * - trial islands_with_logic
+     - 97a77c8
+     - clock tree, islands without logic within 220 um dropped (none)
+     - +0.149 (placement parasitics)
+     - not reported
+     - +0.150
+     - not routed
+     - not routed
+     - 0.887 placed
+     - :doc:`trial-islands_with_logic`
+   * - trial islands_serving_logic
+     - 97a77c8
+     - clock tree, islands that serve no logic cell dropped
+     - +0.195 (placement parasitics)
+     - not reported
+     - +0.150
+     - not routed
+     - not routed
+     - 0.885 placed
+     - :doc:`trial-islands_serving_logic`
+   * - trial spare_flops_unclocked
+     - 97a77c8
+     - clock tree, spare flip-flops with their clock tied low
+     - +0.079 (placement parasitics)
+     - not reported
+     - +0.148
+     - not routed
+     - not routed
+     - 0.880 placed
+     - :doc:`trial-spare_flops_unclocked`
+   * - trial islands_serving_unclocked
+     - 97a77c8
+     - clock tree, both of the above
+     - +0.194 (placement parasitics)
+     - not reported
+     - +0.146
+     - not routed
+     - not routed
+     - 0.878 placed
+     - :doc:`trial-islands_serving_unclocked`
+   * - trial spare_flops_gated
+     - 97a77c8
+     - clock tree, a spare clock gate per island as a tree sink
+     - +0.085 (placement parasitics)
+     - not reported
+     - +0.148
+     - not routed
+     - not routed
+     - 0.939 placed
+     - :doc:`trial-spare_flops_gated`
+   * - trial spare_flops_gated_leaf
+     - 97a77c8
+     - clock tree, spare clock gates put on the leaves after the tree
+     - +0.128 (placement parasitics)
+     - not reported
+     - +0.150
+     - not routed
+     - not routed
+     - 0.890 placed
+     - :doc:`trial-spare_flops_gated_leaf`
+   * - trial clock_small_leaves
+     - 97a77c8
+     - clock tree, ``sg13g2_buf_4`` leaves, 100 um clusters
+     - +0.014 (placement parasitics)
+     - not reported
+     - +0.148
+     - not routed
+     - not routed
+     - 0.869 placed
+     - :doc:`trial-clock_small_leaves`
+   * - trial clock_light_tree
+     - 97a77c8
+     - clock tree, ``sg13g2_buf_8`` clusters and top tree, no dummy loads; then routed
+     - +0.195 (placement parasitics)
+     - not reported
+     - +0.150
+     - not routed
+     - not routed
+     - 0.864 placed
+     - :doc:`trial-clock_light_tree`
+   * - trial plan_2_0
+     - 91b7de7
+     - clock tree, the layout measures of the release 2.0 plan together
+     - +0.194 (placement parasitics)
+     - not reported
+     - +0.150
+     - not routed
+     - not routed
+     - 0.861 placed
+     - :doc:`trial-plan_2_0`
+   * - what-if idle_register_gating
+     - 97a77c8
+     - activity what-if on the base's tree stage: clock gates on idle registers
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no netlist change
+     - :doc:`trial-idle_register_gating`
+   * - what-if multiplier_isolation
+     - 97a77c8
+     - activity what-if on the base's tree stage: operand register of the tail multipliers
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no netlist change
+     - :doc:`trial-multiplier_isolation`
+   * - what-if memory_read_enable
+     - 97a77c8
+     - activity what-if on the base's tree stage: read enable of idle macros
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no netlist change
+     - :doc:`trial-memory_read_enable`

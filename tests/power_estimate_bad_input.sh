@@ -60,6 +60,9 @@ fi
 run missing_odb "$scratch/missing.odb" "$activity"
 expect missing_odb "no ODB file"
 
+SPEF=$scratch/missing.spef run missing_spef "$odb" "$activity"
+expect missing_spef "no SPEF file"
+
 run unparsed "$odb" "$scratch/run/activity/unparsed.tcl"
 expect unparsed "unparsed line: set_power_activity -global"
 

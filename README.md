@@ -35,9 +35,12 @@ the base from the frozen RTL (flow variant `base`), then the change
 (`flow/eco_pad_mask.tcl` on the base's final database, variant `eco`), writes
 the views of the change and signs it off with `signoff/loss_processor_eco.toml`.
 `signoff/loss_processor.toml` is the base's configuration, which release 1.2
-was signed off with at its commit. Release 1.3's layout was built in release
-1.2's clean build folder, where make reran only the change's stages; a build
-of both from an empty folder was not run for release 1.3.
+was signed off with at its commit. Release 1.3's layout was first built in
+release 1.2's clean build folder, where make reran only the change's stages
+(eco-1). A clean clone of commit 57f5b4e then built both from an empty folder
+in 1 h 50 min at 12 threads (runs route-12 and eco-2): every database and
+netlist is equal to route-11's and eco-1's, every figure of signoff-10 equals
+release-4's, and the release run gave SIGNOFF PASS with 33 checks passed (release-5).
 
 The clock trunks are routed first, on their own, on Metal4 and Metal5, and
 held while the other nets are routed, and the change holds them again while
@@ -69,9 +72,31 @@ width, pin access and spacing.
 | permit latency | 14 cycles | 11 cycles, masked pads or not | signoff-9 (`+test=workload`, `+test=mask`) |
 | hits per slot, sustained | at least 4.0 | 4.0 | signoff-9 (`+test=workload`) |
 | DRC and LVS | clean, no waiver | DRC 0 markers, LVS clean | signoff-9 |
-| power on the workload | none | 50.7 mW (46.8 mW without spares in release 1.1) | signoff-9 |
+| power on the workload | none | 50.7 mW (46.8 mW without spares in release 1.1), 54% of it in the clock network and 3.4 mW in the spares | signoff-9, signoff-10 |
 | spare cells | near every unit | 103 islands; farthest standard cell 188.5 um from a spare flip-flop and 166.4 um from a spare gate in the base (route-11), 219.0 um and 166.4 um from an unused one after the change (limit 220 um) | own check on route-11 and eco-1 |
 | metal-only change | no cell added, removed, moved or resized; base layers, pins, outline, ports and clock tree kept | 0, 0, 0, 0; 70 nets rerouted; `frozen` passes | signoff-9 |
+
+## Power and the next base
+
+On the testbench's workload release 1.3 draws 50.68 mW (signoff-10, typical
+corner, an estimate since the SRAM model is typical only). The clock network
+takes 54% of it and the spare cells 3.4 mW, mostly the clock pins of the
+spare flip-flops and the leaves that reach only them (*Workload power of
+release 1.3* in runs/). Trials to the clock tree, each estimated by one
+method that is applied to the base at the same stage, judged the measures,
+and the specification's *Release 2.0 plan* takes those that they support: a
+lighter clock tree, spare flip-flops off the tree on islands that serve
+logic, clock gates on rarely updated registers, an operand register ahead of
+the speculative multipliers, the read enable of idle macros, the pad mask in
+the RTL and scan chains that end on reset registers. It expects 36.6 mW and
+holds 40 mW as its limit.
+
+| analysis | scripts | command |
+|---|---|---|
+| power by group of a sign-off run | `scripts/power_groups.tcl`, `scripts/power_breakdown.py` | `make power_breakdown` |
+| spare islands against the logic, and the tree that reaches only spares | `scripts/spare_islands.tcl`, `scripts/spare_tree_cost.tcl` | `make spare_islands` |
+| a trial to the clock tree (or routed) | `trials/NAME/`, `scripts/run_trial.sh` | `make trial-NAME` |
+| an activity what-if on the base's tree stage | `trials/NAME/override.tcl` | `make whatif-NAME` |
 
 ## Build and test
 
@@ -86,10 +111,10 @@ make paths         # the twenty worst setup and hold paths by mode and corner
 ```
 
 `make` alone does what `make signoff` does. Each flow step reruns when the
-content of its inputs changes. From an empty build folder the base took
-about 35 minutes to its GDS at 12 threads (route-11), the change about 25
-more on top of it (eco-1), and the sign-off command about 45 minutes. `make signoff` runs
-outside CI. The project needs these tools:
+content of its inputs changes. From an empty build folder at 12 threads
+(route-12 and eco-2) the base took 30 minutes to its final database, the
+change 23 more to its GDS, the views 14, the sign-off command 29, and the own
+checks and view checks 15. `make signoff` runs outside CI. The project needs these tools:
 
 - the `signoff` command, which signs the block off
 - OpenROAD-flow-scripts, with OpenROAD and OpenSTA
@@ -148,6 +173,7 @@ a reason from a report, a review or a failing test.
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `views/` | the committed LEF abstract and Liberty models |
+| `trials/` | configurations of the trial runs and what-ifs for the next base |
 | `tests/` | inputs that the own checks are tested with, and the planted faults |
 | `doc/` | specification, interface, integration notes, design review, verification, release notes |
 | `runs/` | table of runs and a record of each run that decided something |
