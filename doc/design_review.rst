@@ -379,7 +379,8 @@ them.
      - medium
      - Release 2.0 builds the tree with ``sg13g2_buf_8`` clusters and top
        tree, a 100 um cluster diameter and no dummy loads.
-     - trials ``clock_light_tree`` (-8.16 mW, skew 0.463 ns) and
+     - trials ``clock_light_tree`` (-8.16 mW at the tree stage, -8.12 mW
+       routed, routed skew 0.428 ns) and
        ``clock_small_leaves`` (skew 0.645 ns, rejected)
    * - P4
      - Spare flip-flops behind a spare clock gate that is a sink of the tree

@@ -1293,14 +1293,16 @@ estimate). The layout measures were also built together in trial
      - 0.3
      - 8 ``sg13g2_nor2b_1`` in place of inverters
 
-Trial ``plan_2_0`` gives 40.85 mW at the tree stage for the two layout
+The lighter tree was also routed, where it saved 8.12 mW and met the
+insertion delay (2.109 ns), the skew (0.428 ns), the clock slew and the trunk
+rule. Trial ``plan_2_0`` gives 40.85 mW at the tree stage for the two layout
 measures together, and 37.04 mW with the what-ifs of the clock gates and the
 operand register on top. With the read enable, the estimate's 1.4% over
 sign-off on the base, and about 0.4 mW for the new gates, registers and the
 mask, the plan expects 36.6 mW on the workload, 28% below release 1.3. The
-plan holds 40 mW as its limit, a margin of 3.4 mW (9%) for what the tree
-stage cannot show: the routed tree, the timing repair of the new enables, and
-the gates' own trees. The measures left out are spare clock gates (a gate that
+plan holds 40 mW as its limit, a margin of 3.4 mW (9%) for what the trials cannot show: the
+routed tree with the unclocked spares, the timing repair of the new enables,
+and the gates' own trees. The measures left out are spare clock gates (a gate that
 is a sink of the tree is balanced by the tree builder, which added 880 delay
 buffers and 14.8 mW in trial ``spare_flops_gated``), and macro enables beyond
 the read enable, since a macro is already enabled only in the cycles that
@@ -1376,8 +1378,8 @@ Targets
      - 52.1% with the mask, gates and registers (about 5,600 um²)
    * - clock trunks on Metal4 and Metal5 at double width and spacing
      - 652 trunk nets
-     - 653 trunk nets in trial ``clock_light_tree``, to be judged on the
-       routed build
+     - 653 trunk nets, passing on the routed build of trial
+       ``clock_light_tree``
    * - insertion delay, limit 2.7 ns
      - 2.088 ns
      - 2.154 ns at the tree stage in trial ``plan_2_0``, as in the base at

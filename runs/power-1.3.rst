@@ -216,8 +216,8 @@ signoff-10 activity, and gave the same figures.
      - ``buf_16`` everywhere, half-full leaves, dummy loads
      - trial ``clock_light_tree``
      - 8.16
-     - insertion +39 ps, skew -55 ps, setup +0.046 ns; routed figures in
-       *Trial clock_light_tree*
+     - routed: 8.12 mW saved, insertion 2.109 ns, skew 0.428 ns, slew and
+       trunk rule pass, fast hold 14 ps less (*Trial clock_light_tree*)
    * - spare flip-flops off the tree, clock tied low
      - 201 spare clock pins and their own leaves
      - trial ``spare_flops_unclocked``

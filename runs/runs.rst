@@ -267,12 +267,12 @@ cell area after it.
      - :doc:`trial-clock_small_leaves`
    * - trial clock_light_tree
      - 97a77c8
-     - clock tree, ``sg13g2_buf_8`` clusters and top tree, no dummy loads; then routed
-     - +0.195 (placement parasitics)
+     - routed: ``sg13g2_buf_8`` clusters and top tree, no dummy loads
+     - +0.195 at the tree stage, +0.272 routed
      - not reported
-     - +0.150
-     - not routed
-     - not routed
+     - +0.082 routed (fast)
+     - 0
+     - 0 router violations
      - 0.864 placed
      - :doc:`trial-clock_light_tree`
    * - trial plan_2_0

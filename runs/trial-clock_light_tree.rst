@@ -147,3 +147,57 @@ Metal2 and Metal3. Three parts stay as they were and are the next steps:
 the gated nets' trees are still buf_16, the 49 latency-balance buffers are
 still buf_16, and the builder's ``-delay_buffer_derate`` option, which could
 shorten that chain, had no effect in this build of the tree builder.
+
+Routed build
+------------
+
+The tree stage could not judge the trunk rule, the routed skew or the clock
+slew, so the trial was taken on to the final database by
+``scripts/run_trial.sh clock_light_tree route`` on 4 threads (43 minutes):
+global route, the trunk route, detailed route, fill and the final report, as
+the base flow runs them. The router ended with no violation. The base column
+is route-12, whose databases equal route-11's, measured the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, routed
+     - clock_light_tree
+     - base (route-12)
+   * - power, ``scripts/power_estimate.tcl`` on the flow's SPEF, mW
+     - 42.550 (-8.123)
+     - 50.673
+   * - clock tree, mW
+     - 11.896
+     - 19.989
+   * - insertion delay, skew (``check_clock_tree``), ns
+     - 2.109, 0.428
+     - 2.088, 0.470 (eco-2)
+   * - worst clock slew at a tree pin, slow / fast / typical, ns (``check_clock_slew``, limit 0.4)
+     - 0.253 / 0.196 / 0.215, pass
+     - 0.202 at the slow corner (eco-2)
+   * - worst register clock-pin slew at the typical corner, ns
+     - 0.092
+     - 0.090
+   * - trunk rule (``check_trunk_rule``)
+     - pass, 653 trunk nets
+     - pass, 652 trunk nets
+   * - worst func setup at the slow corner, ns (``scripts/report_paths.tcl``)
+     - +0.272 (``dac_baseline[23]``)
+     - +0.270 (``dac_baseline[23]``)
+   * - worst func hold at the fast corner, ns (same script)
+     - +0.082
+     - +0.096
+
+The routed saving, 8.12 mW, equals the tree stage's 8.16 mW within the
+estimate's error, and every clock target holds with the routed wire. The worst
+tree-pin slew rises by 51 ps, at the clock pin of a lane's write-stage clock
+gate, which a ``sg13g2_buf_8`` of the top tree now drives, and stays 0.15 ns
+under the limit. The fast hold falls by 14 ps on a scan path into a lane
+register and stays positive. The power on the flow's SPEF gives the base
+50.673 mW, equal to sign-off's 50.67 mW for route-11, so the figure is
+comparable with sign-off's. The sign-off command was not run on the trial,
+whose own configuration does not exist, so DRC, LVS, antennas and the drop
+are not judged here. The register clock-pin slew was read by a timer session
+at the typical corner on the flow's SPEF and is not one of the project's
+checks.
