@@ -103,7 +103,8 @@ Open items of release 1.3:
 - The change's own chain report (``3_3_scan_chains.rpt`` of the change) keeps
   the base's scan-enable line, five loads short. The checks now read the
   report that ``scripts/scan_chain_report.tcl`` writes from the final
-  database (5,040 scan-enable loads on eco-1).
+  database (5,040 scan-enable loads), and ``make checks`` passed with it on
+  eco-2 at commit c2ec4e6.
 - Four-state reset fails on the final netlist of route-11 and of eco-1
   alike (``make four_state_netlist``, 15 checks of ``scan_out[4]`` unknown
   after reset), since chain 4 ends on ``access_addr[11]``, a held register of

@@ -6,7 +6,7 @@ placement hook, after ``flow/place.tcl`` has built the islands, each of
 the 206 spare flip-flops has its ``CLK`` moved from ``core_clk`` to the
 tie-low net of its own island that has the fewest loads, so that no tie cell
 drives more than eight pins. The tree builder then sees 206 fewer sinks. The
-delta is ``trials/spare_flops_unclocked/delta.tcl`` (with the helpers in
+delta is ``trials/spare_flops_unclocked/delta.tcl`` (with the shared procedures in
 ``trials/spare_tie.tcl``). The run::
 
   scripts/run_trial.sh spare_flops_unclocked
