@@ -2,7 +2,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 TRACKED_PULSES ?= 2
 SDC ?= constraints/loss_processor_func.sdc
-SIGNOFF_CONFIG ?= signoff/loss_processor_eco.toml
+SIGNOFF_CONFIG ?= signoff/loss_processor.toml
 BASE_CONFIG := signoff/loss_processor.toml
 SIGNOFF_ARGS ?=
 .DEFAULT_GOAL := signoff
@@ -104,15 +104,6 @@ $(STAMPS)/picture: FORCE flow/layout_picture.py
 $(STAMPS)/paths: FORCE $(SDC_INPUTS) scripts/report_paths.tcl
 	$(write_stamp)
 
-# release 1.3: the permit pad mask, made in metal on the release 1.2 layout
-# The frozen RTL, testbench and design.json stay as they are. The change's sources are a copy
-# of them with eco/pad_mask.patch applied, and have their own sign-off configuration.
-ECO_SOURCE := build/eco/source
-ECO_CONFIG := signoff/loss_processor_eco.toml
-$(ECO_SOURCE)/design.json: eco/pad_mask.patch scripts/eco_source.sh design.json $(VERILOG_FILES) \
-    $(wildcard tb/*.sv)
-	sh scripts/eco_source.sh $(PROJECT)/$(ECO_SOURCE)
-
 # The memory's views give the output load limit as 6.4e-14 in a library that counts in
 # picofarads, which stops the resizer. Its tables end at 0.064 pF, so that is the limit.
 $(WORK)/views/%.lib: $(PLATFORM_DIR)/lib/%.lib
@@ -187,60 +178,7 @@ $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-# release 1.3: the change on the base's final database
-# The reference netlist is the synthesis of the change's sources. The change itself reads the
-# base's final database and its trunk route, routes the rewired nets incrementally with the
-# trunks held, and writes a fill stage of its own variant, from which the flow makes the final
-# database, netlist, parasitics and GDS.
-ECO_RESULTS := $(WORK)/results/ihp-sg13g2/loss_processor/eco
-ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/loss_processor/eco
-ECO_LOGS := $(WORK)/logs/ihp-sg13g2/loss_processor/eco
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
-  TRACKED_PULSES=$(TRACKED_PULSES) SDC_FILE=$(FLOW_SDC) \
-  VERILOG_FILES="$$(python3 scripts/rtl_files.py $(PROJECT) $(ECO_SOURCE)/design.json)" \
-  OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) \
-  YOSYS_EXE=$(shell command -v yosys)
-
-# The change's router runs on a fixed thread count, so that its wiring repeats from run to run.
-ECO_THREADS := 4
-
-$(STAMPS)/eco_synth: FORCE $(ECO_SOURCE)/design.json eco/pad_mask.patch $(SDC_INPUTS) flow/config.mk
-	$(write_stamp)
-
-$(STAMPS)/eco_pad_mask: FORCE flow/eco_pad_mask.tcl flow/detail_route.tcl flow/detail_route_post.tcl \
-    flow/wire_patches.tcl flow/clock_nets.tcl
-	$(write_stamp)
-
-$(ECO_RESULTS)/1_2_yosys.v: $(STAMPS)/eco_synth $(WORK)/parameters $(FLOW_SDC) $(SRAM_LIBS)
-	$(ECO_ORFS) do-yosys-canonicalize do-yosys
-
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/5_1_trunks.odb $(RESULTS)/5_route.sdc \
-    $(REPORTS)/3_3_scan_chains.rpt $(ECO_RESULTS)/1_2_yosys.v $(STAMPS)/eco_pad_mask
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(WORK)/eco_trunk
-	cp $(RESULTS)/5_1_trunks.odb $(WORK)/eco_trunk/5_1_trunks.odb
-	PROJECT_FLOW_DIR=$(PROJECT)/flow BASE_ODB=$< TRUNK_ODB=$(WORK)/eco_trunk/5_1_trunks.odb \
-	  BASE_SCAN_REPORT=$(REPORTS)/3_3_scan_chains.rpt ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
-	  MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
-	  SCAN_CHAINS=$(call setting,SCAN_CHAINS) \
-	  openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_pad_mask.tcl > $(ECO_LOGS)/6_1_eco.log 2>&1 \
-	  || (tail -5 $(ECO_LOGS)/6_1_eco.log; false)
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
-
-$(ECO_RESULTS)/spares_used.txt $(ECO_REPORTS)/3_3_scan_chains.rpt: $(ECO_RESULTS)/6_1_fill.odb
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) do-6_final.sdc do-6_report
-
-$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
-	$(ECO_ORFS) do-gds
-
-# The views, reports, pictures and checks below read the final layout of FINAL, which is the
-# change's since release 1.3. Release 1.2's own views and sign-off stand at its commit.
-FINAL := $(ECO_RESULTS)
+FINAL := $(RESULTS)
 
 # hand-off views
 $(VIEWS)/loss_processor.gds: $(FINAL)/6_final.gds
@@ -306,8 +244,6 @@ build/loss_processor.png: $(FINAL)/6_final.odb $(STAMPS)/picture
 	openroad -no_init -exit -python flow/layout_picture.py $< $@ 800
 
 # scan chains and enable trees counted on the final database
-# The change's own chain report keeps the base's enable lines, which miss the scan enables of
-# the spare flip-flops that it puts in chains, so the checks read this report instead.
 FINAL_REPORTS := $(WORK)/reports/ihp-sg13g2/loss_processor/$(notdir $(FINAL))
 FINAL_LOGS := $(WORK)/logs/ihp-sg13g2/loss_processor/$(notdir $(FINAL))
 FINAL_SCAN_REPORT := $(FINAL_REPORTS)/scan_chains_final.rpt
@@ -326,9 +262,7 @@ CHECK_SCRIPTS := scripts/check_clock_tree.tcl scripts/check_clock_slew.tcl scrip
   scripts/check_spares.tcl scripts/scan_flush.sh scripts/four_state_reset.sh scripts/check_tm2_spacing.py
 CHECK_ENV := FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) CHECK_ODB=$(FINAL)/6_final.odb \
   CHECK_GDS=$(FINAL)/6_final.gds SPEF=$(FINAL)/6_final.spef NETLIST=$(FINAL)/6_final.v \
-  SCAN_REPORT=$(FINAL_SCAN_REPORT) \
-  $(if $(filter $(ECO_RESULTS),$(FINAL)),SPARE_USED=$(ECO_RESULTS)/spares_used.txt \
-    FOUR_STATE_RTL=$(PROJECT)/$(ECO_SOURCE)/rtl)
+  SCAN_REPORT=$(FINAL_SCAN_REPORT)
 run_check = case $(1) in \
   *.tcl) openroad -no_init -threads $(NUM_CORES) -exit $(1) ;; \
   *.sh) sh $(1) ;; \
@@ -337,7 +271,7 @@ run_check = case $(1) in \
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan global_place place cts global_route route final eco views picture checks signoff report congestion \
+.PHONY: synth floorplan global_place place cts global_route route final views picture checks signoff report congestion \
   check_setup check_floorplan check_floorplan_case check_views ci clean paths four_state_netlist power_breakdown spare_islands FORCE
 synth: $(RESULTS)/1_synth.odb
 
@@ -356,13 +290,11 @@ route: $(RESULTS)/5_route.odb
 
 final: $(FINAL)/6_final.gds $(FINAL)/6_final.v $(FINAL)/6_final.spef
 
-eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef
-
 views: $(VIEW_FILES)
 
 picture: build/loss_processor.png
 
-checks: $(FINAL)/6_final.gds $(FINAL)/6_final.spef $(ECO_RESULTS)/spares_used.txt $(FINAL_SCAN_REPORT)
+checks: $(FINAL)/6_final.gds $(FINAL)/6_final.spef $(FINAL_SCAN_REPORT)
 	@mkdir -p build/checks
 	@failed=""; \
 	for check in $(CHECK_SCRIPTS); do \
@@ -419,7 +351,7 @@ four_state_netlist: $(FINAL)/6_final.v
 	FOUR_STATE_WORK=$(PROJECT)/build/four_state_netlist sh scripts/four_state_reset.sh $<
 
 # power by group of a sign-off run's final layout on the workload, then the breakdown against its bad inputs
-POWER_RUN ?= build/signoff/loss_processor_eco
+POWER_RUN ?= build/signoff/loss_processor
 power_breakdown: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl $(POWER_RUN)/layout/final.odb
 	@mkdir -p build/power
 	RUN=$(POWER_RUN) OUT=build/power/groups.tsv FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 1 -exit scripts/power_groups.tcl
@@ -435,7 +367,7 @@ spare_islands: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/layout/final.odb
 
 # plans for the next base, each from the base's floorplan to the clock tree in build/trials, at two threads,
 # with the power estimated on the workload of the last sign-off run
-POWER_ACTIVITY := build/signoff/loss_processor_eco/activity/activity.tcl
+POWER_ACTIVITY := build/signoff/loss_processor/activity/activity.tcl
 trial-%: $(RESULTS)/2_floorplan.odb $(POWER_ACTIVITY)
 	BASE_RESULTS=$(RESULTS) ACTIVITY=$(PROJECT)/$(POWER_ACTIVITY) sh scripts/run_trial.sh $*
 
@@ -480,9 +412,6 @@ ci:
 	cmp $(WORK)/grade.sdc constraints/grade.sdc
 	signoff run $(BASE_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/ci_function
 	sh tests/clock_gate_check.sh
-	$(MAKE) $(ECO_SOURCE)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci_eco_function
-	DESIGN_JSON=$(ECO_SOURCE)/design.json sh tests/clock_gate_check.sh
 	$(MAKE) global_place check_setup
 	signoff run $(BASE_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 	$(MAKE) check_floorplan check_floorplan_case

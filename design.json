@@ -73,7 +73,8 @@
       "+test=baseline +seed=8",
       "+test=permit +seed=9",
       "+test=markers +seed=10",
-      "+test=drain +seed=11"
+      "+test=drain +seed=11",
+      "+test=mask +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

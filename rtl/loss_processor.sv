@@ -50,6 +50,7 @@ module loss_processor
   logic [LIMIT_BITS-1:0]              inj_limit_turn;
   logic [LIMIT_BITS-1:0]              inj_limit_window;
   logic                               permit_rearm;
+  logic [PADS-1:0]                    permit_pad_mask;
 
   // pad channel outputs
   logic [PADS-1:0]                    hit_valid;
@@ -170,6 +171,7 @@ module loss_processor
     .gap_limit_window  (gap_limit_window),
     .inj_limit_turn    (inj_limit_turn),
     .inj_limit_window  (inj_limit_window),
+    .pad_mask          (permit_pad_mask),
     .rearm             (permit_rearm),
     .armed             (permit_armed),
     .beam_permit       (beam_permit),
@@ -245,6 +247,7 @@ module loss_processor
     .inj_limit_turn   (inj_limit_turn),
     .inj_limit_window (inj_limit_window),
     .permit_rearm     (permit_rearm),
+    .permit_pad_mask  (permit_pad_mask),
     .hit_valid        (hit_valid),
     .baseline         (baseline),
     .memories_ready   (memories_ready),

@@ -27,6 +27,7 @@ package loss_processor_pkg;
   localparam logic [11:0] REG_GAP_LIMIT_WINDOW = 12'h00A;
   localparam logic [11:0] REG_INJ_LIMIT_TURN = 12'h00B;
   localparam logic [11:0] REG_INJ_LIMIT_WINDOW = 12'h00C;
+  localparam logic [11:0] REG_PERMIT_PAD_MASK = 12'h00D;
   localparam logic [11:0] REG_MARKER_ERRORS = 12'h010;
   localparam logic [11:0] REG_OVERRUN_COUNT = 12'h011;
   localparam logic [11:0] REG_FRAME_NUMBER = 12'h012;

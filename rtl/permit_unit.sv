@@ -13,6 +13,7 @@ module permit_unit
   input  logic [LIMIT_BITS-1:0]     gap_limit_window,
   input  logic [LIMIT_BITS-1:0]     inj_limit_turn,
   input  logic [LIMIT_BITS-1:0]     inj_limit_window,
+  input  logic [PADS-1:0]           pad_mask,
   input  logic                      rearm,
   output logic                      armed,
   output logic                      beam_permit,
@@ -60,8 +61,8 @@ module permit_unit
       clear_window <= '0;
     end else begin
       for (int pad = 0; pad < PADS; pad++) begin
-        gap_hit[pad] <= tag_valid[pad] && tag_gap[pad];
-        inj_hit[pad] <= tag_valid[pad] && tag_inj[pad];
+        gap_hit[pad] <= tag_valid[pad] && tag_gap[pad] && !pad_mask[pad];
+        inj_hit[pad] <= tag_valid[pad] && tag_inj[pad] && !pad_mask[pad];
         turn_parity[pad] <= tag_turn[TURN_BITS*pad];
         window_parity[pad] <= tag_turn[TURN_BITS*pad + 8];
       end

@@ -23,6 +23,7 @@ module register_file
   output logic [LIMIT_BITS-1:0]          inj_limit_turn,
   output logic [LIMIT_BITS-1:0]          inj_limit_window,
   output logic                           permit_rearm,
+  output logic [PADS-1:0]                permit_pad_mask,
   input  logic [PADS-1:0]                hit_valid,
   input  logic [PADS*16-1:0]             baseline,
   input  logic                           memories_ready,
@@ -228,6 +229,17 @@ module register_file
     end
   end
 
+  // permit pad mask
+  // A plain enabled register on the free-running clock, since the change that added it was made
+  // in metal on spare flip-flops, which have no clock gate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      permit_pad_mask <= '0;
+    end else if (group_write[0][REG_PERMIT_PAD_MASK[4:0]]) begin
+      permit_pad_mask <= access_wdata[PADS-1:0];
+    end
+  end
+
   // pad configuration and hit counters
   for (genvar pad = 0; pad < PADS; pad++) begin : g_pad
     config_register #(
@@ -309,6 +321,7 @@ module register_file
     register_value[0][REG_GAP_LIMIT_WINDOW[4:0]] = 32'(gap_limit_window);
     register_value[0][REG_INJ_LIMIT_TURN[4:0]] = 32'(inj_limit_turn);
     register_value[0][REG_INJ_LIMIT_WINDOW[4:0]] = 32'(inj_limit_window);
+    register_value[0][REG_PERMIT_PAD_MASK[4:0]] = 32'(permit_pad_mask);
     register_value[0][REG_MARKER_ERRORS[4:0]] = 32'(marker_errors);
     register_value[0][REG_OVERRUN_COUNT[4:0]] = 32'(overrun_count);
     register_value[0][REG_FRAME_NUMBER[4:0]] = 32'(frame_number);

@@ -99,3 +99,12 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.58
 max = 1.62
+
+# workload power: the specification's limit for the next base, on the whole run of the
+# locked testbench's workload, as the release 1.3 figure was measured
+[power]
+workload = "test=workload,seed=1"
+
+[[goal]]
+figure = "power_mw"
+max = 40.0

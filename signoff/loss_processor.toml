@@ -66,10 +66,24 @@ what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register port is 32 bits wide and no writable register is wider than 24 bits, so the top eight write-data bits are read by nothing"
 
-# The committed views are those of the change (release 1.3), which loss_processor_eco.toml holds
-# equal to its build. The views of this base are release 1.2's, at its commit.
+# hand-off views committed from the release build
+[[rebuilt]]
+committed = "views/loss_processor.lef"
+built = "build/views/loss_processor.lef"
+
+[[rebuilt]]
+committed = "views/loss_processor_slow.lib"
+built = "build/views/loss_processor_slow.lib"
+
+[[rebuilt]]
+committed = "views/loss_processor_fast.lib"
+built = "build/views/loss_processor_fast.lib"
 
 # hazards of the design review, planted one at a time
+[[fault]]
+patch = "tests/faults/pad_mask_gap_only.patch"
+fails = "bench:run/test=mask*"
+
 [[fault]]
 patch = "tests/faults/lane_forward_dropped.patch"
 fails = "bench:run/test=resolver*"

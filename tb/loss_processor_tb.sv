@@ -818,6 +818,29 @@ module loss_processor_tb;
     end
   end
 
+  // PERMIT_PAD_MASK writes reach the model at the reg_clk edge that captures the request. The write is
+  // carried out at the fourth core edge after it (two synchronizer stages, decode, access), and the
+  // model sums the first hit that it masks two or three cycles after the capture.
+  bit mask_request_seen;
+  int mask_access_edge;
+
+  always @(posedge reg_clk) begin
+    if (reg_req !== 1'b1) begin
+      mask_request_seen = 0;
+    end else if (!mask_request_seen && reg_write === 1'b1 && reg_addr === REG_PERMIT_PAD_MASK &&
+                 reg_rst_n === 1'b1 && core_rst_n === 1'b1 && model != null) begin
+      mask_request_seen = 1;
+      if ($realtime - core_rise_ns < 0.1 || core_rise_ns + core_period_ns - $realtime < 0.1) begin
+        fail("PERMIT_PAD_MASK request captured next to a core_clk edge");
+      end
+      mask_access_edge = cycle + 4;
+      if (model.permit.schedule_mask(mask_access_edge, int'(reg_wdata[3:0]))) begin
+        fail($sformatf("PERMIT_PAD_MASK write at edge %0d reached the model after the hits that it masks",
+                       mask_access_edge));
+      end
+    end
+  end
+
   // register port monitors
   always @(reg_ack) begin
     if (reset_applied && reg_rst_n === 1'b1 && $realtime != reg_edge_ns && $realtime > 0) begin
@@ -1903,6 +1926,7 @@ module loss_processor_tb;
     expect_register(REG_GAP_LIMIT_WINDOW, 24'hFFFFFF);
     expect_register(REG_INJ_LIMIT_TURN, 24'hFFFFFF);
     expect_register(REG_INJ_LIMIT_WINDOW, 24'hFFFFFF);
+    expect_register(REG_PERMIT_PAD_MASK, 0);
     expect_register(REG_MARKER_ERRORS, 0);
     expect_register(REG_OVERRUN_COUNT, 0);
     expect_register(REG_FRAME_NUMBER, 0);
@@ -2296,6 +2320,260 @@ module loss_processor_tb;
     check_frame_counters();
   endtask
 
+  // the access edge of a write whose request is captured by the reg_clk edge reg_cycles after the next
+  // one, moved on by a reg_clk period while that edge lies within 0.5 ns of a core edge
+  task automatic plan_access(input int reg_cycles, output real capture_ns, output int access_edge);
+    real rise;
+    real period;
+    real span;
+    @(posedge core_clk);
+    rise = $realtime;
+    @(posedge core_clk);
+    period = $realtime - rise;
+    @(posedge reg_clk);
+    #(0.05);
+    capture_ns = reg_edge_ns + REG_PERIOD_NS * reg_cycles;
+    span = (capture_ns - core_rise_ns) / period;
+    while ((span - $floor(span)) * period < 0.5 || ($floor(span) + 1.0 - span) * period < 0.5) begin
+      capture_ns += REG_PERIOD_NS;
+      span = (capture_ns - core_rise_ns) / period;
+    end
+    access_edge = cycle + int'($floor(span)) + 4;
+  endtask
+
+  // the requester raises reg_req at the falling reg_clk edge before the capture
+  task automatic write_mask_at(input real capture_ns, input int access_edge, input int value);
+    #(capture_ns - REG_PERIOD_NS + 0.5 - $realtime);
+    write_register(REG_PERMIT_PAD_MASK, value);
+    if (mask_access_edge != access_edge) begin
+      fail($sformatf("PERMIT_PAD_MASK write carried out at edge %0d, planned for %0d", mask_access_edge,
+                     access_edge));
+    end
+  endtask
+
+  // every mask write of the mask run is placed away from core edges, so that its access edge is known
+  task automatic write_mask(input int value);
+    real capture_ns;
+    int access_edge;
+    plan_access(1, capture_ns, access_edge);
+    write_mask_at(capture_ns, access_edge, value);
+  endtask
+
+  int planned_peaks[$];
+  int hit_count_mark[PADS];
+
+  // a hit completed by the given sample, whatever the pad's offset
+  function automatic void plan_completion(int pad, int completion);
+    plan_pulse(pad, completion - 1, random_scale(STANDARD), STANDARD);
+    planned_peaks.push_back(PADS * (completion - 1) + pad);
+  endfunction
+
+  task automatic mark_hit_counts();
+    logic [31:0] data;
+    for (int k = 0; k < PADS; k++) begin
+      read_register(pad_register(k, PAD_HIT_COUNT), data);
+      hit_count_mark[k] = data;
+    end
+  endtask
+
+  task automatic expect_hit_growth(input int pad, input int planted);
+    logic [31:0] data;
+    read_register(pad_register(pad, PAD_HIT_COUNT), data);
+    if (int'(data) - hit_count_mark[pad] != planted) begin
+      fail($sformatf("HIT_COUNT of pad %0d grew by %0d, %0d hits planted", pad, int'(data) - hit_count_mark[pad],
+                     planted));
+    end
+  endtask
+
+  // pads left out of the permit sums alone and together, mask writes at a turn boundary and inside a
+  // 256-turn window, reset value and read-back. Hits are in gap and injection slots, so every counted
+  // hit adds to all four sums, and the turn limits trip both outputs with the same hit.
+  task automatic run_mask();
+    localparam int LENGTH = 3072;
+    localparam int LIMIT = 5;
+    localparam int TURNS = 11;
+    int first;
+    int start[TURNS + 1];
+    int boundary;
+    int access_edge;
+    real capture_ns;
+
+    // reset value, read-back and neighbouring addresses
+    expect_register(REG_PERMIT_PAD_MASK, 0);
+    write_mask(32'hFFFF_FFFF);
+    expect_register(REG_PERMIT_PAD_MASK, 32'hF);
+    write_mask(32'h5A5A_5A5A);
+    expect_register(REG_PERMIT_PAD_MASK, 32'hA);
+    write_mask(32'hFFFF_FFF5);
+    expect_register(REG_PERMIT_PAD_MASK, 32'h5);
+    write_mask(0);
+    write_register(12'h02D, 32'hF);
+    write_register(pad_register(0, 5'h0D), 32'hF);
+    write_register(REG_INJ_LIMIT_WINDOW, 24'h00000F);
+    expect_register(REG_PERMIT_PAD_MASK, 0);
+    expect_register(12'h02D, 0);
+    expect_register(REG_INJ_LIMIT_WINDOW, 24'h00000F);
+    write_register(REG_INJ_LIMIT_WINDOW, 24'hFFFFFF);
+    expect_register(REG_ID, ID_VALUE);
+
+    cfg_frame_turns = 0;
+    cfg_gap_first = 0;
+    cfg_gap_last = 2047;
+    cfg_limit = '{LIMIT, 24'hFFFFFF, LIMIT, 24'hFFFFFF};
+    cfg_offset = '{15, 0, 7, 15};
+    bring_up(120, 1);
+    record_peaks = 1;
+    first = cycle + 200;
+    for (int t = 0; t <= 5; t++) begin
+      start[t] = first + LENGTH * t;
+      plan_marker(start[t]);
+    end
+    for (int t = 0; t < 5; t++) begin
+      plan_injection_slots(start[t], 300, 339);
+    end
+    plan.add_injection(start[5], start[5] + 7 * LENGTH);
+
+    // each pad masked alone would trip both turn sums, and the other pads trip them with their last hit
+    for (int k = 0; k < PADS; k++) begin
+      wait_until(start[k] + 200);
+      if (k > 0) begin
+        rearm();
+      end
+      write_mask(1 << k);
+      mark_hit_counts();
+      for (int i = 0; i < LIMIT + 3; i++) begin
+        plan_hit(k, start[k] + 3 * (300 + i) + 1, random_scale(STANDARD), STANDARD);
+      end
+      for (int i = 0; i <= LIMIT; i++) begin
+        plan_hit((k + 1 + i % 3) % PADS, start[k] + 3 * (310 + 2 * i) + 1, random_scale(STANDARD), STANDARD);
+      end
+      wait_until(start[k] + 3 * 340);
+      if (trips_seen[0] != k + 1 || trips_seen[1] != k + 1) begin
+        fail($sformatf("with pad %0d masked the other pads tripped %0d gap and %0d injection outputs", k,
+                       trips_seen[0], trips_seen[1]));
+      end
+      expect_hit_growth(k, LIMIT + 3);
+    end
+
+    // all four masked under a load that would trip
+    wait_until(start[4] + 200);
+    rearm();
+    write_mask(4'hF);
+    mark_hit_counts();
+    for (int i = 0; i < LIMIT; i++) begin
+      for (int k = 0; k < PADS; k++) begin
+        plan_hit(k, start[4] + 3 * (300 + 8 * i + 2 * k) + 1, random_scale(STANDARD), STANDARD);
+      end
+    end
+    wait_until(start[4] + 3 * 400);
+    if (beam_permit !== 1'b1 || injection_inhibit !== 1'b0) begin
+      fail("a load on four masked pads tripped the permit outputs");
+    end
+    for (int k = 0; k < PADS; k++) begin
+      expect_hit_growth(k, LIMIT);
+    end
+
+    // turn boundary: pad 0 (offset 15) masked up to the write and pad 1 (offset 0) from it, with the
+    // marker placed so that pad 1's first hit of the new turn is the first one masked. Pad 0's hits of
+    // the old turn that arrive after the write count in the old turn and cross its limits.
+    wait_until(start[5] + 200);
+    write_mask(4'b0001);
+    plan_hit(0, start[5] + 3 * 300 + 1, random_scale(STANDARD), STANDARD);
+    plan_hit(0, start[5] + 3 * 303 + 1, random_scale(STANDARD), STANDARD);
+    plan_hit(1, start[5] + 3 * 306 + 1, random_scale(STANDARD), STANDARD);
+    plan_hit(2, start[5] + 3 * 309 + 1, random_scale(STANDARD), STANDARD);
+    plan_hit(3, start[5] + 3 * 312 + 1, random_scale(STANDARD), STANDARD);
+    wait_until(start[5] + LENGTH - 80);
+    plan_access(5, capture_ns, access_edge);
+    boundary = access_edge - loss_processor_model::MASK_LEAD - 1;
+    if (boundary < start[5] + LENGTH - 100 || boundary > start[5] + LENGTH + 20) begin
+      fail($sformatf("turn boundary at %0d, %0d samples after the turn start", boundary, boundary - start[5]));
+    end
+    for (int t = 6; t <= TURNS; t++) begin
+      start[t] = boundary + LENGTH * (t - 6);
+      plan_marker(start[t]);
+    end
+    plan_completion(0, access_edge - 10);
+    plan_completion(1, access_edge - 9);
+    plan_completion(0, access_edge - 7);
+    plan_completion(1, access_edge - 6);
+    plan_completion(0, access_edge - 4);
+    plan_completion(0, access_edge + 6);
+
+    // the new turn holds exactly its limit until the re-arm, then one more hit crosses it
+    for (int i = 0; i < 2; i++) begin
+      plan_hit(0, start[6] + 3 * (20 + 9 * i) + 1, random_scale(STANDARD), STANDARD);
+      plan_hit(1, start[6] + 3 * (23 + 9 * i) + 1, random_scale(STANDARD), STANDARD);
+      plan_hit(2, start[6] + 3 * (26 + 9 * i) + 1, random_scale(STANDARD), STANDARD);
+    end
+    plan_hit(3, start[6] + 3 * 50 + 1, random_scale(STANDARD), STANDARD);
+    write_mask_at(capture_ns, access_edge, 4'b0010);
+    wait_until(start[6] + 400);
+    if (trips_seen[0] != 5 || trips_seen[1] != 5) begin
+      fail("the old turn's hits after the mask write did not cross its limits exactly");
+    end
+    rearm();
+    plan_hit(1, start[6] + 3 * 300 + 1, random_scale(STANDARD), STANDARD);
+    plan_hit(1, start[6] + 3 * 303 + 1, random_scale(STANDARD), STANDARD);
+    plan_hit(2, start[6] + 3 * 320 + 1, random_scale(STANDARD), STANDARD);
+
+    // window: hits summed before the write stay, later hits of the masked pads are left out, and the
+    // window limits set from the model's sums are crossed by the third hit of an unmasked pad
+    wait_until(start[7] + 200);
+    rearm();
+    write_register(REG_GAP_LIMIT_TURN, 24'hFFFFFF);
+    write_register(REG_INJ_LIMIT_TURN, 24'hFFFFFF);
+    write_mask(0);
+    for (int i = 0; i < 4; i++) begin
+      plan_hit(2, start[7] + 3 * (300 + 3 * i) + 1, random_scale(STANDARD), STANDARD);
+    end
+    plan_hit(1, start[7] + 3 * 320 + 1, random_scale(STANDARD), STANDARD);
+    plan_hit(1, start[7] + 3 * 323 + 1, random_scale(STANDARD), STANDARD);
+    wait_until(start[8] + 600);
+    plan_access(5, capture_ns, access_edge);
+    plan_completion(2, access_edge - 9);
+    plan_completion(1, access_edge - 7);
+    plan_completion(2, access_edge - 6);
+    plan_completion(1, access_edge - 4);
+    write_mask_at(capture_ns, access_edge, 4'b0110);
+    for (int i = 0; i < 3; i++) begin
+      plan_hit(1, start[8] + 3 * (600 + 6 * i) + 1, random_scale(STANDARD), STANDARD);
+      plan_hit(2, start[8] + 3 * (603 + 6 * i) + 1, random_scale(STANDARD), STANDARD);
+    end
+    plan_hit(3, start[8] + 3 * 630 + 1, random_scale(STANDARD), STANDARD);
+    plan_hit(3, start[8] + 3 * 633 + 1, random_scale(STANDARD), STANDARD);
+    wait_until(start[9] + 200);
+    write_register(REG_GAP_LIMIT_WINDOW, model.permit.gap_window[0] + 2);
+    write_register(REG_INJ_LIMIT_WINDOW, model.permit.inj_window[0] + 2);
+    plan_hit(0, start[9] + 3 * 300 + 1, random_scale(STANDARD), STANDARD);
+    plan_hit(0, start[9] + 3 * 310 + 1, random_scale(STANDARD), STANDARD);
+    plan_hit(1, start[9] + 3 * 320 + 1, random_scale(STANDARD), STANDARD);
+    plan_hit(2, start[9] + 3 * 323 + 1, random_scale(STANDARD), STANDARD);
+    plan_hit(0, start[9] + 3 * 340 + 1, random_scale(STANDARD), STANDARD);
+
+    wait_frames(TURNS, start[TURNS] + 3000);
+    foreach (planned_peaks[i]) begin
+      if (!model_peak[planned_peaks[i] % PADS].exists(planned_peaks[i] / PADS)) begin
+        fail($sformatf("the model has no hit on pad %0d at sample %0d", planned_peaks[i] % PADS,
+                       planned_peaks[i] / PADS));
+      end
+    end
+    expect_crossings(14);
+    if (trips_seen[0] != 7 || trips_seen[1] != 7) begin
+      fail($sformatf("trips seen: %0d gap, %0d injection, expected 7 and 7", trips_seen[0], trips_seen[1]));
+    end
+    if (worst_latency[0] != 11 || worst_latency[1] != 11) begin
+      fail($sformatf("permit latency up to %0d (gap) and %0d (injection) edges, expected 11", worst_latency[0],
+                     worst_latency[1]));
+    end
+    print_figures(1);
+
+    // core reset clears the mask
+    expect_register(REG_PERMIT_PAD_MASK, 4'b0110);
+    core_reset(RESET_NS);
+    expect_register(REG_PERMIT_PAD_MASK, 0);
+  endtask
+
   // watchdog
   initial begin
     real period;
@@ -2366,6 +2644,7 @@ module loss_processor_tb;
       "permit": run_permit();
       "markers": run_markers();
       "drain": run_drain();
+      "mask": run_mask();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -9,6 +9,14 @@ package loss_processor_model;
   // the accumulator seen by sample n holds the learning steps up to sample n - LEARNING_DELAY
   localparam int LEARNING_DELAY = 10;
 
+  // a mask written at access edge W applies to hits completed by sample W - 6 or later, whose tags
+  // reach the permit unit's input register after W
+  localparam int MASK_LEAD = 6;
+
+  // hits reach the model's sums five samples after their completion. The bench learns of a mask write
+  // three or four cycles before its access edge, which is then still ahead of the first hit it masks.
+  localparam int SUM_DELAY = 5;
+
   // readout timing slack used to judge whether a set was drained at a turn start
   localparam int DRAIN_MARGIN = 16;
   localparam int DRAIN_SLACK = 32;
@@ -305,6 +313,10 @@ package loss_processor_model;
     int inj_turn[int];
     int inj_window[int];
     crossing_t crossings[$];
+    int pad_mask;
+    int mask_edge[$];
+    int mask_value[$];
+    int summed_until;
 
     function new();
       reset();
@@ -320,6 +332,25 @@ package loss_processor_model;
       inj_turn.delete();
       inj_window.delete();
       crossings.delete();
+      pad_mask = 0;
+      mask_edge.delete();
+      mask_value.delete();
+      summed_until = -1;
+    endfunction
+
+    // a mask write carried out at the given edge; returns 1 when hits it applies to are already summed
+    function bit schedule_mask(int access_edge, int value);
+      mask_edge.push_back(access_edge);
+      mask_value.push_back(value);
+      return access_edge - MASK_LEAD <= summed_until;
+    endfunction
+
+    function int mask_at(int completion);
+      while (mask_edge.size() > 0 && mask_edge[0] <= completion + MASK_LEAD) begin
+        void'(mask_edge.pop_front());
+        pad_mask = mask_value.pop_front();
+      end
+      return pad_mask;
     endfunction
 
     function void note(int completion, bit injection, bit window, int turn, int previous, int current, int limit);
@@ -340,14 +371,19 @@ package loss_processor_model;
       int inj_before_turn[int];
       int inj_before_window[int];
       int completion;
+      int mask;
 
       if (group.size() == 0) begin
         return;
       end
       completion = group[0].completion;
+      mask = mask_at(completion);
       foreach (group[i]) begin
         int turn;
         int window;
+        if (mask[group[i].pad]) begin
+          continue;
+        end
         turn = group[i].turn;
         window = turn >> 8;
         if (group[i].gap) begin
@@ -607,6 +643,7 @@ package loss_processor_model;
     int gap_last;
     int class_threshold[3];
     tag_t pending[$];
+    tag_t summing[$];
     int sample_index;
     int unsigned tagged_hits;
     int unsigned untagged_hits;
@@ -640,6 +677,7 @@ package loss_processor_model;
       gap_last = 0;
       class_threshold = '{12'h040, 12'h100, 12'h400};
       pending.delete();
+      summing.delete();
       sample_index = next_sample;
     endfunction
 
@@ -686,12 +724,19 @@ package loss_processor_model;
         end
       end
 
-      // the injection bit is known once the slot has ended, and the sums take hits in completion order
+      // the injection bit is known once the slot has ended
       while (pending.size() > 0 && pending[0].completion <= n - 3) begin
         tag_t tag;
         tag = pending.pop_front();
         tag.injection = counter.instance_injection[ring(tag.instance_id)];
         histogram.add(tag.turn, tag.slot, tag.class_index);
+        summing.push_back(tag);
+      end
+
+      // the sums take hits in completion order
+      while (summing.size() > 0 && summing[0].completion <= n - SUM_DELAY) begin
+        tag_t tag;
+        tag = summing.pop_front();
         if (group.size() > 0 && group[0].completion != tag.completion) begin
           permit.add_group(group);
           group.delete();
@@ -699,6 +744,7 @@ package loss_processor_model;
         group.push_back(tag);
       end
       permit.add_group(group);
+      permit.summed_until = n - SUM_DELAY;
       sample_index = n + 1;
     endfunction
 

@@ -3,7 +3,7 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases
-run=${RUN:-$root/build/signoff/loss_processor_eco}
+run=${RUN:-$root/build/signoff/loss_processor}
 openroad="openroad -no_init -no_splash -exit -threads 1 -python"
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT

@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases
 odb=${ODB:-$root/build/flow/results/ihp-sg13g2/loss_processor/base/4_cts.odb}
-run_folder=${RUN:-$root/build/signoff/loss_processor_eco}
+run_folder=${RUN:-$root/build/signoff/loss_processor}
 activity=$run_folder/activity/activity.tcl
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT

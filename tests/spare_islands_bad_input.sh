@@ -2,7 +2,7 @@
 # the spare island and spare clock tree measurements must fail on each bad input, for the reason given
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-run=${RUN:-$root/build/signoff/loss_processor_eco}
+run=${RUN:-$root/build/signoff/loss_processor}
 cases=$root/tests/cases
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT

@@ -1,164 +1,0 @@
-# release 1.3: the permit pad mask, made in metal on the release 1.2 layout
-include = ["signoff/loss_processor.limits.toml", "signoff/power_sources.toml"]
-name = "loss_processor_eco"
-design = "build/eco/source/design.json"
-patience = 3
-
-[vars]
-base = "build/flow/results/ihp-sg13g2/loss_processor/base"
-results = "build/flow/results/ihp-sg13g2/loss_processor/eco"
-
-[files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
-
-# the change keeps every base layer, the pins, the outline, the ports and the clock tree of release 1.2
-[frozen]
-start = "$base/6_final.odb"
-keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/loss_processor_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/loss_processor_shift.sdc"]
-
-# front-end registers on the early branch
-[[timing.offset]]
-name = ["g_pad*.u_pad_channel.sample*", "g_pad*.u_pad_channel.dac_code*"]
-reason = "the ADC input and DAC output registers of each pad channel sit on an early branch of the tree, since the front end times them against the clock pin"
-
-# crossings between core_clk and reg_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_port.request", "u_register_file.access_ack", "u_core_reset_sync.stage2"]
-reason = "the request, its acknowledge and the core reset each cross through a two-stage sync_cell"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_port.access_write", "u_register_port.access_addr", "u_register_port.access_wdata", "u_register_file.access_rdata"]
-reason = "held stable from before the synchronized request or acknowledge that lets the other side sample them"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released through reset_sync in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses reset_sync, so each reset port clears its registers directly, and the tester holds it inactive while shifting"
-
-# scan added by the flow
-[[inserted]]
-hold = { scan_enable = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow stitches the scan chains and rewires the scan ports that the RTL ties off"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup*"]
-reason = "the lockup latch that joins the reg_clk segment to its scan chain"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the register port is 32 bits wide and no writable register is wider than 24 bits, so the top eight write-data bits are read by nothing"
-
-# hand-off views committed from the release build
-[[rebuilt]]
-committed = "views/loss_processor.lef"
-built = "build/views/loss_processor.lef"
-
-[[rebuilt]]
-committed = "views/loss_processor_slow.lib"
-built = "build/views/loss_processor_slow.lib"
-
-[[rebuilt]]
-committed = "views/loss_processor_fast.lib"
-built = "build/views/loss_processor_fast.lib"
-
-# hazards of the design review, planted one at a time in the change's sources
-[[fault]]
-patch = "tests/faults/eco/pad_mask_gap_only.patch"
-fails = "bench:run/test=mask*"
-
-[[fault]]
-patch = "tests/faults/eco/lane_forward_dropped.patch"
-fails = "bench:run/test=resolver*"
-
-[[fault]]
-patch = "tests/faults/eco/drain_before_boundary.patch"
-fails = "bench:run/test=swap*"
-
-[[fault]]
-patch = "tests/faults/eco/tag_set_undelayed.patch"
-fails = "bench:run/test=swap*"
-
-[[fault]]
-patch = "tests/faults/eco/window_clear_early.patch"
-fails = "bench:run/test=turns*"
-
-[[fault]]
-patch = "tests/faults/eco/window_clear_first_turn.patch"
-fails = "bench:run/test=turns*"
-
-# clock gate test enables whose extra loads reach no port, one per class
-[[fault]]
-patch = "tests/faults/eco/read_gate_test_enable_stuck.patch"
-command = "DESIGN_JSON=build/eco/source/design.json sh tests/clock_gate_check.sh"
-says = "gated clock pulsed"
-
-[[fault]]
-patch = "tests/faults/eco/stage_d_gate_test_enable_stuck.patch"
-command = "DESIGN_JSON=build/eco/source/design.json sh tests/clock_gate_check.sh"
-says = "gated clock pulsed"
-
-[[fault]]
-patch = "tests/faults/eco/stage_w_gate_test_enable_stuck.patch"
-command = "DESIGN_JSON=build/eco/source/design.json sh tests/clock_gate_check.sh"
-says = "gated clock pulsed"
-
-[[fault]]
-patch = "tests/faults/eco/amplitude_gate_test_enable_stuck.patch"
-command = "DESIGN_JSON=build/eco/source/design.json sh tests/clock_gate_check.sh"
-says = "gated clock pulsed"
-
-[[fault]]
-patch = "tests/faults/eco/decode_gate_test_enable_stuck.patch"
-command = "DESIGN_JSON=build/eco/source/design.json sh tests/clock_gate_check.sh"
-says = "gated clock pulsed"
-
-# the trunk rule of the flow
-[[fault]]
-name = "trunk_rule_dropped"
-build = "openroad -no_init -threads 2 -exit tests/faults/eco/trunk_rule_dropped.tcl"
-command = "CHECK_ODB=build/flow/results/ihp-sg13g2/loss_processor/eco/6_final.odb openroad -no_init -threads 2 -exit scripts/check_trunk_rule.tcl"
-says = "FAIL reg_clk: no non-default rule"
-needs = ["build/flow/results/ihp-sg13g2/loss_processor/eco/6_final.odb"]
-
-# a change in metal adds, removes, moves and resizes no cell
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
