@@ -3,6 +3,7 @@ module baseline_restorer
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
   input  logic [SAMPLE_BITS-1:0]    sample,
   input  logic signed [12:0]        residual,
   input  logic                      hit,
@@ -13,6 +14,7 @@ module baseline_restorer
 );
 
   logic                      hit_previous;
+  logic                      lead_clk;
   logic                      skip;
   logic                      skip_delayed;
   logic signed [12:0]        residual_delayed;
@@ -52,9 +54,16 @@ module baseline_restorer
     end
   end
 
-  // lead product of the next sample
+  // lead product of the next sample, loaded after a hit
+  clock_gate u_lead_clock_gate (
+    .clk         (clk),
+    .enable      (hit),
+    .test_enable (test_enable),
+    .gated_clk   (lead_clk)
+  );
+
   tail_multiplier u_lead_multiplier (
-    .clk       (clk),
+    .clk       (lead_clk),
     .rst_n     (rst_n),
     .amplitude (hit_amplitude),
     .tap       (lead_tap),
@@ -62,8 +71,8 @@ module baseline_restorer
   );
 
   // learning step
-  // The product is formed from the held amplitude whether or not the next
-  // sample is a peak, and hit_previous shows that decision by this stage.
+  // The product holds between hits and is fresh in the one cycle that
+  // hit_previous selects it.
   assign lead_applied = hit_previous ? lead : '0;
   assign error = 14'(residual_aligned) - $signed({2'b00, lead_applied});
 

@@ -42,6 +42,7 @@ module histogram_engine
   logic [PADS-1:0]                               overflow;
   logic [2:0]                                    overflow_hits;
   logic [16:0]                                   overflow_total;
+  logic                                          overflow_clk;
 
   // merger output, stage R
   logic                                          frontier_valid;
@@ -113,7 +114,14 @@ module histogram_engine
 
   assign overflow_total = {1'b0, queue_overflows} + 17'(overflow_hits);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_overflow_clock_gate (
+    .clk         (clk),
+    .enable      (|overflow),
+    .test_enable (test_enable),
+    .gated_clk   (overflow_clk)
+  );
+
+  always_ff @(posedge overflow_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_overflows <= '0;
     end else begin

@@ -132,6 +132,7 @@ module loss_processor
   slot_tagger u_slot_tagger (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_enable     (test_enable),
     .enable          (memories_ready),
     .turn_marker     (turn_marker),
     .injection_flag  (injection_flag),
@@ -161,6 +162,7 @@ module loss_processor
   permit_unit u_permit_unit (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_enable       (test_enable),
     .tag_valid         (tag_valid),
     .tag_turn          (tag_turn),
     .tag_gap           (tag_gap),

@@ -35,6 +35,7 @@ module pad_channel
   baseline_restorer u_baseline_restorer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .sample        (sample),
     .residual      (residual),
     .hit           (hit_valid),

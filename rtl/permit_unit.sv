@@ -3,6 +3,7 @@ module permit_unit
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
   input  logic [PADS-1:0]           tag_valid,
   input  logic [PADS*TURN_BITS-1:0] tag_turn,
   input  logic [PADS-1:0]           tag_gap,
@@ -31,6 +32,9 @@ module permit_unit
   logic                  turn_passed;
   logic [1:0]            clear_turn;
   logic [1:0]            clear_window;
+  logic                  turn_clk;
+  logic                  sum_enable;
+  logic                  sum_clk;
 
   logic [LIMIT_BITS-1:0] sum [SUMS];
   logic [SUMS-1:0]       over_limit;
@@ -56,7 +60,6 @@ module permit_unit
       inj_hit <= '0;
       turn_parity <= '0;
       window_parity <= '0;
-      open_turn <= '0;
       clear_turn <= '0;
       clear_window <= '0;
     end else begin
@@ -66,9 +69,6 @@ module permit_unit
         turn_parity[pad] <= tag_turn[TURN_BITS*pad];
         window_parity[pad] <= tag_turn[TURN_BITS*pad + 8];
       end
-      if (turn_passed) begin
-        open_turn <= open_turn + 1'b1;
-      end
       for (int parity = 0; parity < 2; parity++) begin
         clear_turn[parity] <= turn_passed && (open_turn[0] == 1'(parity));
         clear_window[parity] <= turn_passed && (open_turn[7:0] == 8'hFF) && (open_turn[8] == 1'(parity));
@@ -76,7 +76,32 @@ module permit_unit
     end
   end
 
-  // sum update
+  // open turn
+  clock_gate u_turn_clock_gate (
+    .clk         (clk),
+    .enable      (turn_passed),
+    .test_enable (test_enable),
+    .gated_clk   (turn_clk)
+  );
+
+  always_ff @(posedge turn_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_turn <= '0;
+    end else begin
+      open_turn <= open_turn + 1'b1;
+    end
+  end
+
+  // sum update, clocked on a counted hit or a clear
+  assign sum_enable = (|gap_hit) || (|inj_hit) || (|clear_turn) || (|clear_window);
+
+  clock_gate u_sum_clock_gate (
+    .clk         (clk),
+    .enable      (sum_enable),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
   for (genvar index = 0; index < SUMS; index++) begin : g_sum
     localparam bit KIND = (index / 4) % 2 == 1;
     localparam bit SCOPE = (index / 2) % 2 == 1;
@@ -116,7 +141,7 @@ module permit_unit
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sum_clk or negedge rst_n) begin
       if (!rst_n) begin
         sum[index] <= '0;
       end else if (clear) begin

@@ -30,7 +30,13 @@ module pileup_resolver
   logic signed [12:0]        early_residual;
   logic signed [12:0]        early_residual_no_hit;
   logic signed [12:0]        early_residual_after_hit;
+  logic signed [12:0]        early_residual_next;
   logic signed [12:0]        residual_after_hit;
+  logic                      over_threshold_next;
+  logic                      over_threshold;
+  logic                      operand_load;
+  logic                      operand_clk;
+  logic [AMPLITUDE_BITS-1:0] operand;
   logic                      rising;
   logic                      rise;
   logic                      fall;
@@ -63,29 +69,46 @@ module pileup_resolver
     .oldest           (oldest_entry)
   );
 
+  // operand of the speculative tails
+  // A peak needs a residual over the threshold and no peak in the cycle before,
+  // so the operand loads only such a residual and holds otherwise. It has no
+  // reset because a product is used only after a peak.
+  clock_gate u_operand_clock_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand <= early_residual_next[AMPLITUDE_BITS-1:0];
+  end
+
   // speculative tails of the candidate at ages 1 to 3
   // The low 12 bits of the early residual serve as the amplitude without a
-  // clamp, because only a candidate above the threshold becomes a hit.
+  // clamp, because only a candidate above the threshold becomes a hit. The
+  // products are used only in the cycle after a peak, so they share the
+  // amplitude clock.
   tail_multiplier u_tail_1 (
-    .clk       (clk),
+    .clk       (amplitude_clk),
     .rst_n     (rst_n),
-    .amplitude (early_residual[AMPLITUDE_BITS-1:0]),
+    .amplitude (operand),
     .tap       (template_taps[TAP_BITS*1-1 -: TAP_BITS]),
     .tail      (tail_1)
   );
 
   tail_multiplier u_tail_2 (
-    .clk       (clk),
+    .clk       (amplitude_clk),
     .rst_n     (rst_n),
-    .amplitude (early_residual[AMPLITUDE_BITS-1:0]),
+    .amplitude (operand),
     .tap       (template_taps[TAP_BITS*2-1 -: TAP_BITS]),
     .tail      (tail_2)
   );
 
   tail_multiplier u_tail_3 (
-    .clk       (clk),
+    .clk       (amplitude_clk),
     .rst_n     (rst_n),
-    .amplitude (early_residual[AMPLITUDE_BITS-1:0]),
+    .amplitude (operand),
     .tap       (template_taps[TAP_BITS*3-1 -: TAP_BITS]),
     .tail      (tail_3)
   );
@@ -124,22 +147,31 @@ module pileup_resolver
   // hit only selects. A hit two samples back also evicts the oldest entry.
   assign early_residual_no_hit = saturate(partial_full);
   assign early_residual_after_hit = saturate(partial_masked - $signed({4'b0000, tail_2}));
+  assign early_residual_next = hit_valid ? early_residual_after_hit : early_residual_no_hit;
   assign residual_after_hit = saturate(16'(early_residual) - $signed({4'b0000, tail_1}));
+
+  // threshold test, one cycle ahead
+  // This is the only comparison with the threshold. It enables the operand and,
+  // registered, qualifies the peak, so a threshold write never leaves a peak
+  // without its operand.
+  assign over_threshold_next = early_residual_next > $signed({1'b0, hit_threshold});
+  assign operand_load = !peak && over_threshold_next;
 
   assign rise = early_residual > residual;
   assign fall = early_residual < residual;
   assign rising_next = rise || (rising && !fall);
-  assign peak = !hit_valid && rising_next && early_residual > $signed({1'b0, hit_threshold}) &&
-                early_residual_no_hit < early_residual;
+  assign peak = !hit_valid && rising_next && over_threshold && early_residual_no_hit < early_residual;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_residual <= '0;
+      over_threshold <= 1'b0;
       residual <= '0;
       rising <= 1'b0;
       hit_valid <= 1'b0;
     end else begin
-      early_residual <= hit_valid ? early_residual_after_hit : early_residual_no_hit;
+      early_residual <= early_residual_next;
+      over_threshold <= over_threshold_next;
       residual <= hit_valid ? residual_after_hit : early_residual;
       rising <= !hit_valid && rising_next;
       hit_valid <= peak;

@@ -292,13 +292,25 @@ module register_file
       );
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic count_clk;
+    logic [31:0] count;
+
+    clock_gate u_count_clock_gate (
+      .clk         (clk),
+      .enable      (hit_valid[pad]),
+      .test_enable (test_enable),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
-        hit_count[pad] <= '0;
+        count <= '0;
       end else begin
-        hit_count[pad] <= hit_count[pad] + 32'(hit_valid[pad]);
+        count <= count + 1'b1;
       end
     end
+
+    assign hit_count[pad] = count;
   end
 
   // readable registers

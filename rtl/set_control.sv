@@ -39,6 +39,7 @@ module set_control
   logic                 boundary_passed;
   logic                 drain_ready;
   logic                 header_clk;
+  logic                 frame_clk;
 
   // the slot tagger latched next_turn_set, as seen before the turn_start edge, for the new turn
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,7 +54,14 @@ module set_control
   assign frame_full = acquire_turns > {4'd0, frame_turns};
 
   // frames, turns and overruns
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_frame_clock_gate (
+    .clk         (clk),
+    .enable      (turn_start),
+    .test_enable (test_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       acquire_set <= 1'b0;
       acquire_turns <= '0;
@@ -67,7 +75,7 @@ module set_control
       frame_overrun <= 1'b0;
       frame_number <= frame_number + 16'd1;
       drain_turn <= current_turn;
-    end else if (turn_start) begin
+    end else begin
       if (~&acquire_turns) begin
         acquire_turns <= acquire_turns + 16'd1;
       end

@@ -3,6 +3,7 @@ module slot_tagger
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_enable,
   input  logic                           enable,
   input  logic                           turn_marker,
   input  logic                           injection_flag,
@@ -48,6 +49,8 @@ module slot_tagger
   logic [TURN_BITS-1:0]  next_turn;
   logic                  slot_injection;
   logic                  sample_set;
+  logic                  turn_clk;
+  logic                  error_clk;
 
   logic [LINE_DEPTH-1:0] line_restart;
   logic [LINE_DEPTH-1:0] line_injection;
@@ -98,18 +101,44 @@ module slot_tagger
       counter_valid <= 1'b0;
       phase <= '0;
       slot <= '0;
-      current_turn <= '0;
       turn_start <= 1'b0;
-      marker_errors <= '0;
     end else begin
       counter_valid <= counter_valid || restart;
       phase <= next_phase;
       slot <= next_slot;
-      current_turn <= next_turn;
       turn_start <= start;
-      if (misplaced && (marker_errors != 16'hFFFF)) begin
-        marker_errors <= marker_errors + 1'b1;
-      end
+    end
+  end
+
+  // turn number
+  clock_gate u_turn_clock_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gated_clk   (turn_clk)
+  );
+
+  always_ff @(posedge turn_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_turn <= '0;
+    end else begin
+      current_turn <= next_turn;
+    end
+  end
+
+  // misplaced markers
+  clock_gate u_error_clock_gate (
+    .clk         (clk),
+    .enable      (misplaced),
+    .test_enable (test_enable),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_errors <= '0;
+    end else if (marker_errors != 16'hFFFF) begin
+      marker_errors <= marker_errors + 1'b1;
     end
   end
 
@@ -147,6 +176,7 @@ module slot_tagger
     ) u_tag_stage (
       .clk             (clk),
       .rst_n           (rst_n),
+      .test_enable     (test_enable),
       .sample_offset   (sample_offset[4*pad +: 4]),
       .line_restart    (line_restart[LINE_DEPTH-1:TAP_BASE]),
       .line_injection  (line_injection[LINE_DEPTH-1:TAP_BASE]),

@@ -5,6 +5,7 @@ module tag_stage
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_enable,
   input  logic [3:0]                  sample_offset,
   input  logic [OFFSETS-1:0]          line_restart,
   input  logic [OFFSETS-1:0]          line_injection,
@@ -32,6 +33,8 @@ module tag_stage
   logic [TURN_BITS-1:0]  next_turn;
   logic [CLASS_BITS-1:0] amplitude_class;
   logic                  gap;
+  logic                  turn_enable;
+  logic                  turn_clk;
 
   assign restart = line_restart[sample_offset];
 
@@ -74,7 +77,6 @@ module tag_stage
       position_valid <= 1'b0;
       phase <= '0;
       position_slot <= '0;
-      position_turn <= '0;
       tag_valid <= 1'b0;
       tag_set <= 1'b0;
       tag_class <= '0;
@@ -84,12 +86,29 @@ module tag_stage
       position_valid <= next_valid;
       phase <= next_phase;
       position_slot <= next_slot;
-      position_turn <= next_turn;
       tag_valid <= hit_valid && next_valid;
       tag_set <= line_set[sample_offset];
       tag_class <= amplitude_class;
       tag_gap <= gap;
       tag_inj <= line_injection[sample_offset];
+    end
+  end
+
+  // turn position
+  assign turn_enable = restart || (position_valid && (phase == 2'd2) && (position_slot == '1));
+
+  clock_gate u_turn_clock_gate (
+    .clk         (clk),
+    .enable      (turn_enable),
+    .test_enable (test_enable),
+    .gated_clk   (turn_clk)
+  );
+
+  always_ff @(posedge turn_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_turn <= '0;
+    end else begin
+      position_turn <= next_turn;
     end
   end
 

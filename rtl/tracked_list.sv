@@ -18,7 +18,10 @@ module tracked_list
 
   logic [POINTER_BITS-1:0]                       pointer;
   logic [TRACKED_PULSES-1:0]                     write;
+  logic [TRACKED_PULSES-1:0]                     live;
+  logic [TRACKED_PULSES-1:0]                     live_previous;
   logic [TRACKED_PULSES-1:0]                     entry_clk;
+  logic [TRACKED_PULSES-1:0]                     tail_clk;
   logic [TRACKED_PULSES-1:0][AMPLITUDE_BITS-1:0] amplitude;
   logic [TRACKED_PULSES-1:0][3:0]                age;
   logic [TRACKED_PULSES-1:0][3:0]                age_older;
@@ -72,18 +75,47 @@ module tracked_list
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         age[i] <= '0;
-        tap[i] <= '0;
       end else if (write[i]) begin
         age[i] <= 4'd4;
-        tap[i] <= template_taps[TAP_BITS*4-1 -: TAP_BITS];
       end else begin
         age[i] <= age_older[i];
+      end
+    end
+
+    // live flag of the last cycle
+    assign live[i] = write[i] || age[i] != 4'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        live_previous[i] <= 1'b0;
+      end else begin
+        live_previous[i] <= live[i];
+      end
+    end
+
+    // tap and tail, clocked while live and once after expiry
+    // A nonzero age implies a live last cycle, so the write and the registered
+    // flag give "live in this or the last cycle" with one OR on the write path.
+    // The edge after expiry loads the product of the zero tap.
+    clock_gate u_tail_clock_gate (
+      .clk         (clk),
+      .enable      (write[i] || live_previous[i]),
+      .test_enable (test_enable),
+      .gated_clk   (tail_clk[i])
+    );
+
+    always_ff @(posedge tail_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        tap[i] <= '0;
+      end else if (write[i]) begin
+        tap[i] <= template_taps[TAP_BITS*4-1 -: TAP_BITS];
+      end else begin
         tap[i] <= tap_older[i];
       end
     end
 
     tail_multiplier u_tail_multiplier (
-      .clk       (clk),
+      .clk       (tail_clk[i]),
       .rst_n     (rst_n),
       .amplitude (amplitude[i]),
       .tap       (tap[i]),

@@ -66,6 +66,12 @@ what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register port is 32 bits wide and no writable register is wider than 24 bits, so the top eight write-data bits are read by nothing"
 
+# a 256-turn gap sum carried past bit 14, which the main bench never reaches
+[[extra_bench]]
+top = "permit_window_tb"
+files = ["tests/permit_window_tb.sv"]
+plusargs = ["+test=window"]
+
 # hand-off views committed from the release build
 [[rebuilt]]
 committed = "views/loss_processor.lef"
