@@ -259,11 +259,14 @@ $(FINAL_SCAN_REPORT): $(FINAL)/6_final.odb $(STAMPS)/scan_chains_final
 # project checks of the final layout
 # Each check runs on its own and the list fails as a whole, so one failure does not hide another.
 CHECK_SCRIPTS := scripts/check_clock_tree.tcl scripts/check_clock_slew.tcl scripts/check_trunk_rule.tcl \
-  scripts/check_spares.tcl scripts/scan_flush.sh scripts/four_state_reset.sh scripts/check_tm2_spacing.py
+  scripts/check_spares.tcl scripts/scan_flush.sh scripts/four_state_reset.sh four_state_netlist \
+  scripts/check_tm2_spacing.py scripts/check_power.py
 CHECK_ENV := FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) CHECK_ODB=$(FINAL)/6_final.odb \
   CHECK_GDS=$(FINAL)/6_final.gds SPEF=$(FINAL)/6_final.spef NETLIST=$(FINAL)/6_final.v \
-  SCAN_REPORT=$(FINAL_SCAN_REPORT)
+  SCAN_REPORT=$(FINAL_SCAN_REPORT) POWER_BREAKDOWN=$(PROJECT)/build/power/breakdown.txt
+# four_state_reset.sh runs on the RTL, and again on the final netlist as four_state_netlist
 run_check = case $(1) in \
+  four_state_netlist) FOUR_STATE_WORK=$(PROJECT)/build/four_state_netlist sh scripts/four_state_reset.sh $$NETLIST ;; \
   *.tcl) openroad -no_init -threads $(NUM_CORES) -exit $(1) ;; \
   *.sh) sh $(1) ;; \
   *.py) python3 $(1) ;; \
@@ -294,7 +297,7 @@ views: $(VIEW_FILES)
 
 picture: build/loss_processor.png
 
-checks: $(FINAL)/6_final.gds $(FINAL)/6_final.spef $(FINAL_SCAN_REPORT)
+checks: $(FINAL)/6_final.gds $(FINAL)/6_final.spef $(FINAL)/6_final.v $(FINAL_SCAN_REPORT)
 	@mkdir -p build/checks
 	@failed=""; \
 	for check in $(CHECK_SCRIPTS); do \
@@ -310,6 +313,7 @@ checks: $(FINAL)/6_final.gds $(FINAL)/6_final.spef $(FINAL_SCAN_REPORT)
 signoff: final views picture paths
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=" signoff"; \
+	$(MAKE) --no-print-directory power_breakdown || failed="$$failed power_breakdown"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check_views || failed="$$failed check_views"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
@@ -344,19 +348,22 @@ check_views: $(VIEWS)/loss_processor.lef $(VIEWS)/loss_processor_slow.lib $(VIEW
 	  build/checks/check_front_end_report.log build/checks/view_checks_bad_input.log; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed (logs in build/checks)"; exit 1; fi
 
-# Four-state reset on the final netlist. It fails on scan_out[4], which shows the last register of
-# chain 4, access_addr[11] of the register port, a held register without reset that is unknown
-# until reg_clk first captures the address after reset.
+# four-state reset on the final netlist alone, as make checks runs it
 four_state_netlist: $(FINAL)/6_final.v
 	FOUR_STATE_WORK=$(PROJECT)/build/four_state_netlist sh scripts/four_state_reset.sh $<
 
-# power by group of a sign-off run's final layout on the workload, then the breakdown against its bad inputs
+# power by group of a sign-off run's final layout on the workload, with the SRAM clock pins also
+# weighted by the enable states that the workload holds, then the breakdown against its bad inputs
 POWER_RUN ?= build/signoff/loss_processor
-power_breakdown: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl $(POWER_RUN)/layout/final.odb
+power_breakdown: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl $(POWER_RUN)/layout/final.odb \
+    $(POWER_RUN)/power/macro0.lib $(POWER_RUN)/bench/models.sv
 	@mkdir -p build/power
+	ENABLE_DUTY_PROBES=scripts/memory_state_probe.sv ENABLE_DUTY_WORK=$(PROJECT)/build/power/states \
+	  sh scripts/enable_duty.sh $(POWER_RUN) > build/power/memory_states.txt
 	RUN=$(POWER_RUN) OUT=build/power/groups.tsv FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 1 -exit scripts/power_groups.tcl
-	python3 scripts/power_breakdown.py --run $(POWER_RUN) --table build/power/groups.tsv --out build/power/breakdown.txt
-	RUN=$(POWER_RUN) FLOW_HOME=$(FLOW_HOME) sh tests/power_breakdown_bad_input.sh
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --table build/power/groups.tsv \
+	  --states build/power/memory_states.txt --out build/power/breakdown.txt
+	RUN=$(POWER_RUN) STATES=build/power/memory_states.txt FLOW_HOME=$(FLOW_HOME) sh tests/power_breakdown_bad_input.sh
 
 # spare islands against the logic, and the clock tree that reaches only spares, on a sign-off run's layout
 spare_islands: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/layout/final.odb
@@ -412,6 +419,7 @@ ci:
 	cmp $(WORK)/grade.sdc constraints/grade.sdc
 	signoff run $(BASE_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/ci_function
 	sh tests/clock_gate_check.sh
+	sh tests/threshold_write_check.sh
 	$(MAKE) global_place check_setup
 	signoff run $(BASE_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 	$(MAKE) check_floorplan check_floorplan_case

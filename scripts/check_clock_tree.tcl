@@ -4,6 +4,7 @@ set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set clock core_clk
 set insertion_limit 2.7
 set skew_limit 0.6
+source $project/scripts/spare_clock_pins.tcl
 
 # slow corner
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -123,6 +124,18 @@ if { $routed } {
   }
 }
 
+# register clock pins reached by no clock, the tied clock pins of unused spares aside
+set spares [unused_spare_clock_pins $block]
+set excepted 0
+set stopped {}
+foreach pin [unclocked_register_pins] {
+  if { [dict exists $spares $pin] } {
+    incr excepted
+  } else {
+    lappend stopped $pin
+  }
+}
+
 # insertion delay of the rising edge at every sink, late and derated
 set latencies {}
 set unclocked {}
@@ -188,8 +201,12 @@ set skew [expr {$insertion - [lindex $ungated 0 0]}]
 puts ""
 puts [format "insertion delay %.3f ns (limit %.1f), skew %.3f ns (limit %.1f), %d sinks" \
   $insertion $insertion_limit $skew $skew_limit [llength $ungated]]
+puts "unused spare flip-flop clock pins, tied low and excepted: $excepted"
 if { [llength $unclocked] > 0 } {
   lappend failures "[llength $unclocked] sinks have no clock arrival: [lrange $unclocked 0 4]"
+}
+if { [llength $stopped] > 0 } {
+  lappend failures "[llength $stopped] register clock pins have no clock: [lrange $stopped 0 4]"
 }
 if { [llength $data_pins] > 0 } {
   lappend failures "the clock reaches [llength $data_pins] data pins: [lrange $data_pins 0 4]"

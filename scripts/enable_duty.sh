@@ -25,7 +25,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-s
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --Mdir "$work/obj" --top-module loss_processor_tb -o bench -Itb -Irtl \
   "$models" $(python3 scripts/rtl_files.py "$root") tb/reference_model.sv tb/loss_processor_tb.sv \
-  scripts/enable_duty_probe.sv > "$work/build.log" 2>&1 || fail "the build failed (see $work/build.log)"
+  "${ENABLE_DUTY_PROBES:-scripts/enable_duty_probe.sv}" > "$work/build.log" 2>&1 || fail "the build failed (see $work/build.log)"
 
 "$work/obj/bench" +verilator+seed+1 +test=workload +seed=1 +period_ns=8.333 > "$work/run.log" 2>&1 || true
 grep -q '^BENCH PASS' "$work/run.log" || fail "the workload did not pass (see $work/run.log)"

@@ -162,6 +162,72 @@ def read_table(path):
     return instances, nets, pins
 
 
+MEMORY_PINS = ("A_MEN", "A_WEN", "A_REN")
+STATE_LINE = re.compile(r"PROBE (\S+)\.u_state_probe state_([01]{3}) count (\d+) cycles (\d+)")
+
+
+# rising-edge plus falling-edge energy of the memory clock pin in each state of its enables, in joules
+def clock_pin_energies(path):
+    with open(path) as handle:
+        text = handle.read()
+    load = re.search(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(ff|pf)\s*\)", text, re.I)
+    volts = re.search(r'voltage_unit\s*:\s*"?1(m?V)"?', text)
+    if not load or not volts:
+        raise InputError(f"{path}: no capacitive load unit or voltage unit")
+    unit = float(load.group(1)) * (1e-15 if load.group(2).lower() == "ff" else 1e-12) * (1e-3 if volts.group(1) == "mV" else 1.0)
+    start = re.search(r"pin\s*\(\s*A_CLK\s*\)", text)
+    if not start:
+        raise InputError(f"{path}: no pin A_CLK")
+    end = re.search(r"\n\s*(pin|bus)\s*\(", text[start.end():])
+    block = text[start.end():start.end() + end.start()] if end else text[start.end():]
+    energies = {}
+    for body in re.split(r"internal_power\s*\(\s*\)\s*\{", block)[1:]:
+        when = re.search(r'when\s*:\s*"([^"]*)"', body)
+        values = [re.search(kind + r'_power\s*\(\s*"?scalar"?\s*\)\s*\{\s*values\s*\(\s*"?([-\d.eE+]+)', body)
+                  for kind in ("rise", "fall")]
+        terms = re.fullmatch(r"\s*(!?\s*A_\w+)\s*&\s*(!?\s*A_\w+)\s*&\s*(!?\s*A_\w+)\s*", when.group(1)) if when else None
+        if not terms or not all(values):
+            raise InputError(f"{path}: A_CLK internal power not parsed: {body.strip()[:80]}")
+        state = {term.lstrip("! "): 0 if term.startswith("!") else 1 for term in terms.groups()}
+        if sorted(state) != sorted(MEMORY_PINS):
+            raise InputError(f"{path}: A_CLK internal power on {when.group(1)}, not on {', '.join(MEMORY_PINS)}")
+        key = tuple(state[pin] for pin in MEMORY_PINS)
+        if key in energies:
+            raise InputError(f"{path}: A_CLK state {when.group(1)} given twice")
+        energies[key] = (float(values[0].group(1)) + float(values[1].group(1))) * unit
+    if len(energies) != 8:
+        raise InputError(f"{path}: A_CLK internal power for {len(energies)} of the 8 enable states")
+    return energies
+
+
+# share of the clock edges in each enable state of every memory, from the workload's probe lines
+def read_states(path, memories):
+    counts = defaultdict(dict)
+    cycles = {}
+    with open(path) as handle:
+        for count, line in enumerate(handle, start=1):
+            text = line.strip()
+            if not text.startswith("PROBE "):
+                continue
+            match = STATE_LINE.fullmatch(text)
+            if not match:
+                raise InputError(f"{path}:{count}: probe line not parsed: {text[:120]}")
+            scope, state, edges, total = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
+            names = [name for name in memories if scope == name or scope.endswith("." + name)]
+            if len(names) != 1:
+                raise InputError(f"{path}:{count}: {scope} is no memory of the power report")
+            key = tuple(int(bit) for bit in state)
+            if key in counts[names[0]] or cycles.setdefault(names[0], total) != total:
+                raise InputError(f"{path}:{count}: {names[0]} state {state} repeated or counted over other cycles")
+            counts[names[0]][key] = edges
+    shares = {}
+    for name in memories:
+        if len(counts[name]) != 8 or not cycles.get(name) or sum(counts[name].values()) != cycles[name]:
+            raise InputError(f"{path}: no complete count of the enable states of {name}")
+        shares[name] = {key: value / cycles[name] for key, value in counts[name].items()}
+    return shares
+
+
 class Ledger:
     def __init__(self):
         self.parts = defaultdict(lambda: ([], [], []))
@@ -190,6 +256,7 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off run folder")
     parser.add_argument("--table", required=True, help="table from scripts/power_groups.tcl")
     parser.add_argument("--out", required=True, help="report to write")
+    parser.add_argument("--states", help="probe lines of the memories' enable states in the workload")
     options = parser.parse_args()
 
     report_totals = []
@@ -451,6 +518,44 @@ def main():
         f"{spare_leaf_wire[1] * 1e3:.3f} mW (in the leaf wire)")
     out("")
 
+    # memory clock pins by the workload's enable states
+    # The timer weighs each state of A_MEN, A_WEN and A_REN by the product of the pins' duties, as if
+    # they were independent. A_REN is the inverse of A_WEN and a write needs A_MEN, so the corrected
+    # total replaces that part of each macro's internal power by the states counted in the workload.
+    out(f"sign-off total: {total * 1e3:.3f} mW")
+    corrected = None
+    if options.states:
+        memories = sorted(name for name, row in instances.items() if row["group"] == "macro")
+        energies = clock_pin_energies(f"{options.run}/power/macro0.lib")
+        shares = read_states(options.states, memories)
+        out("SRAM clock pins: the timer's weighting with independent enables against the workload's states")
+        out(f"{'memory':<40} {'idle':>7} {'read':>7} {'write':>7} {'other':>7} {'timer uW':>9} {'states uW':>9}")
+        timer_sum, state_sum = [], []
+        for name in memories:
+            rate, _duty = pin_activity(name, "A_CLK")
+            duties = {pin: pin_activity(name, pin)[1] for pin in MEMORY_PINS}
+            independent = 0.0
+            for key, energy in energies.items():
+                weight = 1.0
+                for pin, value in zip(MEMORY_PINS, key):
+                    weight *= duties[pin] if value else 1.0 - duties[pin]
+                independent += weight * energy
+            timer = independent * rate / 2
+            states = math.fsum(shares[name][key] * energy for key, energy in energies.items()) * rate / 2
+            timer_sum.append(timer)
+            state_sum.append(states)
+            other = math.fsum(share for key, share in shares[name].items() if key not in ((0, 0, 1), (1, 0, 1), (1, 1, 0)))
+            out(f"{name:<40} {shares[name][(0, 0, 1)]:7.4f} {shares[name][(1, 0, 1)]:7.4f} "
+                f"{shares[name][(1, 1, 0)]:7.4f} {other:7.4f} {timer * 1e6:9.1f} {states * 1e6:9.1f}")
+        correction = math.fsum(state_sum) - math.fsum(timer_sum)
+        corrected = total + correction
+        out(f"SRAM clock pins: timer {math.fsum(timer_sum) * 1e3:.3f} mW, workload states "
+            f"{math.fsum(state_sum) * 1e3:.3f} mW, correction {correction * 1e3:+.3f} mW")
+        out(f"corrected total: {corrected * 1e3:.3f} mW")
+    else:
+        out("corrected total: not computed (no enable states given)")
+    out("")
+
     out("Clock wire by layer (routed length and switching power of the wire)")
     out(f"{'layer':<12} {'trunk mm':>9} {'trunk mW':>9} {'leaf mm':>9} {'leaf mW':>9} {'spare mm':>9} {'spare mW':>9}")
     for layer in LAYERS + ["not routed"]:
@@ -560,6 +665,8 @@ def main():
         handle.write("\n".join(report) + "\n")
     print(f"power_breakdown: total {total * 1e3:.3f} mW, groups {grand * 1e3:.3f} mW, residual {residual:.3e} W, "
           f"report {options.out}")
+    if corrected is not None:
+        print(f"power_breakdown: sign-off total {total * 1e3:.3f} mW, corrected total {corrected * 1e3:.3f} mW")
 
 
 if __name__ == "__main__":

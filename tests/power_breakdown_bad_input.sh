@@ -4,6 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases
 run=${RUN:-$root/build/signoff/release_eco}
+states=${STATES:-$root/build/power/memory_states.txt}
 python=${PYTHON_EXE:-python3}
 openroad="openroad -no_init -no_splash -exit -threads 1"
 scratch=$(mktemp -d)
@@ -66,7 +67,13 @@ groups() {
 
 breakdown() {
   name=$1
-  run "$name" "$python" "$root/scripts/power_breakdown.py" --run "$2" --table "$3" --out "$scratch/$name.txt"
+  run "$name" "$python" "$root/scripts/power_breakdown.py" --run "$2" --table "$3" --states "${4:-$states}" \
+    --out "$scratch/$name.txt"
+}
+
+check_power() {
+  name=$1
+  run "$name" env POWER_BREAKDOWN="$2" "$python" "$root/scripts/check_power.py"
 }
 
 # sign-off run
@@ -75,6 +82,7 @@ expect_pass groups_signoff
 table=$scratch/groups_signoff.tsv
 breakdown breakdown_signoff "$run" "$table"
 expect_pass breakdown_signoff
+report=$scratch/breakdown_signoff.txt
 
 # power report
 copy_run missing_column
@@ -129,5 +137,31 @@ rm "$scratch/no_spef/parasitics"
 mkdir "$scratch/no_spef/parasitics"
 groups groups_no_spef "$scratch/no_spef"
 expect groups_no_spef "^FAIL power_groups: expected one typical SPEF in .*, found 0"
+
+# memory enable states
+awk -f "$cases/power_states_bank_missing.awk" "$states" > "$scratch/states_bank_missing.txt"
+breakdown breakdown_states_bank_missing "$run" "$table" "$scratch/states_bank_missing.txt"
+expect breakdown_states_bank_missing \
+  "^FAIL power_breakdown: .*states_bank_missing.txt: no complete count of the enable states of u_histogram_engine.bank_b3.u_macro"
+awk -f "$cases/power_states_unparsed.awk" "$states" > "$scratch/states_unparsed.txt"
+breakdown breakdown_states_unparsed "$run" "$table" "$scratch/states_unparsed.txt"
+expect breakdown_states_unparsed "^FAIL power_breakdown: .*states_unparsed.txt:[0-9]*: probe line not parsed: PROBE .*bank_a2"
+breakdown breakdown_states_missing "$run" "$table" "$scratch/missing_states.txt"
+expect breakdown_states_missing "^FAIL power_breakdown: .*No such file or directory: '$scratch/missing_states.txt'"
+
+# power limit on the corrected total
+if [ -f "$report" ]; then
+  sed -f "$cases/power_corrected_within.sed" "$report" > "$scratch/corrected_within.txt"
+  check_power check_power_within "$scratch/corrected_within.txt"
+  expect_pass check_power_within
+  sed -f "$cases/power_corrected_over.sed" "$report" > "$scratch/corrected_over.txt"
+  check_power check_power_over "$scratch/corrected_over.txt"
+  expect check_power_over "^FAIL check_power: corrected total 40.620 mW over 40.0 mW"
+  grep -v '^corrected total:' "$report" > "$scratch/corrected_missing.txt"
+  check_power check_power_no_corrected "$scratch/corrected_missing.txt"
+  expect check_power_no_corrected "^FAIL check_power: 0 'corrected total' lines in .*, expected one"
+fi
+check_power check_power_no_report "$scratch/missing.txt"
+expect check_power_no_report "^FAIL check_power: no power breakdown $scratch/missing.txt"
 
 exit $status

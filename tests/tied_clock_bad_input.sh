@@ -1,0 +1,87 @@
+#!/bin/sh
+# the constraint check and the clock tree check must pass with the spares' clock pins tied low
+# and fail on a design register whose clock pin is tied
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=$root/build/flow
+results=$work/results/ihp-sg13g2/loss_processor/base
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
+placed=${PLACED_ODB:-$results/3_3_place_gp.odb}
+tree=${TREE_ODB:-$results/4_cts.odb}
+liberty=${LIBERTY:-$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $work/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib}
+case=$root/tests/cases/register_clock_tied.tcl
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+unset CASE
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+status=0
+
+for file in "$placed" "$tree" $liberty; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL: missing input $file"
+    exit 1
+  fi
+done
+
+openroad="openroad -no_init -no_splash -exit -threads ${NUM_CORES:-2}"
+
+run() {
+  name=$1
+  shift
+  "$@" > "$scratch/$name.log" 2>&1
+  echo $? > "$scratch/$name.status"
+}
+
+# the timer's warnings fail the constraint check, as in make check_setup
+warned() {
+  grep -E '^(\[WARNING|\[ERROR|Warning|Error)' "$scratch/$1.log"
+}
+
+passes() {
+  name=$1
+  pattern=$2
+  if [ "$(cat "$scratch/$name.status")" != 0 ] || warned "$name" > /dev/null || ! grep -q -- "$pattern" "$scratch/$name.log"; then
+    echo "FAIL: $name did not pass; the log ends with:"
+    tail -n 5 "$scratch/$name.log"
+    status=1
+    return
+  fi
+  echo "ok: $name: $(grep -m 1 -- "$pattern" "$scratch/$name.log")"
+}
+
+expect() {
+  name=$1
+  shift
+  if [ "$(cat "$scratch/$name.status")" = 0 ] && ! warned "$name" > /dev/null; then
+    echo "FAIL: $name passed"
+    status=1
+    return
+  fi
+  for pattern in "$@"; do
+    if ! grep -q -- "$pattern" "$scratch/$name.log"; then
+      echo "FAIL: $name: no line matches '$pattern'; the log ends with:"
+      tail -n 5 "$scratch/$name.log"
+      status=1
+      return
+    fi
+  done
+  echo "ok: $name: $(grep -m 1 -- "$1" "$scratch/$name.log")"
+}
+
+# constraint check
+run setup_good env LIBERTY="$liberty" SDC_SOURCE="$root/constraints/loss_processor_func.sdc" PLACED_ODB="$placed" \
+  $openroad "$root/scripts/check_setup.tcl"
+passes setup_good "^unused spare flip-flop clock pins, tied low and excepted: "
+run setup_register_tied env LIBERTY="$liberty" SDC_SOURCE="$root/constraints/loss_processor_func.sdc" PLACED_ODB="$placed" \
+  CASE="$case" $openroad "$root/scripts/check_setup.tcl"
+expect setup_register_tied "^Warning: There are 1 unclocked register/latch pins that are no unused spare's" \
+  "^  u_slot_tagger.line_set\[0\]\$_DFFE_PN0P_/CLK$"
+
+# clock tree check
+run tree_good env CHECK_ODB="$tree" $openroad "$root/scripts/check_clock_tree.tcl"
+passes tree_good "^PASS check_clock_tree"
+run tree_register_tied env CHECK_ODB="$tree" CASE="$case" $openroad "$root/scripts/check_clock_tree.tcl"
+expect tree_register_tied "^FAIL 1 register clock pins have no clock: {u_slot_tagger.line_set\[0\]\$_DFFE_PN0P_/CLK}" \
+  "^FAIL check_clock_tree"
+
+exit $status
