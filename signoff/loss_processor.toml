@@ -66,6 +66,12 @@ what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register port is 32 bits wide and no writable register is wider than 24 bits, so the top eight write-data bits are read by nothing"
 
+# peak threshold writes at every phase of a slot under sustained load
+[[extra_bench]]
+top = "threshold_tb"
+files = ["tb/reference_model.sv", "tests/threshold_tb.sv"]
+plusargs = ["+test=threshold +seed=1", "+test=threshold +seed=2", "+test=threshold +seed=3"]
+
 # a 256-turn gap sum carried past bit 14, which the main bench never reaches
 [[extra_bench]]
 top = "permit_window_tb"
@@ -109,6 +115,11 @@ fails = "bench:run/test=turns*"
 [[fault]]
 patch = "tests/faults/window_clear_first_turn.patch"
 fails = "bench:run/test=turns*"
+
+[[fault]]
+patch = "tests/faults/threshold_stale.patch"
+command = "sh tests/threshold_check.sh rtl"
+says = "FAIL threshold_check: a run failed on rtl"
 
 # clock gate test enables whose extra loads reach no port, one per class
 [[fault]]
