@@ -27,3 +27,23 @@ dict for {branch pins} $::early_sinks {
   }
   puts "early branch $branch: [llength $pins] clock pins"
 }
+
+# reserved leaf loads
+# One spare flip-flop of every island is put on core_clk while the tree is built, and tied low
+# again before the hook, so that the leaf that served it keeps a free load beside the island.
+# A change in metal clocks a used spare flip-flop from such a leaf.
+set clock_net [$block findNet core_clk]
+set ::reserved_loads {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^spare_.+_flop0$} [$inst getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set tie [$clock_pin getNet]
+  $tie setDoNotTouch 0
+  $clock_pin disconnect
+  $tie setDoNotTouch 1
+  $clock_pin connect $clock_net
+  lappend ::reserved_loads [list [$inst getName] [$tie getName]]
+}
+puts "reserved leaf loads: [llength $::reserved_loads]"

@@ -1,5 +1,22 @@
 source $::env(PROJECT_FLOW_DIR)/clock_rules.tcl
 set block [ord::get_db_block]
+
+# reserved leaf loads tied low again
+set unloaded 0
+foreach reserved $::reserved_loads {
+  lassign $reserved name tie
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set leaf [$clock_pin getNet]
+  $clock_pin disconnect
+  set tie_net [$block findNet $tie]
+  $tie_net setDoNotTouch 0
+  $clock_pin connect $tie_net
+  $tie_net setDoNotTouch 1
+  if { [llength [$leaf getITerms]] == 1 } {
+    incr unloaded
+  }
+}
+puts "reserved leaf loads tied low: [llength $::reserved_loads], leaves left without a load: $unloaded"
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

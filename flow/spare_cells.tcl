@@ -4,16 +4,15 @@
 # set of ISLAND_CELLS, put at a point of a grid of SPARE_PITCH_UM over the standard-cell area
 # and at the same pitch along the middle of each channel between two memories; the detailed
 # placer then legalizes the cells around that point. A grid point on a memory or its keep-out
-# is dropped.
+# is dropped, and so is an island that is the nearest island of no logic cell.
 #
-# Every spare input is tied low through a tie cell of its island that drives at most eight
-# pins, the kit's fanout limit; outputs are left unconnected. The spare flip-flops are the
-# design's own scan flop with reset: the clock pin is on core_clk, so the tree builder puts
-# them on a leaf of the tree and a metal change can use them without changing the tree, and
-# the reset pin is on the reset net of the nearest register clocked straight from core_clk.
-# Their data, scan data and scan enable pins are tied low, and they are in no scan chain.
-# Gates, ties and diodes are set dont_touch, so that no repair resizes or removes them; the
-# flip-flops are not, since the tree builder stops on a dont_touch sink.
+# Every spare input, the flip-flops' clock included, is tied low through a tie cell of its
+# island that drives at most eight pins, the kit's fanout limit; outputs are left unconnected.
+# The flip-flops are the design's own scan flop with reset and stay out of the clock tree and
+# the scan chains. Their reset pin is on the reset net of the nearest register clocked straight
+# from core_clk, so a metal change that uses one needs only its clock and data. Gates, ties,
+# diodes and tie nets are set dont_touch, so that no repair resizes or removes them. The
+# flip-flops are not, since a dont_touch reset pin stops the repair from buffering its net.
 
 set spare_pitch_um [expr {[info exists ::env(SPARE_PITCH_UM)] ? $::env(SPARE_PITCH_UM) : 150.0}]
 set spare_keepout_um 15.0
@@ -99,6 +98,25 @@ foreach upper $macro_boxes {
   incr channel
 }
 
+# logic cells at their global placement, before any island is made
+set logic {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || ![$inst isPlaced] } {
+    continue
+  }
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] in {SIGNAL CLOCK} } {
+      set box [$inst getBBox]
+      lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      break
+    }
+  }
+}
+if { [llength $logic] == 0 } {
+  error "spare_cells: no placed logic cell"
+}
+
 # registers clocked straight from core_clk, for the reset of each island's flip-flops
 set clock_net [$block findNet core_clk]
 if { $clock_net == "NULL" } {
@@ -140,8 +158,7 @@ if { $supply_net == "NULL" || $ground_net == "NULL" } {
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set ::spare_instances {}
-set created 0
+set islands {}
 foreach point $points {
   lassign $point label x y
   set prefix spare_$label
@@ -176,9 +193,7 @@ foreach point $points {
         continue
       }
       set pin [$mterm getName]
-      if { $pin eq "CLK" } {
-        [$inst findITerm CLK] connect $clock_net
-      } elseif { $pin eq "RESET_B" } {
+      if { $pin eq "RESET_B" } {
         [$inst findITerm RESET_B] connect [spare_nearest_reset $x $y $reset_sources]
       } else {
         lappend tie_pins [$inst findITerm $pin]
@@ -212,6 +227,57 @@ foreach point $points {
         $iterm connect $ground_net
       }
     }
+  }
+  dict set islands $label [list $cells $tie_nets]
+}
+
+# islands that serve logic
+# Every logic cell is given the island whose centre is nearest to it (Manhattan distance), and
+# an island given no cell is removed with its cells and tie nets.
+set centres {}
+dict for {label island} $islands {
+  set box [[lindex $island 0 0] getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  foreach inst [lindex $island 0] {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  lappend centres [list $label [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+set served {}
+foreach cell $logic {
+  lassign $cell cell_x cell_y
+  set best ""
+  set best_distance 0
+  foreach centre $centres {
+    lassign $centre label x y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $label
+      set best_distance $distance
+    }
+  }
+  dict set served $best 1
+}
+
+set ::spare_instances {}
+set removed {}
+dict for {label island} $islands {
+  lassign $island cells tie_nets
+  if { ![dict exists $served $label] } {
+    foreach net $tie_nets {
+      odb::dbNet_destroy $net
+    }
+    foreach inst $cells {
+      odb::dbInst_destroy $inst
+    }
+    lappend removed $label
+    continue
+  }
+  foreach inst $cells {
     if { ![[$inst getMaster] isSequential] } {
       $inst setDoNotTouch 1
     }
@@ -219,7 +285,8 @@ foreach point $points {
   foreach net $tie_nets {
     $net setDoNotTouch 1
   }
-  incr created [llength $cells]
   lappend ::spare_instances {*}$cells
 }
-puts "spare cells: [llength $points] islands at a pitch of $spare_pitch_um um, $created cells"
+puts "spare cells: [expr {[dict size $islands] - [llength $removed]}] islands at a pitch of $spare_pitch_um um,\
+  [llength $::spare_instances] cells"
+puts "spare islands removed as the nearest island of no logic cell: [llength $removed] ([join $removed])"

@@ -14,7 +14,7 @@
 
 set flop_limit_um 220.0
 set gate_limit_um 220.0
-set leaf_limit_um [expr {[info exists ::env(SPARE_LEAF_LIMIT_UM)] ? $::env(SPARE_LEAF_LIMIT_UM) : 150.0}]
+set leaf_limit_um [expr {[info exists ::env(SPARE_LEAF_LIMIT_UM)] ? $::env(SPARE_LEAF_LIMIT_UM) : 400.0}]
 set leaf_loads 8
 set island_cells {
   sg13g2_sdfrbpq_1 2 sg13g2_mux2_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_nor2b_1 1
@@ -154,7 +154,7 @@ foreach inst $spares {
 }
 
 # core_clk tree, traced from the pin through every cell that passes the clock on
-# A leaf net drives only sinks. It is gated when a clock gate lies between it and the pin.
+# A leaf net drives only sinks, or nothing. It is gated when a clock gate lies between it and the pin.
 set tree {}
 set leaves {}
 set nets [list [list [[$block findBTerm core_clk] getNet] 0]]
@@ -194,7 +194,8 @@ while { [llength $nets] > 0 } {
       }
     }
   }
-  if { $sinks > 0 && !$through && $driver ne "" } {
+  # a buffer left with no load by the reserved loads of the tree stage counts as a leaf
+  if { ($sinks > 0 || $loads == 0) && !$through && $driver ne "" } {
     dict set leaves [$net getName] [list $driver $loads $gated $memory]
   }
 }

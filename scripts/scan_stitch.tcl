@@ -8,6 +8,11 @@ proc location { inst } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc pin_location { bterm } {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
 proc is_buffer { inst } {
   return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
 }
@@ -26,6 +31,57 @@ proc away_from_first_stage { order } {
     incr index -1
   }
   return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+}
+
+# a register whose reset pin is on a reset net and not on a tie cell
+proc has_reset { inst } {
+  set net [[$inst findITerm RESET_B] getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc distance { a b } {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# a chain ends on a register with an asynchronous reset
+# A register without reset at the end leaves scan_out unknown after reset in functional mode.
+# The reset register of the chain's last clock segment whose move to the end adds the least
+# wire, from the segment's head to the scan output, is moved there. The move stays inside the
+# segment, so the clock order holds and no second lockup latch is needed.
+proc end_on_reset { segment head tail } {
+  set last [lindex $segment end]
+  if { [has_reset $last] } {
+    return $segment
+  }
+  set best ""
+  set best_cost 0
+  for { set index 0 } { $index < [llength $segment] - 1 } { incr index } {
+    set inst [lindex $segment $index]
+    if { ![has_reset $inst] || [is_first_stage $inst] } {
+      continue
+    }
+    set previous [expr {$index ? [location [lindex $segment [expr {$index - 1}]]] : $head}]
+    set next [location [lindex $segment [expr {$index + 1}]]]
+    set here [location $inst]
+    set cost [expr {[distance $previous $next] + [distance [location $last] $here] + [distance $here $tail] \
+      - [distance $previous $here] - [distance $here $next] - [distance [location $last] $tail]}]
+    if { $best eq "" || $cost < $best_cost } {
+      set best $index
+      set best_cost $cost
+    }
+  }
+  if { $best eq "" } {
+    error "scan_stitch: no register with a reset in the last clock segment, which ends on [$last getName]"
+  }
+  return [concat [lreplace $segment $best $best] [list [lindex $segment $best]]]
 }
 
 # snake through bands from south to north, west to east and back
@@ -180,7 +236,12 @@ foreach quota $quotas {
 set report [open $::env(REPORTS_DIR)/3_3_scan_chains.rpt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set order [lindex $orders $chain]
-  set net [input_net [$block findBTerm "scan_in\[$chain\]"]]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if { $chain != $host } {
+    set order [end_on_reset $order [pin_location $scan_in] [pin_location $scan_out]]
+  }
+  set net [input_net $scan_in]
   foreach inst $order {
     [$inst findITerm SCD] connect $net
     set net [output_net $inst]
@@ -192,6 +253,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # for half a cycle against skew between the two shift clocks.
   if { $chain == $host } {
     set segment [away_from_first_stage [snake_order $reg_flops $band]]
+    set segment [end_on_reset $segment [location [lindex $segment 0]] [pin_location $scan_out]]
     set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_$chain]
     set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie_$chain]
     lassign [location [lindex $segment 0]] x y
@@ -211,7 +273,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order [concat $order $segment]
   }
 
-  set sink [output_buffer [$block findBTerm "scan_out\[$chain\]"]]
+  set sink [output_buffer $scan_out]
   set old [$sink getNet]
   if { $old != "NULL" } {
     $sink disconnect

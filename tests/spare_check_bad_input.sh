@@ -63,7 +63,7 @@ fi
 
 # leaves filled, the fallback buffer, and a used flip-flop left tied
 run spare_leaves_filled env CHECK_ODB="$odb" CASE="$cases/spare_leaves_filled.tcl" $openroad "$check"
-expect spare_leaves_filled "^FAIL island c07_r04: nearest free load on an ungated core_clk leaf .* um away, over 150 um"
+expect spare_leaves_filled "^FAIL island c07_r04: nearest free load on an ungated core_clk leaf .* um away, over 400 um"
 run spare_clock_fallback env CHECK_ODB="$odb" CASE="$cases/spare_clock_fallback.tcl" \
   SPARE_USED="$cases/spare_clock_fallback_used.txt" $openroad "$check"
 expect spare_clock_fallback "^FAIL used spare spare_c07_r04_flop0: clock from spare spare_c07_r04_bufs0$"

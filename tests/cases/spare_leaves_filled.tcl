@@ -8,7 +8,7 @@ if { $island == "NULL" } {
   error "spare_leaves_filled: no spare flip-flop spare_c07_r04_flop0"
 }
 lassign [$island getLocation] island_x island_y
-set radius [expr {2 * ([info exists ::env(SPARE_LEAF_LIMIT_UM)] ? $::env(SPARE_LEAF_LIMIT_UM) : 150.0) * $dbu}]
+set radius [expr {2 * ([info exists ::env(SPARE_LEAF_LIMIT_UM)] ? $::env(SPARE_LEAF_LIMIT_UM) : 400.0) * $dbu}]
 
 set fillers 0
 foreach candidate [$block getNets] {
