@@ -260,7 +260,8 @@ $(FINAL_SCAN_REPORT): $(FINAL)/6_final.odb $(STAMPS)/scan_chains_final
 # Each check runs on its own and the list fails as a whole, so one failure does not hide another.
 CHECK_SCRIPTS := scripts/check_clock_tree.tcl scripts/check_clock_slew.tcl scripts/check_trunk_rule.tcl \
   scripts/check_spares.tcl scripts/scan_flush.sh scripts/four_state_reset.sh four_state_netlist \
-  scripts/check_tm2_spacing.py scripts/check_power.py tests/threshold_check.sh
+  scripts/check_tm2_spacing.py scripts/check_power.py tests/threshold_check.sh \
+  tests/tied_clock_bad_input.sh tests/spare_check_bad_input.sh
 CHECK_ENV := FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) CHECK_ODB=$(FINAL)/6_final.odb \
   CHECK_GDS=$(FINAL)/6_final.gds SPEF=$(FINAL)/6_final.spef NETLIST=$(FINAL)/6_final.v \
   SCAN_REPORT=$(FINAL_SCAN_REPORT) POWER_BREAKDOWN=$(PROJECT)/build/power/breakdown.txt
