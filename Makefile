@@ -276,7 +276,8 @@ run_check = case $(1) in \
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan global_place place cts global_route route final views picture checks signoff report congestion \
-  check_setup check_floorplan check_floorplan_case check_views ci clean paths four_state_netlist power_breakdown spare_islands FORCE
+  check_setup check_floorplan check_floorplan_case check_views ci clean paths four_state_netlist power_breakdown spare_islands trial_change \
+  trial_change_signoff FORCE
 synth: $(RESULTS)/1_synth.odb
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -386,6 +387,78 @@ whatif-%: $(RESULTS)/4_cts.odb $(POWER_ACTIVITY)
 	  openroad -no_init -no_splash -threads 1 -exit scripts/power_estimate.tcl > build/trials/$*.log 2>&1 \
 	  || (tail -5 build/trials/$*.log; false)
 	cat build/trials/$*/summary.txt
+
+# trial change on the routed base: a spare flip-flop of two islands clocked in metal, in a
+# variant of its own and not a release
+# The change reads the base's final database and its trunk route, routes the rewired nets
+# incrementally with the trunks held, and writes a fill stage of its own variant, from which the
+# flow makes the final database, netlist, parasitics and GDS. Its router runs on a fixed thread
+# count, so that its wiring repeats from run to run.
+SPARE_CLOCK_RESULTS := $(WORK)/results/ihp-sg13g2/loss_processor/spare_clock
+SPARE_CLOCK_REPORTS := $(WORK)/reports/ihp-sg13g2/loss_processor/spare_clock
+SPARE_CLOCK_LOGS := $(WORK)/logs/ihp-sg13g2/loss_processor/spare_clock
+SPARE_CLOCK_THREADS := 4
+
+$(STAMPS)/spare_clock: FORCE trials/spare_clock/spare_clock.tcl trials/spare_clock/select.tcl flow/detail_route.tcl \
+    flow/detail_route_post.tcl flow/wire_patches.tcl flow/clock_nets.tcl
+	$(write_stamp)
+
+$(SPARE_CLOCK_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/5_1_trunks.odb $(RESULTS)/5_route.sdc \
+    $(STAMPS)/spare_clock
+	mkdir -p $(SPARE_CLOCK_RESULTS) $(SPARE_CLOCK_REPORTS) $(SPARE_CLOCK_LOGS) $(WORK)/spare_clock_trunk
+	cp $(RESULTS)/5_1_trunks.odb $(WORK)/spare_clock_trunk/5_1_trunks.odb
+	PROJECT_FLOW_DIR=$(PROJECT)/flow BASE_ODB=$< TRUNK_ODB=$(WORK)/spare_clock_trunk/5_1_trunks.odb \
+	  CHANGE_RESULTS=$(SPARE_CLOCK_RESULTS) CHANGE_REPORTS=$(SPARE_CLOCK_REPORTS) \
+	  MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
+	  openroad -no_init -threads $(SPARE_CLOCK_THREADS) -exit trials/spare_clock/spare_clock.tcl \
+	  > $(SPARE_CLOCK_LOGS)/6_1_spare_clock.log 2>&1 || (tail -5 $(SPARE_CLOCK_LOGS)/6_1_spare_clock.log; false)
+	cp $(RESULTS)/5_route.sdc $(SPARE_CLOCK_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(SPARE_CLOCK_RESULTS)/6_1_fill.sdc
+
+$(SPARE_CLOCK_RESULTS)/spares_used.txt: $(SPARE_CLOCK_RESULTS)/6_1_fill.odb
+
+$(SPARE_CLOCK_RESULTS)/6_final.odb: $(SPARE_CLOCK_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=spare_clock do-6_final.sdc do-6_report
+
+$(SPARE_CLOCK_RESULTS)/6_final.v $(SPARE_CLOCK_RESULTS)/6_final.spef: $(SPARE_CLOCK_RESULTS)/6_final.odb
+
+$(SPARE_CLOCK_RESULTS)/6_final.gds: $(SPARE_CLOCK_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=spare_clock do-gds
+
+# trunk wiring of the base and of the change, net by net
+$(REPORTS)/trunk_wiring.txt: $(RESULTS)/6_final.odb trials/spare_clock/trunk_wiring.tcl flow/clock_nets.tcl
+	CHECK_ODB=$< OUT=$@.part openroad -no_init -threads 1 -exit trials/spare_clock/trunk_wiring.tcl \
+	  > $(LOGS)/trunk_wiring.log 2>&1 || (tail -5 $(LOGS)/trunk_wiring.log; false)
+	mv $@.part $@
+
+# the trunk rule, the trunks against the base, the tree and the clock slew of the change
+SPARE_CLOCK_CHECKS := scripts/check_trunk_rule.tcl scripts/check_clock_tree.tcl scripts/check_clock_slew.tcl
+trial_change: $(SPARE_CLOCK_RESULTS)/6_final.gds $(SPARE_CLOCK_RESULTS)/6_final.spef \
+    $(SPARE_CLOCK_RESULTS)/spares_used.txt $(REPORTS)/trunk_wiring.txt
+	@mkdir -p build/trial_change
+	@failed=""; \
+	cat $(SPARE_CLOCK_REPORTS)/spare_clock.rpt; \
+	echo "check trunk comparison"; \
+	CHECK_ODB=$(SPARE_CLOCK_RESULTS)/6_final.odb OUT=$(SPARE_CLOCK_REPORTS)/trunk_wiring.txt \
+	  BASE_WIRING=$(REPORTS)/trunk_wiring.txt openroad -no_init -threads 1 -exit trials/spare_clock/trunk_wiring.tcl \
+	  > build/trial_change/trunk_comparison.log 2>&1 || failed="$$failed trunk_comparison"; \
+	for check in $(SPARE_CLOCK_CHECKS); do \
+	  echo "check $$check"; \
+	  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(SPARE_CLOCK_THREADS) CHECK_ODB=$(SPARE_CLOCK_RESULTS)/6_final.odb \
+	    openroad -no_init -threads $(SPARE_CLOCK_THREADS) -exit $$check \
+	    > build/trial_change/$$(basename $$check).log 2>&1 || failed="$$failed $$check"; \
+	done; \
+	grep -h -E '^(PASS|FAIL)' build/trial_change/*.log; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed (logs in build/trial_change)"; exit 1; fi
+
+# the change's own sign-off, with the flip-flops that it used as the clock tree's exceptions
+SPARE_CLOCK_CONFIG := signoff/loss_processor_spare_clock.toml
+trial_change_signoff: $(SPARE_CLOCK_RESULTS)/6_final.gds $(SPARE_CLOCK_RESULTS)/6_final.spef \
+    $(SPARE_CLOCK_RESULTS)/spares_used.txt
+	test "$$(grep -c '_flop[0-9]*$$' $(SPARE_CLOCK_RESULTS)/spares_used.txt)" = 2
+	signoff run $(SPARE_CLOCK_CONFIG) -j $(SPARE_CLOCK_THREADS) $(SIGNOFF_ARGS) \
+	  -D first_flop=$$(grep '_flop[0-9]*$$' $(SPARE_CLOCK_RESULTS)/spares_used.txt | sed -n 1p) \
+	  -D second_flop=$$(grep '_flop[0-9]*$$' $(SPARE_CLOCK_RESULTS)/spares_used.txt | sed -n 2p)
 
 report: build/loss_processor.place_timing.txt
 
