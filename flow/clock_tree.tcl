@@ -17,6 +17,7 @@ foreach reserved $::reserved_loads {
   }
 }
 puts "reserved leaf loads tied low: [llength $::reserved_loads], leaves left without a load: $unloaded"
+estimate_parasitics -placement
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
