@@ -313,6 +313,10 @@ def main():
         if abs(row["internal_w"] - internal) > 1e-6 * abs(internal) + 1e-15:
             raise InputError(f"{name}: internal power {row['internal_w']:.6e} W in the table and {internal:.6e} W "
                              f"in the power report, so the two come from different runs")
+        if name not in clock_pin and row["group"] == "spare" and row["role"] == "flop unused":
+            # an unused spare flip-flop has its clock pin tied low
+            clock_part[name] = row["clock_internal_w"]
+            continue
         if name not in clock_pin:
             raise InputError(f"register {name} has no clock pin on a clock net")
         clock_part[name] = row["clock_internal_w"]

@@ -428,7 +428,10 @@ foreach inst $registers {
     }
     sta::set_power_pin_activity $pin 0 [lindex $::so::activity($key) 1]
   }
-  if { $clocked != 1 } {
+  # an unused spare flip-flop has its clock pin on a tie net and none on a clock net
+  set tied [expr {$clocked == 0 && [dict get $group $inst] eq "spare"
+                  && [string match *_tie*_lo [[[$inst findITerm CLK] getNet] getName]]}]
+  if { $clocked != 1 && !$tied } {
     fail "[plain [$inst getName]] has $clocked pins on clock nets"
   }
 }
