@@ -3,8 +3,18 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases
-run=${RUN:-$root/build/signoff/release_eco}
+run=${RUN:-$root/build/signoff/loss_processor}
 states=${STATES:-$root/build/power/memory_states.txt}
+
+# the scratch runs link to the run's files, so the folders are taken as absolute paths
+if ! run=$(cd "$run" 2>/dev/null && pwd); then
+  echo "FAIL: no sign-off run folder ${RUN:-}"
+  exit 1
+fi
+case $states in
+  /*) ;;
+  *) states=$(pwd)/$states ;;
+esac
 python=${PYTHON_EXE:-python3}
 openroad="openroad -no_init -no_splash -exit -threads 1"
 scratch=$(mktemp -d)
