@@ -148,8 +148,15 @@ if { $routed } {
       dict set unannotated [string trim $line] 1
     }
   }
+  # a leaf buffer left with no load by the reserved loads of the tree stage has no wire to extract
   set bare {}
+  set unloaded 0
   dict for {name net} $seen {
+    if { [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+         && [llength [get_ports -quiet -of_objects $net]] == 0 } {
+      incr unloaded
+      continue
+    }
     set drivers {}
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
       lappend drivers [get_full_name $pin]
@@ -167,6 +174,7 @@ if { $routed } {
       }
     }
   }
+  puts "tree nets with no load, so with no wire to extract: $unloaded"
   if { [llength $bare] > 0 } {
     error "check_clock_slew: [llength $bare] clock nets have no extracted parasitics: [lrange $bare 0 4]"
   }

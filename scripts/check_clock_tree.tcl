@@ -107,8 +107,14 @@ if { $routed } {
       dict set unannotated [string trim $line] 1
     }
   }
+  # a leaf buffer left with no load by the reserved loads of the tree stage has no wire to extract
   set bare {}
+  set unloaded 0
   dict for {name net} $seen {
+    if { $name ne $clock && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 } {
+      incr unloaded
+      continue
+    }
     set drivers [expr {$name eq $clock ? $clock : ""}]
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
       lappend drivers [get_full_name $pin]
@@ -119,6 +125,7 @@ if { $routed } {
       }
     }
   }
+  puts "tree nets with no load, so with no wire to extract: $unloaded"
   if { [llength $bare] > 0 } {
     lappend failures "[llength $bare] nets of the tree have no extracted parasitics: [lrange $bare 0 4]"
   }
