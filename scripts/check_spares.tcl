@@ -211,11 +211,12 @@ foreach inst $used_flops {
 }
 
 # free loads on ungated leaves, each at its buffer
-# A leaf of the SRAM clock pins is left out, because those pins are kept early for the read path.
+# The leaves of the SRAM clock pins count too. A flip-flop there is clocked as early as the
+# memories, which is inside the arrival window of the registers, so the skew stays as it is.
 set free_leaves {}
 dict for {name leaf} $leaves {
   lassign $leaf driver loads gated memory
-  if { $gated || $memory || $loads >= $leaf_loads || [string match spare_* [$driver getName]]
+  if { $gated || $loads >= $leaf_loads || [string match spare_* [$driver getName]]
        || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
     continue
   }

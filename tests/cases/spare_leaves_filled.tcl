@@ -1,4 +1,4 @@
-# every clock tree net driven within twice the leaf limit of island c07_r04 is filled to eight
+# every clock tree and early-branch net driven within twice the leaf limit of island c07_r04 is filled to eight
 # loads with placed registers, so the island has no free leaf within the limit and the spare check must fail
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,9 +12,6 @@ set radius [expr {2 * ([info exists ::env(SPARE_LEAF_LIMIT_UM)] ? $::env(SPARE_L
 
 set fillers 0
 foreach candidate [$block getNets] {
-  if { ![string match clknet_* [$candidate getName]] } {
-    continue
-  }
   set driver ""
   set loads 0
   foreach iterm [$candidate getITerms] {
@@ -25,6 +22,9 @@ foreach candidate [$block getNets] {
     }
   }
   if { $driver eq "" } {
+    continue
+  }
+  if { ![string match clknet_* [$candidate getName]] && ![string match *_clock_*_buffer [$driver getName]] } {
     continue
   }
   lassign [$driver getLocation] x y
