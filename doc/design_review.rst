@@ -6,9 +6,9 @@ cases through it, and the specification was reviewed a second time in the
 same way. Rows R1 to R8 come from the first review, S1 to S6
 from the second, S7 and S8 from the pad channel's own model runs, and C1 to C7
 from the closure of the layout. E1 to E9 come from the review of the spare and
-change plans of releases 1.2 and 1.3, and P1 to P8 from the power analysis
-of release 1.3 (*Workload power of release 1.3*), whose fixes are planned for
-release 2.0 and are covered so far by trial runs only. Each fault is given with its failing case, the fix now in the
+change plans of releases 1.2 and 1.3, P1 to P8 from the power analysis
+of release 1.3 (*Workload power of release 1.3*), and B1 to B4 from the
+review of the plan of release 2.0 (*Release 2.0*). Each fault is given with its failing case, the fix now in the
 specification (*Loss processor specification* and *Loss processor
 interface*), and the bench run or sign-off check that covers it. Severity is
 high where normal operation gives wrong or lost results, and medium where a
@@ -409,7 +409,7 @@ them.
        timer weighs a macro's enable states as independent and books its
        clock power about 1.4 mW low on the workload.
      - low
-     - Release 2.0 drives ``A_REN`` with the enable. The power figures say
+     - None. The read enable is left as it is (row B1). The power figures say
        that they are estimates.
      - what-if ``memory_read_enable`` (0.29 mW from the macro's states)
    * - P8
@@ -420,3 +420,56 @@ them.
      - The stitcher of release 2.0 ends every chain on a register with an
        asynchronous reset (``u_register_port.reset_done`` for chain 4).
      - ``make four_state_netlist`` (fails on release 1.3)
+   * - B1
+     - Driving ``A_REN`` with the enable hides macro power from the sign-off
+       figure. The timer weighs ``A_MEN``, ``A_WEN`` and ``A_REN`` as
+       independent, so the qualified read enable drops a macro's clock-pin
+       power from 1,295.9 to 230.6 uW (8.5 mW for eight), where the macro's
+       own states save 0.29 mW. The 40 mW limit could then pass at a real
+       49 mW.
+     - high
+     - The read enable stays as it is. ``make power_breakdown`` gives the
+       total with the macro clock pins weighted by the workload's joint
+       enable states beside the sign-off figure, and ``make checks`` holds
+       that total to 40 mW.
+     - ``make power_breakdown`` on the release run, and
+       ``scripts/check_power.py`` in ``make checks`` with its failing cases
+       in ``tests/power_breakdown_bad_input.sh``
+   * - B2
+     - With two comparisons against ``HIT_THRESHOLD``, one for the operand
+       register's load and one for the peak decision, a threshold write at
+       the edge where a residual of 900 enters gives no operand load (old
+       value 0xFFF) but a hit with the new value (200). The tail products
+       then use a stale operand and later residuals go wrong.
+     - medium
+     - One comparison drives the operand register's load enable and is
+       registered as the flag that the peak decision reads.
+     - bench ``threshold_tb`` (threshold writes at every phase of a slot
+       under the sustained load) on the RTL and, by
+       ``tests/threshold_check.sh`` in ``make checks``, on the final
+       netlist; the planted fault ``threshold_stale``; the pad-channel test
+       ``tests/threshold_write_check.sh`` in CI
+   * - B3
+     - With the spare flip-flops' clock pins tied low, the timer warns of
+       unclocked register pins, ``check_setup`` fails on any warning, and
+       the clock tree check fails sinks without an arrival.
+     - medium
+     - The specification lists the tied spare clock pins as an exception.
+       Both checks accept exactly the clock pins of unused spare flip-flops
+       and fail a design register with a tied clock.
+     - ``make check_setup`` in CI on the release 2.0 placement, and
+       ``tests/tied_clock_bad_input.sh`` in ``make checks`` with the case
+       of a tied design register
+   * - B4
+     - Clocking a used spare from the island's ``sg13g2_buf_8`` makes its
+       leaf net a trunk net, whose Metal2 and Metal3 wiring then fails the
+       trunk rule. With most register-file registers gated, few free-running
+       leaves stay near the islands there.
+     - medium
+     - No such fallback. The base keeps a free load on an ungated leaf of
+       ``core_clk`` within 400 um of every island by a reserved load of each
+       island while the tree is built, and the spare check fails an island
+       without one.
+     - ``scripts/check_spares.tcl`` and ``tests/spare_check_bad_input.sh``
+       in ``make checks``, and the trial change ``spare_clock`` on the
+       routed release 2.0 database

@@ -250,12 +250,13 @@ and 1,361.34, which gives 155 feed points a net. The chip's straps must be at
 least that dense. Wider spacing moves the feed points apart and raises the
 block's share of the drop, which must then be analysed again.
 
-With those feed points and the workload's power of 50.68 mW, sign-off read a
-worst static drop of 2.31 mV (signoff-10 on eco-2, release 1.3), which is
-0.19% of the 1.2 V typical supply. The specification's limit of 2% per rail covers the whole path from
-the chip's supply pads to the block's cells, because the drops of the levels
-add. The chip's pads, package and TopMetal2 grid may therefore drop at most
-the remaining 1.81% (21.7 mV) up to the feed points.
+With those feed points and the workload's power of 35.97 mW, sign-off read a
+worst static drop of 1.01 mV on ``VDD`` and 0.81 mV on ``VSS`` (signoff-13 on
+route-15, release 2.0), which is 0.08% of the 1.2 V typical supply. The
+specification's limit of 2% per rail covers the whole path from the chip's
+supply pads to the block's cells, because the drops of the levels add. The
+chip's pads, package and TopMetal2 grid may therefore drop at most the
+remaining 1.92% (23.0 mV) up to the feed points.
 
 The chip's TopMetal2 lines must keep rule TM2.bR of the SG13G2 layout rules
 (section 5.25, TopMetal2). Two TopMetal2 lines of which at least one is wider
@@ -282,10 +283,9 @@ root buffer (``reg_clk_root_buffer``) and reaches the 78 registers of the
 ``reg_clk`` domain. It is asynchronous to ``core_clk``, and the chip does not
 balance the two.
 
-The project's own clock check on eco-2 (release 1.3, built from an empty
-folder) gave the figures below, at the slow corner with the late derate and
-extracted parasitics. The registers include the 206 spare flip-flops, five of
-which the change uses.
+The project's own clock check on the release build of release 2.0 (run
+@ROUTE@) gave the figures below, at the slow corner with the late derate and
+extracted parasitics. The spare flip-flops are not clocked and are no sinks.
 
 .. list-table::
    :header-rows: 1
@@ -294,26 +294,26 @@ which the change uses.
      - count
      - insertion delay (ns)
    * - registers
-     - 5,091
-     - 1.618 to 2.088, mean 1.928
+     - 4,950
+     - 1.662 to 2.119, mean 1.945
    * - front-end registers
      - 72
-     - 1.808 to 1.819
+     - 1.921 to 1.926
    * - SRAM clock pins
      - 8
-     - 1.650 to 1.761
+     - 1.769 to 1.863
    * - all sinks
-     - 5,171
-     - 1.618 to 2.088, mean 1.926, skew 0.470
+     - 5,030
+     - 1.662 to 2.119, mean 1.945, skew 0.457
    * - clock gates (inputs of gated branches, not sinks)
-     - 152
-     - 0.922 to 1.542, mean 1.391
+     - 182
+     - 0.953 to 1.581, mean 1.439
 
 When the chip balances its own ``core_clk`` tree, the block's pin is a sink
-with about 1.93 ns of internal insertion delay (2.088 ns at most). The delays
+with about 1.95 ns of internal insertion delay (2.119 ns at most). The delays
 of the machine-timing, protection and readout ports count from the mean
 arrival at the block's registers. Their budgets in the interface description
-therefore hold for a chip register clocked about 1.93 ns after the block's
+therefore hold for a chip register clocked about 1.95 ns after the block's
 pin, and a chip register clocked earlier or later shifts them by the
 difference. The front-end delays count from the pin itself.
 The chip only has to keep the clock of the ADC and DAC latches aligned with
@@ -330,9 +330,9 @@ pin, with 0.25 ns of setup and 0.05 ns of hold uncertainty. The block keeps
 its output buffer. The ADC data may change at the clock edge at the pin,
 because the input paths are padded to hold at the fast corner.
 
-The figures are from the front-end report of eco-2 (release 1.3, built from
-an empty folder), which lists every bit, with extracted parasitics and the
-grade's derates.
+The figures are from the front-end report of route-15 (release 2.0, built
+from an empty folder), which lists every bit, with extracted parasitics and
+the grade's derates.
 
 .. list-table::
    :header-rows: 1
@@ -341,25 +341,28 @@ grade's derates.
      - slow corner
      - fast corner
    * - ``adc_sample`` setup slack, worst
-     - +1.018 ns (``adc_sample[38]``)
-     - +2.105 ns
+     - +1.145 ns (``adc_sample[38]``)
+     - +2.160 ns
    * - ``adc_sample`` hold slack, worst
-     - +0.639 ns
-     - +0.265 ns (``adc_sample[18]``)
+     - +0.537 ns
+     - +0.223 ns (``adc_sample[3]``)
    * - ``dac_baseline`` setup slack, worst
-     - +0.270 ns (``dac_baseline[23]``)
-     - +1.686 ns
+     - +0.186 ns (``dac_baseline[12]``)
+     - +1.650 ns
    * - ``dac_baseline`` hold slack, worst
-     - +1.974 ns
-     - +0.834 ns (``dac_baseline[22]``)
+     - +2.040 ns
+     - +0.865 ns (``dac_baseline[15]``)
    * - ``dac_baseline`` change after the clock edge at the pin
-     - 2.413 ns, latest
-     - 0.884 ns, earliest
+     - 2.497 ns, latest
+     - 0.915 ns, earliest
 
-A DAC code is therefore stable at the pins from 2.413 ns after an edge at the
-pin until at least 0.884 ns after the next one. The block's worst functional
-setup path is also that of a DAC bit, at +0.245 ns in signoff-10, which takes
-12% more wire capacitance at the slow corner than the flow's extraction.
+A DAC code is therefore stable at the pins from 2.497 ns after an edge at the
+pin until at least 0.915 ns after the next one. The block's worst functional
+setup path is also that of a DAC bit, at +0.157 ns in signoff-13, which takes
+12% more wire capacitance at the slow corner than the flow's extraction. The
+front-end registers sit about 0.1 ns later on the tree than in release 1.3
+(1.92 against 1.81 ns), which takes the DAC outputs' slack from +0.270 to
++0.186 ns.
 
 Resets
 ------
@@ -494,12 +497,47 @@ rest. They are thin-oxide MOS capacitors between ``VDD`` and ``VSS``. The kit
 gives no capacitance for them, so they were simulated from their netlists with
 the typical MOS models at 1.2 V and 27 °C, which gives 35.5 fF for
 ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4``. The layout of
-release 1.3 (eco-2) holds 87,700 and 9,048 of them, about 3.3 nF, at a
-leakage of about 73 uW at the typical corner. The spare islands took the
+release 2.0 (route-15) holds 88,136 and 9,674 of them, about 3.3 nF, at a
+leakage of about 74 uW at the typical corner. The spare islands took the
 room of about 3,700 of route-10's. Placed after routing, they broke no
 Metal1 rule of the kit on route-4, where the closest approach was 0.235 um
 beside ``sg13g2_and2_1`` (M1.b asks for 0.18 um). The chip adds its own
 decoupling outside the block.
+
+Changes in metal
+----------------
+
+A late change to the block is made in metal on the spare cells of the base
+layout, so that the chip's masks below Metal1 stay as they are. The 98
+islands hold 27 cells each (*Spare cells* in the specification). Every spare
+input is tied low through a tie cell of its own island, the spare outputs are
+open, and the spare flip-flops are not clocked and are in no scan chain. A
+change uses them as follows.
+
+1. Take the gates and flip-flops from the islands nearest the logic that the
+   change touches. The spare check (``scripts/check_spares.tcl``) lists every
+   island with its distance to the nearest free load of ``core_clk``.
+2. Move the clock pin of each used flip-flop from its island's tie net to that
+   free load: a leaf net of ``core_clk`` that is not behind a clock gate and
+   drives fewer than eight loads, or a leaf of the SRAM clock pins. Never clock
+   it from a cell of the island. A leaf net that drives a buffer becomes a
+   trunk net, and its lower-layer wiring would break the trunk rule. The
+   reset pin is already on the core reset.
+3. Splice each used flip-flop into the scan chain that passes its island and
+   connect its scan enable to the nearest leaf of the scan enable tree.
+4. Route the rewired nets incrementally with the trunks held as in the base
+   route, and compare every trunk net's wiring with the base's.
+5. Sign the change off with a configuration of its own that keeps the base
+   layers, pins, outline, ports and clock tree in its ``[frozen]`` table and
+   lists the used flip-flops among the clock tree's exceptions, so that its
+   sign-off judges the skew, the clock slew and hold with the new sinks.
+
+The trial change ``spare_clock`` (run change-1 on route-15) follows these
+steps for one flip-flop of the island nearest the register file and one of
+the island farthest from a free load (``make trial_change`` and
+``make trial_change_signoff``), and is the example to start from. A change that
+uses up a free load can leave an island without one within the 400 um of the
+spare check, which its own record must then give.
 
 Views and timing model
 ----------------------

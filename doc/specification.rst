@@ -146,10 +146,21 @@ so a flat top gives one peak, at its last sample.
 
 A hit is subtracted from the next sample by the T[1] product, which also makes
 a smaller second hit two samples later visible to the rise test. The products
-for T[1], T[2] and T[3] are formed every cycle from the candidate amplitude
-before the decision is known, and the decision only selects them. Older
-tracked hits use the list's own multipliers from age 4. When a hit is found
-with the list full, the oldest entry is dropped.
+for T[1], T[2] and T[3] are formed from the candidate amplitude before the
+decision is known, and the decision only selects them. Older tracked hits use
+the list's own multipliers from age 4. When a hit is found with the list
+full, the oldest entry is dropped.
+
+The candidate amplitude reaches the three multipliers through an operand
+register, which loads only a residual that can become a peak: one over the
+threshold, in a cycle that follows no peak. The residual is compared with
+``HIT_THRESHOLD`` once, a cycle ahead of the decision, and that comparison
+both enables the operand register and, registered, is the threshold term of
+the peak decision. The operand therefore always belongs to the peak that
+uses it, also when the threshold is written in between. A write at access
+edge *W* applies to the peaks reported at *W* + 2 and later, as the interface
+description allows. The products load on the amplitude clock, since they are
+used only in the cycle after a peak.
 
 Slot tagger
 -----------
@@ -255,8 +266,11 @@ It is 11 edges without contention, against the limit of 14.
 Pad mask
 ~~~~~~~~
 
-The pad mask is added in release 1.3, as a change in metal on the spare
-cells of release 1.2 (see *Pad mask change in metal*). Bit *k* of
+The pad mask was added in release 1.3 as a change in metal on the spare
+cells of release 1.2, and is part of the RTL from release 2.0 with the same
+address, reset value and timing. It is a plain enabled register on
+``core_clk`` in the register file, decoded on the register file's gated
+decode clock like the other global fields. Bit *k* of
 ``PERMIT_PAD_MASK`` (address 0x00D, bits 3:0) set to 1 leaves pad *k* out of
 all four sums. The mask acts on the sums alone. A masked pad's hits
 are tagged, counted in ``HIT_COUNT``, queued and added to the histograms as
@@ -651,6 +665,14 @@ and branches run east and west on Metal5 along the south band and along the
 four lane channels. The small ``reg_clk`` tree at the north centre follows the
 same rule.
 
+Below the trunks the tree builder makes the branches and the leaves. Every
+buffer it adds is a ``sg13g2_buf_8``, sinks are clustered within a diameter
+of 100 um and up to the library's fanout limit of 8, and no dummy load is
+added. In release 1.3 the builder used ``sg13g2_buf_16`` throughout and 330
+dummy loads, and the tree took 16.1 mW of the workload's 50.7 mW, most of it
+in the buffers' own internal power (*Workload power of release 1.3* in the
+run records). The lighter tree keeps the insertion delay of the heavier one.
+
 At the slow corner with the derate applied, the insertion delay is at most
 2.7 ns with a planned mean of 2.0 ns, and the skew is at most 0.6 ns over every
 sink, SRAM clock pins included.
@@ -687,7 +709,9 @@ made in metal only, on the base layers of an earlier release. Spares sit in
 islands of 27 cells, on a grid of 150 um over the standard-cell area and at
 the same pitch along the middle of each 111 um channel between two memories
 of a column. A grid point on a memory or within 15 um of one is dropped,
-which leaves 103 islands. The islands are created after global placement and
+which leaves 103 points, and an island that serves no logic is removed after
+global placement (*Spare cells of release 2.0*), which leaves 98 in release
+2.0. The islands are created after global placement and
 legalized with the rest, so each stays within a few rows of its point.
 
 .. list-table::
@@ -700,51 +724,51 @@ legalized with the rest, so each stays within a few rows of its point.
    * - scan flip-flop with reset
      - ``sg13g2_sdfrbpq_1``
      - 2
-     - 206
+     - 196
    * - 2-input multiplexer
      - ``sg13g2_mux2_1``
      - 2
-     - 206
+     - 196
    * - NAND2, NOR2
      - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 2 each
-     - 206 each
+     - 196 each
    * - NOR2 with one inverted input
      - ``sg13g2_nor2b_1``
      - 1
-     - 103
+     - 98
    * - NAND3, NOR3
      - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
      - 1 each
-     - 103 each
+     - 98 each
    * - inverter
      - ``sg13g2_inv_1``
      - 2
-     - 206
+     - 196
    * - AND-OR, AND-OR-invert
      - ``sg13g2_a21o_1``, ``sg13g2_a21oi_1``
      - 1 each
-     - 103 each
+     - 98 each
    * - XOR
      - ``sg13g2_xor2_1``
      - 1
-     - 103
+     - 98
    * - buffers
      - ``sg13g2_buf_2``, ``sg13g2_buf_8``
      - 1 each
-     - 103 each
+     - 98 each
    * - hold delay
      - ``sg13g2_dlygate4sd3_1``
      - 1
-     - 103
+     - 98
    * - antenna diode
      - ``sg13g2_antennanp``
      - 2
-     - 206
+     - 196
    * - tie low
      - ``sg13g2_tielo``
      - 6
-     - 618
+     - 588
 
 The content follows the changes that this block can expect after its base
 is fixed. A new register field of up to eight bits needs a flip-flop and a
@@ -761,21 +785,19 @@ tie cell drives more than eight pins, the fanout limit of the library. Spare
 outputs are left unconnected. Gates, ties, diodes and tie nets are marked
 ``dont_touch``, so that no repair step resizes, buffers or removes them.
 
-The spare flip-flops are clocked from ``core_clk`` and sit on leaves of the
-clock tree like any other register, because a spare flip-flop whose clock
-is tied is unclocked to the timer and would need a new tree branch in metal,
-which would change the tree's sinks and its balance. On a leaf, a change uses
-a spare flip-flop with the tree as it is. Their data, scan data and scan
-enable pins are tied low, and they are in no scan chain until a change puts
-them to use and splices them into a chain. The reset pin of each spare
-flip-flop is on the core reset net of the nearest register clocked directly
-by ``core_clk``, since a new register of this block resets with the core.
-There are no ``reg_clk`` spares, because the register port only carries
+The spare flip-flops are not clocked. Their clock, data, scan data and scan
+enable pins are tied low like the other inputs, and they are in no scan chain
+until a change puts them to use, clocks them from a free leaf load of
+``core_clk`` and splices them into a chain (*Spare cells of release 2.0*).
+The reset pin of each spare flip-flop is on the core reset net of the nearest
+register clocked directly by ``core_clk``, since a new register of this block
+resets with the core. There are no ``reg_clk`` spares, because the register port only carries
 accesses across and holds no configuration.
 
 The spares are measured on the final layout by the project's own script: the
 count of each kind, the ties and loads of every unused spare, the clock of
-every spare flip-flop, and the farthest standard cell from the nearest unused
+every spare flip-flop, the distance from every island to a free leaf load,
+and the farthest standard cell from the nearest unused
 spare flip-flop and from the nearest unused spare gate, each at most 220 um
 (Manhattan distance between cell centres). The 220 um allows for the
 corners of the core beside the memories, where the grid leaves the largest
@@ -784,271 +806,12 @@ gaps.
 Pad mask change in metal
 ------------------------
 
-Release 1.3 adds ``PERMIT_PAD_MASK`` at word address 0x00D (bits 3:0, read and
-write, reset 0). A pad whose bit is set is left out of all four permit sums,
-and its hits still reach the histograms and the readout. The change is made in
-metal only on the release 1.2 layout. No cell is added, removed, moved or
-resized, and only connections and wiring change. Its logic is built from 28
-spare cells of four islands (see Spare cells). The reference for the change
-is the synthesis of the release 1.3 RTL, and sign-off proves the final netlist
-equal to it register by register.
-
-The logic is the following.
-
-* ``offset_select[13]``, the decode of offset 13, is a new decode register. In
-  the RTL it sits on the gated decode clock like the other decode registers.
-  The spare flip-flops are on leaves of the free-running ``core_clk``, so the
-  register holds its value through a multiplexer whose select is the decode
-  enable, the net on the decode clock gate's ``GATE`` pin. Sign-off proves a
-  clock gate as an enable, so both forms compare equal.
-* The mask write enable is ``access_strobe`` and ``write_select`` and
-  ``group_select[0]`` and ``offset_select[13]``. The first three are already
-  formed in the base by a NAND3 whose output (low-active) drives the write
-  enables of the other global registers, so one inverted-input NOR2 adds the
-  fourth term. The enable reaches four hold multiplexers up to 350 um apart,
-  and the NOR2 alone gave them 1.007 ns of slew at the slow corner in a trial of the change,
-  against the limit of 1.0 ns, so the island's ``sg13g2_buf_2`` repeats it.
-* The four mask bits are plain enabled registers, each a spare flip-flop with a
-  hold multiplexer that takes ``access_wdata[k]`` when the write enable is
-  high.
-* The permit unit's input registers ``gap_hit[k]`` and ``inj_hit[k]`` are fed
-  by a NAND2 of ``tag_valid[k]`` and the gap or injection tag and an inverter.
-  Both NAND2 gates of pad *k* serve the permit unit alone, so their
-  ``tag_valid[k]`` input is moved to a new net that carries ``tag_valid[k]``
-  and not ``permit_pad_mask[k]``. Pad 0 uses an inverted-input NOR2, and pads
-  1 to 3 an inverter and a NOR2.
-* Read-back ORs ``group_select[0]`` and ``offset_select[13]`` and
-  ``permit_pad_mask[k]`` into bit *k* of the read value, ahead of the repeater
-  that drives each ``access_rdata[k]`` register. Bits 0 and 2 use an AND-OR gate, bits 1
-  and 3 an AND-OR-invert gate and an inverter, and the select is a NAND2 and
-  an inverter.
-
-The offset decode needs one gate, because the base already forms the two
-halves of the address compare for offsets 5 and 12. Net ``_060774_`` is low
-for address bits 4:3 equal to 01, and ``_060733_`` is low for bits 2:0 equal
-to 101. A NOR2 of the two is high for offset 13 alone.
-
-Islands and their use
-~~~~~~~~~~~~~~~~~~~~~
-
-The register file's decode, write-data and global configuration logic and the
-permit unit's input gates lie together around (1,200, 700) um in the route-11
-placement, and the last gates of the read multiplexer for bits 0 to 3 around
-(1,320, 435) um. The islands are the nearest to each group.
-
-.. list-table::
-   :header-rows: 1
-
-   * - island
-     - place (um)
-     - cells used
-     - function
-   * - c07_r04
-     - (1,147, 686)
-     - flop0, flop1, mux0, mux1, nor0, nor1, norb0, inv0
-     - mask bits 0 and 1, offset 13 decode, gating of pads 0 and 1
-   * - c08_r04
-     - (1,293, 690)
-     - flop0, flop1, mux0, mux1, norb0, bufw0, nor0, nor1, inv0, inv1
-     - ``offset_select[13]``, mask bit 2, mask write enable and its repeater,
-       gating of pads 2 and 3
-   * - c08_r03
-     - (1,298, 535)
-     - flop0, mux1, nand0, inv0, inv1, ao0, aoi0
-     - mask bit 3, read-back select, read-back of bits 0 and 1
-   * - c08_r02
-     - (1,293, 387)
-     - ao0, aoi0, inv1
-     - read-back of bits 2 and 3
-
-Island c07_r04 lies 40 um from the address registers and the offset decode
-gates and 50 um from the permit unit's input gates. Island c08_r04 lies 20 um
-from the repeater of the write qualifier and 100 um from the write-data
-registers. Islands c08_r03 and c08_r02 lie within 120 um of the four read
-repeaters. Every used island keeps its antenna diodes and hold delay cell
-for the repairs below, and all but c08_r04 keep both buffers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - spare cell
-     - inputs
-     - output
-   * - ``spare_c07_r04_nor0``
-     - ``_060774_``, ``_060733_``
-     - ``offset_decode[13]``
-   * - ``spare_c08_r04_mux0``
-     - A0 ``offset_select[13]``, A1 ``offset_decode[13]``, S decode enable
-       (``net20509``)
-     - ``offset_select_next[13]``
-   * - ``spare_c08_r04_flop0``
-     - D ``offset_select_next[13]``
-     - ``offset_select[13]``
-   * - ``spare_c08_r04_norb0``
-     - A write qualifier (``net18416``), B_N ``offset_select[13]``
-     - ``pad_mask_write_unbuffered``
-   * - ``spare_c08_r04_bufw0``
-     - ``pad_mask_write_unbuffered``
-     - ``pad_mask_write``
-   * - ``spare_c07_r04_mux0``, ``mux1``, ``spare_c08_r04_mux1``,
-       ``spare_c08_r03_mux1``
-     - A0 ``permit_pad_mask[k]``, A1 ``access_wdata[k]``, S
-       ``pad_mask_write``
-     - ``permit_pad_mask_next[k]``
-   * - ``spare_c07_r04_flop0``, ``flop1``, ``spare_c08_r04_flop1``,
-       ``spare_c08_r03_flop0``
-     - D ``permit_pad_mask_next[k]``
-     - ``permit_pad_mask[k]``
-   * - ``spare_c07_r04_norb0``
-     - A ``permit_pad_mask[0]``, B_N ``tag_valid[0]``
-     - ``tag_valid_unmasked[0]``
-   * - ``spare_c07_r04_inv0``, ``nor1``
-     - ``tag_valid[1]``, ``permit_pad_mask[1]``
-     - ``tag_valid_unmasked[1]``
-   * - ``spare_c08_r04_inv0``, ``nor1``
-     - ``tag_valid[2]``, ``permit_pad_mask[2]``
-     - ``tag_valid_unmasked[2]``
-   * - ``spare_c08_r04_inv1``, ``nor0``
-     - ``tag_valid[3]``, ``permit_pad_mask[3]``
-     - ``tag_valid_unmasked[3]``
-   * - ``spare_c08_r03_nand0``, ``inv1``
-     - ``group_select[0]`` (``net15418``), ``offset_select[13]``
-     - ``pad_mask_select``
-   * - ``spare_c08_r03_ao0``, ``spare_c08_r02_ao0``
-     - A1 ``permit_pad_mask[k]``, A2 ``pad_mask_select``, B1 read value bit
-       *k*
-     - ``read_value_masked[k]``, k = 0, 2
-   * - ``spare_c08_r03_aoi0``, ``inv0``, ``spare_c08_r02_aoi0``, ``inv1``
-     - as above
-     - ``read_value_masked[k]``, k = 1, 3
-
-The five flip-flops are spares on ``core_clk`` leaves, and their reset pins
-are on the core reset tree, traced back to the core reset multiplexer. The
-clock tree therefore keeps its sinks, cells and balance, and no clock or reset
-wire is added.
-
-Routes
-~~~~~~
-
-The change rewires 66 nets, 28 of them new. In eco-1, the change made on
-route-11, they carry 9.0 mm of routing against 4.4 mm for the same nets in
-the base, so 4.6 mm is added. The longest connections are listed below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - net
-     - from
-     - to
-     - routed (um)
-     - in the base (um)
-   * - ``net15418`` (``group_select[0]``)
-     - repeater at (1,266, 1,136)
-     - read-back select, island c08_r03
-     - 747
-     - 581
-   * - ``access_wdata[3]``
-     - register port
-     - mask bit 3, island c08_r03
-     - 485
-     - 430
-   * - ``net20509`` (decode enable)
-     - repeater at (1,200, 1,053)
-     - hold multiplexer, island c08_r04
-     - 455
-     - 167
-   * - ``net16651`` (``tag_valid[2]``)
-     - repeater at (1,189, 735)
-     - gating, island c08_r04
-     - 396
-     - 228
-   * - ``pad_mask_write``
-     - repeater, island c08_r04
-     - four hold multiplexers
-     - 361
-     - new
-   * - ``permit_pad_mask[0]`` to ``[3]``
-     - mask flip-flop
-     - gating and read-back
-     - 327 to 358
-     - new
-   * - ``pad_mask_select``
-     - island c08_r03
-     - four read-back gates
-     - 206
-     - new
-
-The long connections run on Metal4 and Metal5, and the short ones inside
-an island on Metal2 and Metal3.
-
-Only the rewired nets are rerouted. Global routing runs incrementally around
-the edits, the wiring of every rewired net is removed, and the detailed
-router completes them. The router moved 4 further nets to clear its own
-violations, so sign-off counts 70 rerouted nets, and it ended with no
-violation. The clock trunks are held during detailed routing exactly as in
-the base route (see Clock tree). Their wiring from the trunk route stands on
-one special net, grown by the trunk rule's extra spacing, and is put back
-afterwards. The change then compares every trunk net's wiring with the base
-and stops on any difference. All 652 trunk nets came back unchanged.
-
-Scan
-~~~~
-
-Each new flip-flop joins the scan chain that passes through its island, and
-its scan enable joins the nearest leaf of the scan enable tree.
-
-.. list-table::
-   :header-rows: 1
-
-   * - chain
-     - spares inserted ahead of
-     - new length
-   * - 3
-     - ``u_slot_tagger.line_set[1]``
-     - 631
-   * - 4
-     - ``u_histogram_engine.u_set_control.overrun_count[3]``
-     - 631
-   * - 5
-     - ``u_histogram_engine.queue_overflows[8]``
-     - 630
-
-The chain report is rewritten with these lengths, and the scan flush test
-reads them.
-
-Hold and antennas
-~~~~~~~~~~~~~~~~~
-
-The new paths are short. Hold is checked on the final layout at the fast
-corner in both modes, and a miss would be mended with the delay cell
-(``sg13g2_dlygate4sd3_1``) or the ``sg13g2_buf_2`` of the nearest island,
-wired into the path. After detailed routing every rewired net is checked for
-antenna violations. A violation is mended with an ``sg13g2_antennanp`` of the
-nearest island, connected beside the load farthest from the driver, followed
-by a second incremental route. The four islands hold eight such diodes.
-
-In eco-1 neither repair was needed. The worst hold slack of a path through
-the new cells is +0.196 ns at the fast corner (a scan hop into
-``spare_c07_r04_flop0``), and no rewired net breaks an antenna rule. At the
-slow corner the read path into ``access_rdata[0]`` keeps +1.98 ns of setup
-slack (+2.75 ns in the base), the permit unit's input registers keep at
-least +5.95 ns, and the repeated write enable has 0.24 ns of slew.
-
-Verification
-~~~~~~~~~~~~
-
-The frozen RTL, testbench and ``design.json`` stay as they are. The RTL and
-testbench changes are one patch (``eco/pad_mask.patch``) that make applies
-to a copy under ``build/eco/source``, and the change has its own sign-off
-configuration (``signoff/loss_processor_eco.toml``) with the same limits. It
-runs every check of the sign-off command on the change. Its ``frozen`` check
-compares the final layout with the release 1.2 database and keeps the base
-layers, pins, outline, ports and clock tree, and its goals allow no added,
-removed, moved or resized cell. ``equiv`` proves the netlist equal to the
-synthesis of the patched RTL, and ``rtl`` to that RTL. The project's checks
-of the clock tree, the trunk rule, the spares (with the used spares listed),
-the scan flush (with the new chain lengths) and the four-state reset (on the
-change's netlist) run on the final layout of the change.
+Release 1.3 made ``PERMIT_PAD_MASK`` in metal on the release 1.2 layout, from
+28 spare cells of four islands, with the RTL and testbench changes kept as a
+patch and a sign-off configuration of their own. Release 2.0 takes the mask
+into the RTL (see *Pad mask*), so the base is synthesized from the RTL that the
+testbench runs, and the patch, the change's script and its configuration are
+retired. The release 1.3 change is described at its commit.
 
 Power grid
 ----------
@@ -1226,28 +989,30 @@ The front-end report gives, for each of the 40 ``adc_sample`` and 32
 arrival, the clock latency at the register and the slack of the setup and the
 hold check, and every slack must be zero or positive.
 
-Release 2.0 plan
-----------------
+Release 2.0
+-----------
 
-Release 2.0 is the next base. It takes the pad mask into the RTL with its
-function unchanged, lowers the workload power by the measures that the
-analysis of release 1.3 supports (*Workload power of release 1.3*), redesigns
-the spare cells around that analysis, and orders the scan chains so that every
-``scan_out`` is known after reset. The outline, the pins, the supply grid, the
-trunk rule and every budget of release 1.3 stay as they are.
+Release 2.0 is the base that follows release 1.3. It takes the pad mask into
+the RTL with its function unchanged, lowers the workload power by the
+measures that the analysis of release 1.3 supports (*Workload power of
+release 1.3* in the run records), redesigns the spare cells around that
+analysis, and orders the scan chains so that every ``scan_out`` is known
+after reset. The outline, the pins, the supply grid, the trunk rule and every
+budget of release 1.3 stay as they are. The plan was reviewed before it was
+built, and rows B1 to B4 of the design review changed it in four places: the
+read enable of the macros stays as it is, the operand register and the peak
+decision share one threshold comparison, the tied spare clock pins are an
+exception of the checks, and no island buffer serves as a clock leaf.
 
 Pad mask in the RTL
 ~~~~~~~~~~~~~~~~~~~
 
 ``PERMIT_PAD_MASK`` keeps its address, reset value and timing (*Pad mask*).
-The four modules that release 1.3 changes by its patch (the package, the
-register file, the permit unit and the top) become the base RTL, with the
-mask as a plain enabled register on ``core_clk`` and its decode on the
-register file's gated decode clock. The netlist is then synthesized from the
-RTL that the testbench runs, so the test-mode difference of the spare decode
-flop in release 1.3 goes away. The RTL hashes are taken again at the freeze
-of release 2.0, and the change's patch and its own sign-off configuration are
-retired.
+The four modules that release 1.3 changed by its patch (the package, the
+register file, the permit unit and the top) are now the base RTL. The netlist
+is synthesized from the RTL that the testbench runs, so the test-mode
+difference of the spare decode flip-flop in release 1.3 is gone. The RTL
+hashes were taken again at the freeze of release 2.0.
 
 Power
 ~~~~~
@@ -1256,143 +1021,208 @@ The workload of the testbench (``+test=workload``) drew 50.68 mW in release
 1.3 (signoff-10), 54% of it in the clock network. Each measure below was judged
 by a trial to the clock tree, or by an activity what-if on the base's
 tree-stage database, against the base at the same stage (51.39 mW in that
-estimate). The layout measures were also built together in trial
-``plan_2_0``.
+estimate), and then built together in the base.
 
 .. list-table::
    :header-rows: 1
 
    * - measure
      - change
-     - saving (mW)
+     - expected saving (mW)
      - cost
    * - lighter clock tree
-     - the tree builder gets ``-sink_clustering_buffer sg13g2_buf_8
-       -sink_clustering_max_diameter 100 -tree_buf sg13g2_buf_8
-       -dont_use_dummy_load``
+     - ``sg13g2_buf_8`` leaves and tree buffers, sinks clustered within
+       100 um, no dummy loads (*Clock tree*)
      - 8.2
-     - insertion delay +39 ps, skew -55 ps at the tree stage
+     - none at the tree stage
    * - spare flip-flops off the tree
-     - clock pin tied low (see *Spare cells of release 2.0*)
+     - clock pin tied low (*Spare cells of release 2.0*)
      - 4.3 alone, 2.4 more with the lighter tree (10.5 for both)
      - a change clocks a used flip-flop in metal
    * - clock gates on rarely updated registers
-     - ``clock_gate`` on the enables that the RTL already forms: the upper
-       bits of the permit sums and their open turn, the tracked-list taps
-       and products, the tail products, the event counters, the set
-       control's frame registers and the tag stages' turn positions
+     - ``clock_gate`` on enables that the RTL already forms (table below)
      - 2.7 net
-     - 26 gates and 8 flip-flops, about 1,600 um²
+     - 30 gates and 8 flip-flops
    * - operand register of the speculative tail multipliers
      - the residual is loaded into a 12-bit register of each pad only when
-       a product can be used (no peak and a sample over the hit threshold)
+       a product can be used (*Pile-up resolver and peak finder*)
      - 0.7 net
-     - 13 flip-flops a pad, about 3,500 um² in all
-   * - read enable of an idle macro
-     - ``A_REN`` driven by the enable and not the write, in ``bank_sram``
-     - 0.3
-     - 8 ``sg13g2_nor2b_1`` in place of inverters
+     - 13 flip-flops and one gate a pad
 
-The lighter tree was also routed, where it saved 8.12 mW and met the
-insertion delay (2.109 ns), the skew (0.428 ns), the clock slew and the trunk
-rule. Trial ``plan_2_0`` gives 40.85 mW at the tree stage for the two layout
-measures together, and 37.04 mW with the what-ifs of the clock gates and the
-operand register on top. With the read enable, the estimate's 1.4% over
-sign-off on the base, and about 0.4 mW for the new gates, registers and the
-mask, the plan expects 36.6 mW on the workload, 28% below release 1.3. The
-plan holds 40 mW as its limit, a margin of 3.4 mW (9%) for what the trials cannot show: the
-routed tree with the unclocked spares, the timing repair of the new enables,
-and the gates' own trees. The measures left out are spare clock gates (a gate that
-is a sink of the tree is balanced by the tree builder, which added 880 delay
-buffers and 14.8 mW in trial ``spare_flops_gated``), and macro enables beyond
-the read enable, since a macro is already enabled only in the cycles that
-access it.
+The macros keep ``A_REN`` as it is. Driven by the enable, it would save
+0.29 mW on the macros' own states, but the timer weighs ``A_MEN``, ``A_WEN``
+and ``A_REN`` as independent, so the sign-off figure would fall by 8.5 mW and
+no longer show the macros' power (design review B1). For the same reason no
+measure is taken whose saving shows only in the timer's model of independent
+states. The timer books the macros' clock pins about 1.4 mW low on the
+workload even so, and the project's power breakdown gives a second total with
+the macro clock pins weighted by the joint enable states that the workload
+holds. Both totals are held to 40 mW, the sign-off figure by the sign-off
+command and the corrected one by ``make checks``.
 
-The clock gates must keep the gate's enable timing at the slow corner. The
-tracked-list enable has 1.09 ns of slack in release 1.3 and is the tightest.
-The operand register adds no logic in front of the multipliers, whose path is
-the worst in the pad channel, and its enable path keeps about 2 ns. The new
-registers follow the reset rules of their unit, and the operand register,
-which holds data qualified by ``peak``, has none.
+The gates are listed below. Every one uses the ``clock_gate`` wrapper, is
+transparent in scan shift, and loads its registers in exactly the cycles in
+which they loaded before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - gates
+     - flip-flops
+     - enable
+   * - permit sums, all 24 bits of the eight sums
+     - 1
+     - 192
+     - any gap or injection hit, or a clear of a turn or window
+   * - ``open_turn`` of the permit unit
+     - 1
+     - 9
+     - ``turn_passed``
+   * - ``position_turn`` of the four tag stages
+     - 4
+     - 36
+     - restart, or the end of the last slot
+   * - ``current_turn`` and ``marker_errors`` of the slot tagger
+     - 2
+     - 25
+     - ``start`` and ``misplaced``
+   * - frame registers of the set control
+     - 1
+     - 59
+     - ``turn_start``
+   * - ``queue_overflows``
+     - 1
+     - 16
+     - any queue overflow
+   * - hit counts of the four pads
+     - 4
+     - 128
+     - ``hit_valid`` of the pad
+   * - lead products of the four pads
+     - 4
+     - 48
+     - ``hit``
+   * - taps and tail products of the tracked-list entries
+     - 8
+     - 176
+     - entry written in this cycle or live in the last one
+   * - operand registers of the four pads
+     - 4
+     - 48
+     - the threshold comparison, with no peak
+   * - tail products of ``u_tail_1`` to ``u_tail_3``
+     - none
+     - 144
+     - ``peak``, on the amplitude clock
+
+A tracked-list entry must load once more after it expires, so that its tail
+product returns to zero, and a flip-flop of each entry holds its live flag of
+the last cycle for that. The block has 182 clock gates in all.
 
 Spare cells of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The islands keep their content and the 150 um grid, and the grid points that
-serve no logic are dropped: after global placement, an island that is the
-nearest island of no logic cell is removed with its cells and tie nets. On
-the base placement that removes five islands (c00_r00, c03_r00, c09_r09,
-c12_r00 and c15_r00), 98 remain, and the farthest standard cell is 179.5 um
-from a spare flip-flop and 157.4 um from a spare gate (trial ``plan_2_0``),
-under the 220 um limit. The power saved is too small to measure, so the rule
-serves area and keeps no island in a region that no change can use.
+serve no logic are dropped: after global placement, every logic cell is given
+its nearest island, and an island given no cell is removed with its cells and
+tie nets. The power saved is too small to measure, so the rule serves area and
+keeps no island in a region that no change can use.
 
 The spare flip-flops are not clocked. Their clock pin is tied low through a
 tie cell of the island, like their other inputs, and they stay out of the
-tree and the chains. On the leaves, the 196 spare flip-flops and the leaves
-that reach only them cost about 3.4 mW of a workload that may never need
-them. The alternatives cost more. A spare clock gate that is a sink of the
-tree is balanced by the tree builder and costs 14.8 mW, and spare gates put
-on the leaves after the tree save 0.9 mW but move a used flip-flop 0.21 ns
+tree and the chains. On the leaves of release 1.3 the spare flip-flops and the
+leaves that reached only them cost about 3.4 mW of a workload that may never
+need them. The alternatives cost more. A spare clock gate that is a sink of
+the tree is balanced by the tree builder and costs 14.8 mW, and spare gates
+put on the leaves after the tree save 0.9 mW but move a used flip-flop 0.21 ns
 past the latest sink, which breaks the skew limit.
 
+The tied clock pins are an exception of the constraint check and of the
+clock tree check. A tied register clock pin is accepted only on a spare
+flip-flop (``spare_<island>_flop<n>``) that drives no load and has its clock,
+data, scan data and scan enable on tie cells of its own island. No design
+register can meet that, so a design register with a tied clock still fails
+both checks.
+
 A change that uses a spare flip-flop connects its clock in metal to a leaf
-net of ``core_clk`` that drives fewer than eight loads. In the lighter tree
-the ungated leaves carry 6.5 sinks on average and about one in three has a
-free load. The spare check of release 2.0 must therefore measure, for every
-island, the distance to the nearest such leaf buffer, and the island's
-``sg13g2_buf_8`` serves as a new leaf where none is near. The change adds a
-sink to the tree, so its configuration lists the used flip-flops under the
-``[frozen]`` table's exceptions for the clock tree, and its own sign-off
-judges the skew, the clock slew and hold with them.
+net of ``core_clk`` that is not behind a clock gate and drives fewer than
+eight loads, and never to a cell of the island: a leaf net that drives a
+buffer becomes a trunk net, whose lower-layer wiring would then break the
+trunk rule (design review B4). The leaves of the SRAM clock pins count, since
+a flip-flop there is clocked as early as the memories, which is inside the
+arrival window of the registers. The base keeps such a free load within
+400 um of every island. While the tree is built, one spare flip-flop
+of every island is a load of ``core_clk``, and the tree builder gives it a
+leaf like any register. It is tied low again before the tree is repaired, so
+the leaf that served it keeps a free load near the island, or drives nothing
+where the island lies away from other registers.
+
+The distance of 400 um follows from what a connection in metal can drive.
+On the placed tree at the slow corner, a spare flip-flop joined 400 um away to
+a ``sg13g2_buf_8`` leaf with seven loads has a clock slew of 0.120 ns and an
+arrival 0.064 ns later than at the buffer, and to a ``sg13g2_buf_4`` leaf with
+one load 0.156 ns and 0.117 ns. Both are well inside the clock slew limit of
+0.4 ns, and the added arrival is small against the spread of the leaves'
+arrivals, so the skew limit is judged by the change's own sign-off. The
+reserved loads keep every island within 369.1 um of a free load in
+the release build, and the spare check reports the distance of every island
+and fails one over 400 um.
+
+The change adds a sink to the tree, so its configuration lists the used
+flip-flops under the ``[frozen]`` table's exceptions for the clock tree, and
+its own sign-off judges the skew, the clock slew and hold with them.
 
 Scan chains
 ~~~~~~~~~~~
 
 Every chain ends on a register with an asynchronous reset, so that every
 ``scan_out`` is known after reset in functional mode. In release 1.3 chain 4
-ends on ``u_register_port.access_addr[11]``, which has no reset, and the
-four-state reset check on the final netlist fails on ``scan_out[4]``. After
+ended on ``u_register_port.access_addr[11]``, which has no reset, and the
+four-state reset check on the final netlist failed on ``scan_out[4]``. After
 ordering by location and after the rule for synchronizer stages, the stitcher
 moves to the end of such a chain the reset register of the chain's last clock
-segment whose move adds the least wire, which keeps the chain's clock order
-and needs no second lockup latch. On release 1.3 that is
-``u_register_port.reset_done`` for chain 4, which shortens the chain's wire
-by 41 um and keeps its length of 631 cells. The four-state reset check then
-runs on the final netlist in ``make checks``.
+segment whose move adds the least wire, skipping the first stages of
+synchronizers. This keeps the chain's clock order and needs no second lockup
+latch. The four-state reset check runs on the final netlist in
+``make checks``.
 
 Targets
 ~~~~~~~
+
+The figures of release 2.0 come from its release build (route-15, sign-off
+run signoff-13) and the project's checks on it.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - release 1.3
-     - release 2.0 plan
+     - release 2.0
    * - outline
      - 2,368.32 × 1,493.10 um
      - unchanged
    * - utilization at the floorplan
      - 51.9%
-     - 52.1% with the mask, gates and registers (about 5,600 um²)
+     - 52.0% (41,174 cells at synthesis, 41,465 planned)
    * - clock trunks on Metal4 and Metal5 at double width and spacing
      - 652 trunk nets
-     - 653 trunk nets, passing on the routed build of trial
-       ``clock_light_tree``
+     - 679 trunk nets
    * - insertion delay, limit 2.7 ns
      - 2.088 ns
-     - 2.154 ns at the tree stage in trial ``plan_2_0``, as in the base at
-       that stage
+     - 2.119 ns
    * - skew, limit 0.6 ns
      - 0.470 ns
-     - 0.498 ns at the tree stage (base 0.518 ns at that stage)
+     - 0.457 ns
+   * - clock slew at every tree pin, limit 0.4 ns
+     - 0.202 ns
+     - 0.260 ns (slow corner)
    * - port budgets
      - all met, DAC outputs +0.270 ns at the worst
-     - unchanged: the early branches, the port registers and their
-       placement stay as they are, and the front-end branch arrives at
-       1.869 ns at the tree stage in trial ``clock_light_tree`` (base
-       1.868 ns)
-   * - workload power
-     - 50.68 mW
-     - 36.6 mW expected, 40 mW limit
+     - all met, DAC outputs +0.157 ns at the worst
+   * - free leaf load of every island, at most 400 um
+     - none (spares on leaves)
+     - 369.1 um at the farthest island
+   * - workload power, limit 40 mW
+     - 50.68 mW (52.10 mW with the macros' states)
+     - 35.97 mW (37.39 mW with the macros' states)

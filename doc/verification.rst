@@ -4,10 +4,10 @@ Verification
 The self-checking testbench (``tb/loss_processor_tb.sv``) drives the block
 at its ports only and compares every output with the reference model
 (``tb/reference_model.sv``), which defines every residual, hit, tag, record,
-frame and permit decision from the specification. Its eleven runs take about
-3.5 s of simulation together. Release 1.3 adds ``PERMIT_PAD_MASK`` to the
-testbench and the model through the change's patch (``eco/pad_mask.patch``),
-with a twelfth run, ``+test=mask``, and the twelve runs take about 4 s.
+frame and permit decision from the specification. Release 1.3 added
+``PERMIT_PAD_MASK`` to the testbench and the model, with a twelfth run,
+``+test=mask``, and from release 2.0 that testbench is the base's. The twelve
+runs take about 4 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +76,55 @@ The bench of this change, with the turn 0 hits added, reached the same
 20 mutants. Its eleven runs took 3.5 s of simulation, as they did before the
 change.
 
+Release 2.0
+-----------
+
+The RTL of release 2.0 adds 30 clock gates, the operand registers of the tail
+multipliers and the single threshold comparison (*Release 2.0* in the
+specification). The testbench is unchanged. Three benches of their own cover
+what its runs do not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - what it checks
+     - where it runs
+   * - ``tests/threshold_tb.sv``, three seeds
+     - ``HIT_THRESHOLD`` of every pad written about 94 times a run under the
+       sustained load, from 0xFFF to a working value and back, at every phase
+       of a slot and with the first decision under the new value 0, 1 or 2
+       samples after a peak; every output against the reference model,
+       which applies a write from the decision made with sample *W* − 3
+     - extra bench of the sign-off configuration (coverage and mutants), and
+       ``tests/threshold_check.sh`` on the RTL and on the final netlist in
+       ``make checks``
+   * - ``tests/threshold_write_tb.sv``
+     - one pad channel with piled-up pulses and a new threshold every 1 to 7
+       edges (about 5,000 writes a seed), every output against the model,
+       and the operand equal to the early residual in every peak cycle
+     - ``tests/threshold_write_check.sh`` in ``make ci``
+   * - ``tests/permit_window_tb.sv``
+     - a 256-turn gap sum carried past bit 14 with the whole turn in the gap,
+       which the testbench's runs never reach
+     - extra bench of the sign-off configuration
+
+The planted fault ``threshold_stale`` compares the residual with the
+threshold again in the peak decision, an edge after the comparison that
+loaded the operand, which is the hazard of design review B2. All six runs of
+``tests/threshold_check.sh`` fail on it, while the testbench's twelve runs
+pass. The threshold bench also fails when its model applies a write one
+sample earlier or later, so it resolves the edge.
+
+In signoff-13 the testbench's runs reached 98.9% of the RTL's lines and 95.6%
+of its branches, passed on the synthesized and final netlists from three
+random starts and from all ones, and caught 28 of 30 mutants over all modules
+and 17 of 20 in control logic, 16 of them by the testbench alone. The clock
+gate checker watches all 182 gates and passes on every run. The four-state
+reset check passes on the RTL and, since the chains end on reset registers,
+on the final netlist (``scan_out[4]`` included), and the scan flush passes
+through all eight chains in 1,532 shift cycles.
+
 Surviving mutants
 -----------------
 
@@ -100,6 +149,12 @@ where all eleven runs still passed.
 - ``tracked_list``, the ring pointer without a reset. Core reset clears every
   entry, so a pointer left elsewhere is a rotation of the reset state, and
   the resolver uses only the sum of the tails and the oldest entry.
+- ``tracked_list`` (release 2.0), the live flag of the last cycle stuck at 1,
+  which keeps the entry's clock gate open in every cycle. An entry that is not
+  live holds a zero tap and a zero tail product, so the extra loads reload
+  zeros and only the power changes. No test at the ports can catch it, and
+  the proof that would replace it needs the invariant that an entry of age 0
+  holds a zero tap, which the mutant run's prover does not find in its time.
 
 A template tap bit stuck at 0 in one list entry's select, which survived an
 earlier draw, is now caught by the tap sweep of ``+test=resolver`` on either
