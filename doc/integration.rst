@@ -265,8 +265,8 @@ least 5.0 um apart, in straps and rings alike. Straps across the block run
 side by side for its full width, and every neighbouring pair with a strap
 wider than 5.0 um is held to 5.0 um. The kit's DRC deck checks the rule among
 its recommended rules, which a chip DRC run must keep enabled. The block
-draws nothing on TopMetal2 (the project's own TopMetal2 check on eco-2 finds
-no shape in any TopMetal2 datatype), and all of TopMetal2 over the outline is
+draws nothing on TopMetal2 (the project's own TopMetal2 check on route-15
+finds no shape in any TopMetal2 datatype), and all of TopMetal2 over the outline is
 the chip's.
 
 Clocks
@@ -440,25 +440,26 @@ the block. Clock gates are open while ``scan_enable`` or ``test_mode`` is
 high.
 
 There are eight chains from ``scan_in[i]`` to ``scan_out[i]``. The lengths
-below were traced in the database of release 1.3 (run eco-1), where the five
-flip-flops of the pad mask joined chains 3, 4 and 5, and the order of every
-chain is in the netlist.
+below were traced in the final database of release 2.0 (run route-15). The
+spare flip-flops are in no chain, and every chain ends on a register with an
+asynchronous reset, so every ``scan_out`` is known after reset in functional
+mode. The order of every chain is in the netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - scan cells
-   * - 0, 1
-     - 630 each
-   * - 2, 6, 7
-     - 629 each
-   * - 3
-     - 631
+     - last cell
+   * - 0, 1, 2
+     - 638 each
+     - ``g_pad[1]`` registers
+   * - 3, 5, 6, 7
+     - 637 each
+     - ``g_pad[1]`` to ``g_pad[3]`` registers
    * - 4
-     - 631, of which the last 78 are the ``reg_clk`` registers
-   * - 5
-     - 630
+     - 637, of which the last 78 are the ``reg_clk`` registers
+     - ``u_register_port.u_core_reset_sync.q``
 
 Chain 4 passes from its ``core_clk`` cells into the ``reg_clk`` segment
 through the lockup latch ``scan_lockup_4`` (``sg13g2_dllrq_1``), the only latch

@@ -482,7 +482,9 @@ Clock gates (``sg13g2_slgcp_1``) take ``scan_enable`` or ``test_mode`` on their
 test enable. In test mode the reset synchronizers are bypassed from the reset
 ports and ``A_MEN`` of every macro is held low. There are eight balanced scan
 chains, and the ``reg_clk`` registers form their own chain segment behind a
-lockup latch. No chain ends on a synchronizer's first stage.
+lockup latch. No chain ends on a synchronizer's first stage, and every chain
+ends on a register with an asynchronous reset (*Scan chains* under
+*Release 2.0*).
 
 Size
 ----

@@ -246,9 +246,24 @@ planted faults of its table instead.
        any shape of another net, supply or macro
    * - ``scripts/check_spares.tcl``
      - the count of each spare kind, every unused spare tied low with its
-       output unloaded, no tie cell over eight pins, every spare flip-flop on
-       a ``core_clk`` leaf, and the farthest standard cell from an unused
-       spare flip-flop and gate, with utilization
+       output unloaded (the clock pin of a spare flip-flop included), no tie
+       cell over eight pins, a used spare flip-flop clocked from a leaf of the
+       tree and never from a spare cell, every island within 400 um of a free
+       load on an ungated ``core_clk`` leaf, and the farthest standard cell
+       from an unused spare flip-flop and gate, with utilization
+       (``tests/spare_check_bad_input.sh``)
+   * - ``scripts/check_setup.tcl`` and ``scripts/check_clock_tree.tcl`` on
+       tied clock pins
+     - only the clock pins of unused spare flip-flops may be tied, and a
+       design register with a tied clock fails both
+       (``tests/tied_clock_bad_input.sh``)
+   * - ``scripts/check_power.py``
+     - the workload's total with the macro clock pins weighted by their
+       enable states, from ``make power_breakdown``, at most 40 mW
+       (``tests/power_breakdown_bad_input.sh``)
+   * - ``tests/threshold_check.sh``
+     - the threshold bench on the final netlist, with the kit's cell and SRAM
+       models
    * - ``scripts/check_frozen_rtl.sh``
      - the base RTL against its hashes at the RTL freeze, in CI
        (``tests/frozen_rtl_bad_input.sh``)
@@ -259,12 +274,10 @@ planted faults of its table instead.
      - a pattern shifted through all eight chains of the netlist
    * - ``scripts/four_state_reset.sh``
      - no control output unknown after reset, in Icarus from an all-X start,
-       on the RTL (the change's RTL since release 1.3). On the final netlist
-       (``make four_state_netlist``) it fails for route-11 and eco-1 alike,
-       because ``scan_out[4]`` shows the last register of chain 4,
-       ``access_addr[11]`` of the register port, which has no reset by design
-       and is unknown until ``reg_clk`` first captures the address, while the
-       RTL ties the scan outputs low. This miss stays listed
+       on the RTL and on the final netlist. The netlist run failed in
+       releases 1.2 and 1.3 on ``scan_out[4]``, whose chain ended on a held
+       register without reset. From release 2.0 every chain ends on a
+       register with an asynchronous reset, and ``make checks`` runs both
    * - ``scripts/report_derate.tcl``
      - the end-of-life derate in force, sourced by the clock tree check
    * - ``scripts/check_floorplan.tcl``

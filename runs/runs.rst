@@ -315,3 +315,43 @@ cell area after it.
      - not routed
      - no netlist change
      - :doc:`trial-memory_read_enable`
+   * - route-13, signoff-11
+     - 9071fa9 with the flow of a6c5073 less the reserved loads (working build)
+     - release 2.0 to GDS, views and sign-off without ``--record``
+     - +0.161
+     - 0
+     - +0.028 (shift, fast)
+     - 0
+     - 0
+     - 0.881 placed
+     - :doc:`release-build-2.0`
+   * - route-14, signoff-12
+     - 36ed17e (clean clone, empty build folder)
+     - release 2.0 to GDS, views, sign-off with ``--record``
+     - +0.157
+     - 0
+     - +0.019 (shift, fast)
+     - 0
+     - 0
+     - 0.881 placed
+     - :doc:`release-build-2.0`
+   * - route-15, signoff-13, release-6
+     - c3e5753 (clean clone, empty build folder), judged at @RELEASE_COMMIT@
+     - release 2.0 from an empty folder by ``make signoff``, then ``--release``
+     - +0.157
+     - 0
+     - +0.019 (shift, fast)
+     - 0
+     - 0
+     - 0.881 placed
+     - :doc:`release-build-2.0`
+   * - change-1
+     - 36ed17e with the clock checks of c3e5753, on route-14 (equal to route-15)
+     - trial change ``spare_clock``: two spare flip-flops clocked in metal, checks and its own sign-off
+     - @CHANGE_SETUP@
+     - 0
+     - @CHANGE_HOLD@
+     - 0
+     - 0
+     - 0.881 placed
+     - :doc:`trial-spare_clock`

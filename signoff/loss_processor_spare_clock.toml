@@ -8,8 +8,8 @@ patience = 3
 [vars]
 base = "build/flow/results/ihp-sg13g2/loss_processor/base"
 results = "build/flow/results/ihp-sg13g2/loss_processor/spare_clock"
-first_flop = "spare_c08_r03_flop0"
-second_flop = "spare_c06_r09_flop0"
+first_flop = "spare_c07_r03_flop0"
+second_flop = "spare_c15_r01_flop0"
 
 [files]
 synth = "$base/1_2_yosys.v"
