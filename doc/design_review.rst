@@ -342,14 +342,18 @@ them.
        through a multiplexer on the decode enable. Sign-off compares the
        two in functional mode only.
      - low
-     - None. Scan patterns come from the netlist, so only an RTL simulation
-       in test mode would see the difference.
-     - not covered
+     - None in release 1.3. Scan patterns come from the netlist, so only an
+       RTL simulation in test mode would see the difference. Release 2.0 has
+       the mask in the RTL, and its netlist is synthesized from that RTL.
+     - not covered in release 1.3; ``equiv`` and ``rtl`` of release 2.0
+       (signoff-13)
    * - E9
      - The change clears ``dont_touch`` on the spares and tie nets it uses and
        does not set it again.
      - low
      - None in release 1.3. A later repair step could resize a used spare.
+       The trial change of release 2.0 keeps the ``dont_touch`` flags of the
+       cells and nets that it touches.
      - not covered
    * - P1
      - The 201 unused spare flip-flops sit on leaves of their own across the
@@ -358,7 +362,7 @@ them.
        50.68 mW.
      - medium
      - The plan of release 2.0 takes the spare flip-flops off the tree, with
-       their clock tied low (*Release 2.0 plan*).
+       their clock tied low (*Release 2.0*).
      - ``make spare_islands`` on signoff-10, trial ``spare_flops_unclocked``
        (-4.30 mW at the tree stage)
    * - P2

@@ -284,7 +284,7 @@ root buffer (``reg_clk_root_buffer``) and reaches the 78 registers of the
 balance the two.
 
 The project's own clock check on the release build of release 2.0 (run
-@ROUTE@) gave the figures below, at the slow corner with the late derate and
+route-15) gave the figures below, at the slow corner with the late derate and
 extracted parasitics. The spare flip-flops are not clocked and are no sinks.
 
 .. list-table::

@@ -1,6 +1,120 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base. It takes ``PERMIT_PAD_MASK`` into the RTL with its
+address, reset value and timing, and lowers the workload power from 50.68 to
+35.97 mW (52.10 to 37.39 mW with the macros' enable states), under the
+specification's limit of 40 mW (*Release 2.0* in the specification). The
+patch, the change's script and the sign-off configuration of release 1.3 are
+retired, and ``signoff/loss_processor.toml`` signs off the base again.
+
+What changed from release 1.3:
+
+- RTL: the pad mask, 30 clock gates on rarely updated registers (182 in all),
+  the operand registers of the tail multipliers with one threshold
+  comparison that both loads them and qualifies the peak (design review B2),
+  and the tail products on the amplitude clock. A ``HIT_THRESHOLD`` write
+  now applies to the peaks reported from the second edge after its access
+  edge, as the interface description allows. The read enable of the macros is
+  unchanged (design review B1). The RTL hashes were taken again at commit
+  2b18d68.
+- Layout: ``sg13g2_buf_8`` leaves and tree buffers, sinks clustered within
+  100 um and no dummy loads; 98 spare islands, only where they serve logic;
+  spare flip-flops with the clock pin tied low, out of the tree and the
+  chains; one reserved load of every island while the tree is built, so that
+  a free leaf load stays within 400 um of every island (design review B4);
+  chains that end on a register with an asynchronous reset. The outline, the
+  pins, the supply grid and the trunk rule are unchanged.
+- Checks: the constraint and clock tree checks accept exactly the tied clock
+  pins of unused spare flip-flops (design review B3); the spare check
+  measures every island's distance to a free leaf load; ``make checks`` adds
+  the four-state reset on the final netlist, the threshold bench on the
+  final netlist, the corrected power total against 40 mW and the runners of
+  the tied-clock and spare-leaf cases; ``make power_breakdown`` gives the
+  corrected total.
+- Trial change ``spare_clock``: a change in metal that clocks one spare
+  flip-flop of the island nearest the register file and one of the island
+  farthest from a free leaf, with its own sign-off configuration
+  (``signoff/loss_processor_spare_clock.toml``), built in a variant of its own
+  and not part of the release.
+
+Release 2.0 is commit 6af973a, which release-6 judged. Its layout (run
+route-15) was built by a clean clone of commit c3e5753 with an empty build
+folder, and the run record *Release 2.0 build* gives the steps, the two
+builds before it and the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - verdict
+   * - signoff-13
+     - ``signoff run signoff/loss_processor.toml -j 8 --record``, from
+       ``make signoff``
+     - SIGNOFF FAIL on ``rebuilt`` alone, since the committed views were
+       still those of release 1.3; 30 checks passed, faults 13 of 13 and
+       goals (power 35.97 mW, at most 40) among them; record written
+   * - release-6
+     - ``signoff run signoff/loss_processor.toml --release -j 8``, from
+       commit 6af973a on the same build, with the limits folder beside it
+     - SIGNOFF PASS with 32 checks passed (lock, rebuilt, goals with the power limit, faults 13 of 13 and record 20 of 20 among them; frozen and levels with nothing to judge)
+   * - power breakdown
+     - ``make power_breakdown`` in ``make signoff``
+     - 35.97 mW, 37.39 mW with the macros' enable states; 20 bad inputs
+       refused
+   * - own checks
+     - ``make checks`` in ``make signoff``
+     - clock tree (insertion 2.119 ns, skew 0.457 ns), clock slew (0.260
+       ns), trunk rule (679 nets), spares (98 islands, every one within
+       369.1 um of a free leaf load), scan flush, four-state reset on the RTL
+       and the netlist, TopMetal2 spacing, corrected power (37.39 mW),
+       threshold bench on the netlist, and the tied-clock and spare-leaf
+       cases pass
+   * - view checks
+     - ``make check_views`` in ``make signoff``
+     - LEF, both Liberty models, both model comparisons (304 checks each)
+       and the front-end report pass, and all 32 bad-input cases fail as they
+       should
+   * - trial change
+     - ``make trial_change`` and ``make trial_change_signoff`` on route-14,
+       byte for byte route-15, in a folder of its own (change-1)
+     - trunk check and trunk comparison (679 nets equal), clock tree and
+       clock slew checks pass; its own sign-off passed 30 checks with
+       ``frozen`` and ``goals``, and failed ``record`` in its first run, which
+       had no recorded row; the run with ``--record`` gave SIGNOFF PASS
+       with 30 checks passed
+
+Releases 1.0 to 1.3 are built from their own commits (see the README), and
+their ``lock`` check compares them against today's limits and testbench.
+
+
+Open items of release 2.0:
+
+- The power figures are estimates, since the SRAM model is typical only.
+  The corrected total weights only the macros' clock-pin energy by the
+  workload's states.
+- The worst hold slack is +0.019 ns, in shift mode at the fast corner
+  (``scan_in[5]`` to a template register's scan input), against +0.058 ns in
+  release 1.3.
+- The front-end registers sit about 0.1 ns later on the tree than in release
+  1.3, which takes the DAC outputs' slack from +0.270 to +0.186 ns in the
+  front-end report (+0.157 ns in sign-off).
+- Mutant 98, the tracked list's live flag stuck at 1, survives: it only keeps
+  a clock gate open, and no test at the ports can see it.
+- The queue overflow gate and counter are not exercised by any run, since no
+  run overflows a hit queue.
+- The spare flip-flops' distance to a free leaf load is met only with the SRAM
+  clock leaves counted; five islands in the memory channels would be 443 to
+  589 um from a free register leaf.
+- The integration notes still give route-10's placement of the pad channels
+  and its input driver delays.
+- The trial change's sign-off is of the change alone; a change that uses up a
+  free load can leave an island without one within 400 um.
+
 Release 1.3
 -----------
 
@@ -84,8 +198,8 @@ eco-1's, and its GDS equals eco-1's apart from timestamps. The run record
      - pass, with the figures of eco-1
 
 The power of release 1.3 on the workload is broken down by group in the run
-record *Workload power of release 1.3*, and the specification's *Release 2.0
-plan* takes from it the measures for the next base.
+record *Workload power of release 1.3*, from which the specification's
+*Release 2.0* takes the measures of the next base.
 
 Open items of release 1.3:
 

@@ -91,11 +91,11 @@ during its trunk and detailed routes, before any step that reads them.
    * - final database, parasitics, report and GDS
      - 5:00
    * - views, layout picture and path reports
-     - @VIEWS_TIME@
+     - 14:24
    * - sign-off command (signoff-13)
-     - @SIGNOFF_TIME@
+     - 34:10
    * - power breakdown, own checks and view checks
-     - @CHECKS_TIME@
+     - 25:46
 
 The build shared the machine's 15 cores with the trial change and the checks
 of route-14, so its times are longer than a build alone would take.
@@ -154,4 +154,22 @@ pin) at the fast corner in shift mode.
    * - DRC, LVS
      - 0 markers, clean
 
-@RELEASE_SECTION@
+Release run
+-----------
+
+``make signoff`` exited with 2 after 1 h 56 min, because signoff-13 failed
+``rebuilt`` alone, while the power breakdown, the own checks and the view
+checks passed. The views, the layout picture and the record of signoff-13 were
+then committed (commit 6af973a) and pulled into the clone, and the release run
+judged the same build with the limits folder beside the clone:
+
+::
+
+    signoff run signoff/loss_processor.toml --release -j 8 --out build/signoff/release
+    SIGNOFF PASS loss_processor: 32 passed; not applicable: frozen, levels
+
+The lock, rebuilt (LEF and both Liberty models equal to route-15's), goals
+(power 35.97 mW, at most 40), faults (13 of 13) and record (20 of 20 within
+tolerance) checks are among the 32. The release run took 36 minutes, the
+trial change's sign-off running beside it.
+

@@ -336,7 +336,7 @@ cell area after it.
      - 0.881 placed
      - :doc:`release-build-2.0`
    * - route-15, signoff-13, release-6
-     - c3e5753 (clean clone, empty build folder), judged at @RELEASE_COMMIT@
+     - c3e5753 (clean clone, empty build folder), judged at 6af973a
      - release 2.0 from an empty folder by ``make signoff``, then ``--release``
      - +0.157
      - 0
@@ -348,9 +348,9 @@ cell area after it.
    * - change-1
      - 36ed17e with the clock checks of c3e5753, on route-14 (equal to route-15)
      - trial change ``spare_clock``: two spare flip-flops clocked in metal, checks and its own sign-off
-     - @CHANGE_SETUP@
+     - +0.157
      - 0
-     - @CHANGE_HOLD@
+     - +0.019 (shift, fast)
      - 0
      - 0
      - 0.881 placed

@@ -17,3 +17,21 @@ loss_processor,setup_slack_ns,0.15679
 loss_processor,synth_cells,84620
 loss_processor,timed_endpoints,27604
 loss_processor,wire_length_um,2.64653e+06
+loss_processor_spare_clock,bench_cycles,29056
+loss_processor_spare_clock,bench_hits_per_slot,4
+loss_processor_spare_clock,bench_permit_latency_cycles,11
+loss_processor_spare_clock,bench_queue_overflows,0
+loss_processor_spare_clock,cell_area_um2,880577
+loss_processor_spare_clock,core_area_um2,3.45278e+06
+loss_processor_spare_clock,die_area_um2,3.53614e+06
+loss_processor_spare_clock,die_aspect,1.58618
+loss_processor_spare_clock,excepted_endpoints,9792
+loss_processor_spare_clock,exceptions,35
+loss_processor_spare_clock,hold_slack_ns,0.019315
+loss_processor_spare_clock,max_delays_ns,8.333
+loss_processor_spare_clock,period_ns,8.333
+loss_processor_spare_clock,power_mw,35.9879
+loss_processor_spare_clock,setup_slack_ns,0.15679
+loss_processor_spare_clock,synth_cells,84620
+loss_processor_spare_clock,timed_endpoints,27608
+loss_processor_spare_clock,wire_length_um,2.64695e+06

@@ -131,7 +131,9 @@ changes of the clock tree), equiv, rtl, placement, macros, grid, routing,
 antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,
 electrical, sdc, constrained, exceptions and goals. Its ``record`` check
 failed because ``runs/signoff.csv`` held no row of the change yet, as a first
-run of a configuration must. @CHANGE_RECORD@
+run of a configuration must. The second run, with ``--record``, wrote the
+change's 18 figures to ``runs/signoff.csv`` and gave SIGNOFF PASS with 30
+checks passed (rebuilt, levels, faults and record with nothing to judge).
 
 The change leaves island c07_r03 and c15_r01 each with its second spare
 flip-flop, and the spare check of the base does not run on the change's

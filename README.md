@@ -11,110 +11,119 @@ SG13G2, closed at the slow corner with the end-of-life derate.
 
 ## Status
 
-Release 1.3 adds the register field `PERMIT_PAD_MASK` (address 0x00D), which
-leaves chosen pads out of the four permit sums, as a change in metal only on
-the spare cells of release 1.2. The change rewires 66 nets through 28 spare
-cells of four islands, and the sign-off command's `frozen` check finds no
-cell added, removed, moved or resized and the base layers, pins, outline,
-ports and clock tree unchanged (signoff-9 on run eco-1). The release run of
-the change gave SIGNOFF PASS (release-4, 33 checks passed). The *Release notes* give the
-commits, the verdicts, what changed and what is open.
+Release 2.0 is a new base. The register field `PERMIT_PAD_MASK`, which
+release 1.3 made in metal, is now in the RTL, and the workload power falls
+from 50.68 mW to 35.97 mW: a lighter clock tree, spare flip-flops off the
+tree, 30 clock gates on rarely updated registers and an operand register in
+front of the speculative multipliers. With the macro clock pins weighted by
+the enable states that the workload holds, the total is 37.39 mW
+(release 1.3: 52.10 mW). Both are under the specification's limit of 40 mW.
+A clean clone of commit c3e5753 built it from an empty folder (route-15) by
+`make signoff`, and the release run on that build at commit 6af973a gave
+SIGNOFF PASS with 32 checks passed (release-6). The *Release notes* give the commits, the verdicts, what changed
+and what is open.
 
 | release | commit | layout | what it adds | release run |
 |---|---|---|---|---|
+| 2.0 | 6af973a | route-15 | pad mask in the RTL, workload power under 40 mW, unclocked spares, chains ending on reset registers | release-6, SIGNOFF PASS |
 | 1.3 | b16ff92 | eco-1 (the change on route-11) | `PERMIT_PAD_MASK`, in metal on spare cells | release-4, SIGNOFF PASS |
 | 1.2 | 6bcc92f | route-11 | 103 spare-cell islands in the base layers | release-3, SIGNOFF PASS |
 | 1.1 | 4bb03cb | route-10 | clock trunks routed first, trunk rule met | release-2, SIGNOFF PASS |
 | 1.0 | f048116 | route-8 | first closure and hand-off views | release-1, SIGNOFF PASS |
 
-The base RTL in `rtl/` is frozen since the RTL freeze, and `rtl/frozen.sha256`
-holds its hashes, which CI checks. `tb/` and `design.json` are the base's
-too. The RTL and testbench changes of release 1.3 are `eco/pad_mask.patch`,
-which make applies to a copy under `build/eco/source`. `make signoff` builds
-the base from the frozen RTL (flow variant `base`), then the change
-(`flow/eco_pad_mask.tcl` on the base's final database, variant `eco`), writes
-the views of the change and signs it off with `signoff/loss_processor_eco.toml`.
-`signoff/loss_processor.toml` is the base's configuration, which release 1.2
-was signed off with at its commit. Release 1.3's layout was first built in
-release 1.2's clean build folder, where make reran only the change's stages
-(eco-1). A clean clone of commit 57f5b4e then built both from an empty folder
-in 1 h 50 min at 12 threads (runs route-12 and eco-2): every database and
-netlist is equal to route-11's and eco-1's, every figure of signoff-10 equals
-release-4's, and the release run gave SIGNOFF PASS with 33 checks passed (release-5).
+Each earlier release is built from its own commit in a clean clone with
+`make signoff NUM_CORES=12`, which for release 1.3 builds the base and then
+the change, and is judged there with `signoff run signoff/loss_processor.toml
+--release` (release 1.3: `signoff/loss_processor_eco.toml`). Their `lock`
+check compares them against today's limits and testbench, which hold the mask
+test and the power limit of release 2.0, so it fails for every earlier
+release, and so does the power goal.
 
 The clock trunks are routed first, on their own, on Metal4 and Metal5, and
-held while the other nets are routed, and the change holds them again while
-it routes. The project's trunk check passes on eco-1 for all 652 trunk nets,
-width, pin access and spacing.
+held while the other nets are routed. The project's trunk check passes for
+all 679 trunk nets.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner with end-of-life derate | 8.333 ns (120 MHz) | setup +0.245 ns func slow, hold +0.111 ns func fast, +0.058 ns shift fast | signoff-9 |
-| register clock | 40 ns (25 MHz) | met in both modes | signoff-9 |
-| clock uncertainty, setup and hold | 0.25 ns and 0.05 ns | in force, `sdc` check passes | signoff-9 |
-| late cell derate at the slow corner | 1.113 (5% OCV and 6% ageing) | in force, `sdc` check and own clock check pass | signoff-9, own check on eco-1 |
-| maximum transition, data and clock | 1.0 ns and 0.4 ns | met; clock at most 0.202 ns at every tree pin | signoff-9, own check on eco-1 |
-| clock insertion delay | 2.7 ns | 2.088 ns | own check on eco-1 |
-| clock skew | 0.6 ns | 0.470 ns over every register and SRAM clock pin, spares included | own check on eco-1 |
-| clock trunks on Metal4 and Metal5 at double width and spacing | every net above the leaf buffers | all 652 trunk nets: 42.9 mm Metal4 and 62.9 mm Metal5, no lower-layer piece away from a pin, no shape of another net within 0.42 um | own check on eco-1 |
-| front-end delays at the pin | 5.4 ns each way | met, worst setup +0.270 ns (`dac_baseline[23]`), worst hold +0.265 ns (fast) | front-end report of eco-1 |
-| turn marker and injection flag input delay | 3.7 ns | met | signoff-9 |
-| permit output delay | 3.3 ns | met | signoff-9 |
-| readout delays | 4.2 ns each way | met | signoff-9 |
-| register port delays | 18 ns each way | met | signoff-9 |
-| scan shift delays at 25 MHz | 16 ns each way | met, setup +3.225 ns, hold +0.058 ns | signoff-9 |
-| static drop per rail | 2% | 0.19% (2.31 mV), fed where TopMetal2 straps every 300 um cross | signoff-9 |
-| die area | at most 3,536,200 um² | 3,536,139 um² (2,368.32 × 1,493.10 um) | signoff-9 |
-| die aspect, long side south | 1.58 to 1.62 | 1.586 | signoff-9 |
-| utilization | 52% at the RTL freeze | 51.9% at floorplan, 60.7% routed with 1.1% of spares | route-11, signoff-9 |
-| standard cells | about 31,000 planned | 41,282 logic cells at synthesis (`TRACKED_PULSES` 2), 41,733 in the reference synthesis of the change; the specification corrects the planned size to the first synthesis, 41,465 cells, and the sign-off command's `size` check passes up to 1.5 times that (62,198), twice the requirements' 31,000 | signoff-8, signoff-9 |
-| hit queue overflows under the sustained load | 0 | 0 | signoff-9 (`+test=workload`) |
-| permit latency | 14 cycles | 11 cycles, masked pads or not | signoff-9 (`+test=workload`, `+test=mask`) |
-| hits per slot, sustained | at least 4.0 | 4.0 | signoff-9 (`+test=workload`) |
-| DRC and LVS | clean, no waiver | DRC 0 markers, LVS clean | signoff-9 |
-| power on the workload | none | 50.7 mW (46.8 mW without spares in release 1.1), 54% of it in the clock network and 3.4 mW in the spares | signoff-9, signoff-10 |
-| spare cells | near every unit | 103 islands; farthest standard cell 188.5 um from a spare flip-flop and 166.4 um from a spare gate in the base (route-11), 219.0 um and 166.4 um from an unused one after the change (limit 220 um) | own check on route-11 and eco-1 |
-| metal-only change | no cell added, removed, moved or resized; base layers, pins, outline, ports and clock tree kept | 0, 0, 0, 0; 70 nets rerouted; `frozen` passes | signoff-9 |
+| core clock, slow corner with end-of-life derate | 8.333 ns (120 MHz) | setup +0.157 ns func slow (`dac_baseline[12]`), hold +0.077 ns func fast, +0.019 ns shift fast | signoff-13 |
+| register clock | 40 ns (25 MHz) | met in both modes | signoff-13 |
+| clock uncertainty, setup and hold | 0.25 ns and 0.05 ns | in force, `sdc` check passes | signoff-13 |
+| late cell derate at the slow corner | 1.113 (5% OCV and 6% ageing) | in force, `sdc` check and own clock check pass | signoff-13, own check on route-15 |
+| maximum transition, data and clock | 1.0 ns and 0.4 ns | met; data at most 0.876 ns, clock at most 0.260 ns at every tree pin | signoff-13, own check on route-15 |
+| clock insertion delay | 2.7 ns | 2.119 ns | own check on route-15 |
+| clock skew | 0.6 ns | 0.457 ns over every register and SRAM clock pin | own check on route-15 |
+| clock trunks on Metal4 and Metal5 at double width and spacing | every net above the leaf buffers | all 679 trunk nets: 39.8 mm Metal4 and 60.4 mm Metal5, no lower-layer piece away from a pin, no shape of another net within 0.42 um | own check on route-15 |
+| front-end delays at the pin | 5.4 ns each way | met, worst setup +0.186 ns (`dac_baseline[12]`), worst hold +0.223 ns (`adc_sample[3]`, fast) | front-end report of route-15 |
+| turn marker and injection flag input delay | 3.7 ns | met | signoff-13 |
+| permit output delay | 3.3 ns | met | signoff-13 |
+| readout delays | 4.2 ns each way | met | signoff-13 |
+| register port delays | 18 ns each way | met | signoff-13 |
+| scan shift delays at 25 MHz | 16 ns each way | met, setup +4.196 ns, hold +0.019 ns | signoff-13 |
+| static drop per rail | 2% | 0.08% (1.01 mV), fed where TopMetal2 straps every 300 um cross | signoff-13 |
+| die area | at most 3,536,200 um² | 3,536,139 um² (2,368.32 × 1,493.10 um) | signoff-13 |
+| die aspect, long side south | 1.58 to 1.62 | 1.586 | signoff-13 |
+| utilization | 52% at the RTL freeze | 52.0% at floorplan, 60.2% routed with 1.05% of spares routed | synthesis of route-15, own spare check on route-15 |
+| standard cells | about 31,000 planned | 41,174 logic cells at synthesis (`TRACKED_PULSES` 2); the specification corrects the planned size to the first synthesis of release 1.0, 41,465 cells, and the sign-off command's `size` check passes up to 1.5 times that (62,198) | signoff-13 |
+| hit queue overflows under the sustained load | 0 | 0 | signoff-13 (`+test=workload`) |
+| permit latency | 14 cycles | 11 cycles, masked pads or not | signoff-13 (`+test=workload`, `+test=mask`) |
+| hits per slot, sustained | at least 4.0 | 4.0 | signoff-13 (`+test=workload`) |
+| DRC and LVS | clean, no waiver | DRC 0 markers, LVS clean | signoff-13 |
+| power on the workload | 40 mW (the specification's limit for release 2.0) | 35.97 mW; 37.39 mW with the macro clock pins weighted by the workload's enable states | signoff-13, `make power_breakdown` |
+| spare cells | near every unit | 98 islands; farthest standard cell 210.0 um from a spare flip-flop and 198.3 um from a spare gate (limit 220 um); every island within 369.1 um of a free leaf load (limit 400 um) | own check on route-15 |
+| scan chains | every chain known after reset | 8 chains, each ending on a register with an asynchronous reset; scan flush in 1,532 shift cycles; four-state reset passes on the RTL and on the netlist | own checks on route-15 |
 
-## Power and the next base
+## Power
 
-On the testbench's workload release 1.3 draws 50.68 mW (signoff-10, typical
-corner, an estimate since the SRAM model is typical only). The clock network
-takes 54% of it and the spare cells 3.4 mW, mostly the clock pins of the
-spare flip-flops and the leaves that reach only them (*Workload power of
-release 1.3* in runs/). Trials to the clock tree, each estimated by one
-method that is applied to the base at the same stage, judged the measures,
-and the specification's *Release 2.0 plan* takes those that they support: a
-lighter clock tree, spare flip-flops off the tree on islands that serve
-logic, clock gates on rarely updated registers, an operand register ahead of
-the speculative multipliers, the read enable of idle macros, the pad mask in
-the RTL and scan chains that end on reset registers. It expects 36.6 mW and
-holds 40 mW as its limit.
+On the testbench's workload (`+test=workload`, the whole run) release 2.0
+draws 35.97 mW at the typical corner (signoff-13), an estimate since the
+SRAM model is typical only. The timer weighs a macro's `A_MEN`, `A_WEN` and
+`A_REN` as independent, which books the macros' clock pins low, so
+`make power_breakdown` also gives the total with the clock pins weighted by
+the joint states that the workload holds (37.39 mW), and `make checks`
+holds that total to 40 mW. The read enable of the macros is left as it is,
+because qualifying it would lower the sign-off figure by 8.5 mW for a real
+saving of 0.29 mW. The record *Workload power of release 2.0* in runs/ gives
+the groups against release 1.3 and each measure's saving against the plan.
+
+| group | release 1.3 (mW) | release 2.0 (mW) |
+|---|---|---|
+| clock tree | 16.09 | 8.58 |
+| register clock pins | 10.85 | 7.82 |
+| clock gates | 0.46 | 0.59 |
+| spare cells | 3.43 | 0.00 |
+| eight SRAM macros | 10.49 | 10.49 |
+| registers without their clock part | 3.25 | 3.26 |
+| combinational logic | 6.05 | 5.16 |
+| fill, decap, tap and antenna cells | 0.07 | 0.07 |
+| total (sign-off figure) | 50.68 | 35.97 |
+| total with the macros' enable states | 52.10 | 37.39 |
 
 | analysis | scripts | command |
 |---|---|---|
-| power by group of a sign-off run | `scripts/power_groups.tcl`, `scripts/power_breakdown.py` | `make power_breakdown` |
+| power by group of a sign-off run, with the corrected total | `scripts/power_groups.tcl`, `scripts/power_breakdown.py`, `scripts/memory_state_probe.sv` | `make power_breakdown` |
 | spare islands against the logic, and the tree that reaches only spares | `scripts/spare_islands.tcl`, `scripts/spare_tree_cost.tcl` | `make spare_islands` |
 | a trial to the clock tree (or routed) | `trials/NAME/`, `scripts/run_trial.sh` | `make trial-NAME` |
 | an activity what-if on the base's tree stage | `trials/NAME/override.tcl` | `make whatif-NAME` |
+| a change in metal that clocks two spare flip-flops, in a variant of its own | `trials/spare_clock/` | `make trial_change`, `make trial_change_signoff` |
 
 ## Build and test
 
 ```
-make ci            # every landing: frozen RTL, grade tests, testbench of the base and of the change, mutants, coverage,
-                   # flow to global placement, early sign-off
-make signoff       # the base from the frozen RTL, the change on it, the hand-off views, the sign-off command and the own checks
-make eco           # the base and the change to the change's final database and GDS
+make ci            # every landing: frozen RTL, grade tests, testbench, mutants, coverage, clock gate and
+                   # threshold tests, flow to global placement with the constraint check, early sign-off
+make signoff       # every level from the RTL to GDS, the hand-off views, the sign-off command, the power
+                   # breakdown, the own checks and the view checks
 make checks        # the project's own layout checks on the routed database
 make check_views   # the hand-off views against the routed block, and each view check against its bad inputs
 make paths         # the twenty worst setup and hold paths by mode and corner
 ```
 
 `make` alone does what `make signoff` does. Each flow step reruns when the
-content of its inputs changes. From an empty build folder at 12 threads
-(route-12 and eco-2) the base took 30 minutes to its final database, the
-change 23 more to its GDS, the views 14, the sign-off command 29, and the own
-checks and view checks 15. `make signoff` runs outside CI. The project needs these tools:
+content of its inputs changes. From an empty build folder at 8 threads (route-15) the block took 42 minutes
+to its GDS, the views 14, the sign-off command 34, and the power breakdown,
+own checks and view checks 26, while other runs shared the
+machine. `make signoff` runs outside CI.
+The project needs these tools:
 
 - the `signoff` command, which signs the block off
 - OpenROAD-flow-scripts, with OpenROAD and OpenSTA
@@ -122,17 +131,19 @@ checks and view checks 15. `make signoff` runs outside CI. The project needs the
 - Verilator and Icarus Verilog
 - KLayout with its Python module, which OpenROAD's Python also loads for the
   layout picture
-- Python 3 with PyYAML
+- Python 3.11 or later with PyYAML
 - the IHP SG13G2 PDK
 
 The sign-off command does not measure utilization, clock skew and insertion
 delay over every sink, clock slew at every tree pin, the Metal4/Metal5 trunk
 rule (its routing check holds nets with a non-default rule to the LEF's
 spacing, not to the rule's), the end-of-life derate in force, scan flush and
-four-state reset, nor the spare cells. The project's own checks do (`make checks`), each with a
-failing case under `tests/cases`. `tests/clock_gate_check.sh` (in `make ci`)
-runs the testbench with a checker bound into every clock gate, which the
-sign-off bench may not hold, and five planted faults show that it fails.
+four-state reset, the spare cells, nor the power with the macros' joint enable
+states. The project's own checks do (`make checks`), each with a failing case
+under `tests/cases` or a planted fault. `tests/clock_gate_check.sh` (in
+`make ci`) runs the testbench with a checker bound into every one of the 182
+clock gates, which the sign-off bench may not hold, and five planted faults
+show that it fails.
 
 ## Hand-off views
 
@@ -142,7 +153,7 @@ sign-off bench may not hold, and five planted faults show that it fails.
 | LEF abstract | `loss_processor.lef` | `flow/write_lef.tcl` | `scripts/check_lef.tcl`, sign-off `rebuilt` |
 | Liberty, slow corner with the grade's derates, latest clock-to-output | `loss_processor_slow.lib` | `flow/write_liberty.tcl` | `scripts/check_liberty.tcl`, `scripts/compare_model.tcl`, sign-off `rebuilt` |
 | Liberty, fast corner, earliest clock-to-output | `loss_processor_fast.lib` | `flow/write_liberty.tcl` | `scripts/check_liberty.tcl`, `scripts/compare_model.tcl`, sign-off `rebuilt` |
-| gate netlist with the scan chains | `loss_processor.v` | the flow's final step | sign-off `gatesim`, own scan flush and four-state reset |
+| gate netlist with the scan chains | `loss_processor.v` | the flow's final step | sign-off `gatesim`, own scan flush, four-state reset and threshold test |
 | parasitics | `loss_processor.spef` | the flow's final step | read by the view writers and checks, not checked on its own |
 | constraints, func and shift | `loss_processor_func.sdc`, `loss_processor_shift.sdc` | `flow/write_sdc.tcl` | not checked on their own |
 | front-end interface timing | `loss_processor_front_end.rpt` | `flow/front_end_report.tcl` | `scripts/check_front_end_report.py` |
@@ -154,12 +165,13 @@ the routed block flat in the same wrapper, port by port.
 
 ## RTL freeze
 
-The RTL is frozen at commit fa9af54. Its synthesis at `TRACKED_PULSES` = 2
-gives 41,290 standard cells without buffers and 0.593 mm² of standard-cell
-area beside 1.201 mm² of macros. At 52% utilization and 1.6:1 with the long
-side south this gives a core of 2,348.16 × 1,470.42 um and a die of
-2,368.32 × 1,493.10 um, which the flow now holds fixed. Later RTL changes need
-a reason from a report, a review or a failing test.
+The RTL of release 2.0 is frozen at commit 2b18d68, and `rtl/frozen.sha256`
+holds its hashes, which CI checks. Its synthesis at `TRACKED_PULSES` = 2 gives
+41,174 standard cells without buffers (41,465 planned, the first synthesis of
+release 1.0) and 0.593 mm² of standard-cell area beside 1.201 mm² of macros,
+52.0% of the core that the flow holds fixed since release 1.0 (2,348.16 ×
+1,470.42 um, die 2,368.32 × 1,493.10 um). Later RTL changes need a reason from
+a report, a review or a failing test.
 
 ## Layout
 
@@ -167,13 +179,12 @@ a reason from a report, a review or a failing test.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, frozen, with the hashes of the freeze |
 | `tb/` | self-checking testbench and reference model |
-| `eco/` | the RTL and testbench changes of release 1.3 as one patch |
 | `constraints/` | SDC by mode and the grade settings |
 | `flow/` | flow configuration and the project's hooks for every stage |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `signoff/` | sign-off configurations of the base and of the trial change, the specification's limits and the open items |
 | `views/` | the committed LEF abstract and Liberty models |
-| `trials/` | configurations of the trial runs and what-ifs for the next base |
-| `tests/` | inputs that the own checks are tested with, and the planted faults |
+| `trials/` | configurations of the trial runs, what-ifs and the trial change |
+| `tests/` | benches of their own, inputs that the own checks are tested with, and the planted faults |
 | `doc/` | specification, interface, integration notes, design review, verification, release notes |
 | `runs/` | table of runs and a record of each run that decided something |
