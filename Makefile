@@ -2,23 +2,38 @@ export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 TRACKED_PULSES ?= 2
 SDC ?= constraints/loss_processor_func.sdc
-SIGNOFF_CONFIG ?= signoff/loss_processor.toml
 BASE_CONFIG := signoff/loss_processor.toml
 SIGNOFF_ARGS ?=
 .DEFAULT_GOAL := signoff
 
 PROJECT := $(CURDIR)
-WORK ?= $(PROJECT)/build/flow
-RESULTS := $(WORK)/results/ihp-sg13g2/loss_processor/base
-REPORTS := $(WORK)/reports/ihp-sg13g2/loss_processor/base
-LOGS := $(WORK)/logs/ihp-sg13g2/loss_processor/base
+
+# layout variants
+# The base is the released outline. A derivative of the same netlist, such as VARIANT=compact,
+# takes its settings from flow/VARIANT.mk and builds in a folder of its own.
+VARIANT ?= base
+ifeq ($(VARIANT),base)
+OUT := build
+SIGNOFF_CONFIG ?= signoff/loss_processor.toml
+VARIANT_MK :=
+else
+OUT := build/$(VARIANT)
+SIGNOFF_CONFIG ?= signoff/loss_processor_$(VARIANT).toml
+VARIANT_MK := flow/$(VARIANT).mk
+endif
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+
+WORK ?= $(PROJECT)/$(OUT)/flow
+RESULTS := $(WORK)/results/ihp-sg13g2/loss_processor/$(VARIANT)
+REPORTS := $(WORK)/reports/ihp-sg13g2/loss_processor/$(VARIANT)
+LOGS := $(WORK)/logs/ihp-sg13g2/loss_processor/$(VARIANT)
 FLOW_SDC := $(WORK)/loss_processor.sdc
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_LIBS := $(WORK)/views/$(SRAM)_slow_1p08V_125C.lib $(WORK)/views/$(SRAM)_fast_1p32V_m55C.lib
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(WORK)/views/$(SRAM)_slow_1p08V_125C.lib
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(WORK)/views/$(SRAM)_fast_1p32V_m55C.lib
-VIEWS := build/views
+VIEWS := $(OUT)/views
 
 VERILOG_FILES ?= $(shell python3 scripts/rtl_files.py $(PROJECT))
 SDC_INPUTS := $(abspath $(SDC)) $(filter-out $(abspath $(SDC)),$(wildcard $(PROJECT)/constraints/*.sdc))
@@ -28,6 +43,7 @@ setting = $(shell sed -n 's/^export $(1) *?*= *//p' flow/config.mk)
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+  VARIANT=$(VARIANT) FLOW_VARIANT=$(VARIANT) \
   TRACKED_PULSES=$(TRACKED_PULSES) SDC_FILE=$(FLOW_SDC) VERILOG_FILES="$(VERILOG_FILES)" \
   OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) \
   YOSYS_EXE=$(shell command -v yosys)
@@ -58,7 +74,7 @@ $(STAMPS)/1_synth: FORCE $(VERILOG_FILES) $(wildcard design.json) $(SDC_INPUTS) 
 	$(write_stamp)
 
 $(STAMPS)/2_1_floorplan: FORCE flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
-    scripts/scan_replace.tcl
+    scripts/scan_replace.tcl $(VARIANT_MK)
 	$(write_stamp)
 
 $(STAMPS)/2_floorplan: FORCE flow/pdn.tcl flow/pdn_check.tcl
@@ -98,7 +114,7 @@ $(STAMPS)/views_liberty: FORCE flow/write_liberty.tcl
 $(STAMPS)/views_front_end: FORCE $(SDC_INPUTS) flow/front_end_report.tcl
 	$(write_stamp)
 
-$(STAMPS)/picture: FORCE flow/layout_picture.py
+$(STAMPS)/picture: FORCE flow/layout_picture.py flow/unit_labels.py
 	$(write_stamp)
 
 $(STAMPS)/paths: FORCE $(SDC_INPUTS) scripts/report_paths.tcl
@@ -113,8 +129,8 @@ $(WORK)/views/%.lib: $(PLATFORM_DIR)/lib/%.lib
 # synthesis
 $(RESULTS)/1_synth.odb: $(STAMPS)/1_synth $(WORK)/parameters $(FLOW_SDC) $(SRAM_LIBS)
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	mkdir -p build
-	SYNTH_ODB=$@ SUMMARY=build/loss_processor.synth_cells.txt TRACKED_PULSES=$(TRACKED_PULSES) \
+	mkdir -p $(OUT)
+	SYNTH_ODB=$@ SUMMARY=$(OUT)/loss_processor.synth_cells.txt TRACKED_PULSES=$(TRACKED_PULSES) \
 	  $(OPENROAD) scripts/count_cells.tcl
 
 # floorplan, macros, rows and power grid
@@ -142,11 +158,19 @@ $(REPORTS)/3_3_scan_chains.rpt: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-build/loss_processor.place_timing.txt: $(RESULTS)/3_place.odb $(STAMPS)/place_timing
+$(OUT)/loss_processor.place_timing.txt: $(RESULTS)/3_place.odb $(STAMPS)/place_timing
 	LIBERTY="$(SLOW_LIBS)" SDC_SOURCE=$(abspath $(SDC)) PLACED_ODB=$< SUMMARY=$@ $(OPENROAD) scripts/report_timing.tcl
 
+# unit areas and the layout picture of the placed design, to judge the floorplan before the tree
+$(OUT)/loss_processor.place_units.txt: $(RESULTS)/3_place.odb flow/unit_areas.py flow/unit_labels.py
+	openroad -no_init -exit -python flow/unit_areas.py $< $@ > $(LOGS)/3_place_units.log 2>&1 || (tail -5 $(LOGS)/3_place_units.log; false)
+
+$(OUT)/loss_processor_place.png: $(RESULTS)/3_place.odb $(STAMPS)/picture
+	openroad -no_init -exit -python flow/layout_picture.py $< $@ 800 > $(LOGS)/3_place_picture.log 2>&1 \
+	  || (tail -5 $(LOGS)/3_place_picture.log; false)
+
 # global route of the placed design without a clock tree, to read its congestion
-build/loss_processor.place_congestion.txt: $(RESULTS)/3_place.odb $(STAMPS)/place_congestion
+$(OUT)/loss_processor.place_congestion.txt: $(RESULTS)/3_place.odb $(STAMPS)/place_congestion
 	PROJECT_FLOW_DIR=$(PROJECT)/flow PLACED_ODB=$< CONGESTION_REPORT=$(REPORTS)/3_place_congestion.rpt \
 	  MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
 	  $(OPENROAD) scripts/report_congestion.tcl > $(LOGS)/3_place_congestion.log 2>&1
@@ -228,8 +252,8 @@ $(VIEWS)/loss_processor_front_end.rpt: $(FINAL)/6_final.odb $(FINAL)/6_final.spe
 	mv $@.part $@
 
 # twenty worst setup paths at the slow corner and hold paths at the fast corner, each mode
-PATH_REPORTS := $(foreach mode,func shift,build/paths/$(mode)_setup_slow.rpt build/paths/$(mode)_hold_fast.rpt)
-build/paths/%.rpt: $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(STAMPS)/paths
+PATH_REPORTS := $(foreach mode,func shift,$(OUT)/paths/$(mode)_setup_slow.rpt build/paths/$(mode)_hold_fast.rpt)
+$(OUT)/paths/%.rpt: $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(STAMPS)/paths
 	mkdir -p $(@D)
 	MODE=$(word 1,$(subst _, ,$*)) CHECK=$(word 2,$(subst _, ,$*)) CORNER=$(word 3,$(subst _, ,$*)) \
 	  LIBERTY="$(call corner_libs,$(word 3,$(subst _, ,$*)))" FINAL_ODB=$< FINAL_SPEF=$(FINAL)/6_final.spef \
@@ -240,7 +264,7 @@ build/paths/%.rpt: $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(STAMPS)/paths
 VIEW_FILES := $(addprefix $(VIEWS)/loss_processor,.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc _front_end.rpt)
 
 # Without -exit, openroad stays at its Python prompt after the script.
-build/loss_processor.png: $(FINAL)/6_final.odb $(STAMPS)/picture
+$(OUT)/loss_processor.png: $(FINAL)/6_final.odb $(STAMPS)/picture
 	openroad -no_init -exit -python flow/layout_picture.py $< $@ 800
 
 # scan chains and enable trees counted on the final database
@@ -264,10 +288,12 @@ CHECK_SCRIPTS := scripts/check_clock_tree.tcl scripts/check_clock_slew.tcl scrip
   tests/tied_clock_bad_input.sh tests/spare_check_bad_input.sh
 CHECK_ENV := FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) CHECK_ODB=$(FINAL)/6_final.odb \
   CHECK_GDS=$(FINAL)/6_final.gds SPEF=$(FINAL)/6_final.spef NETLIST=$(FINAL)/6_final.v \
-  SCAN_REPORT=$(FINAL_SCAN_REPORT) POWER_BREAKDOWN=$(PROJECT)/build/power/breakdown.txt
+  SCAN_REPORT=$(FINAL_SCAN_REPORT) POWER_BREAKDOWN=$(PROJECT)/$(OUT)/power/breakdown.txt \
+  RESULTS=$(RESULTS) REPORTS=$(REPORTS) WORK=$(WORK) SCAN_FLUSH_WORK=$(PROJECT)/$(OUT)/scan_flush \
+  THRESHOLD_WORK=$(PROJECT)/$(OUT)/threshold_check
 # four_state_reset.sh runs on the RTL, and again on the final netlist as four_state_netlist
 run_check = case $(1) in \
-  four_state_netlist) FOUR_STATE_WORK=$(PROJECT)/build/four_state_netlist sh scripts/four_state_reset.sh $$NETLIST ;; \
+  four_state_netlist) FOUR_STATE_WORK=$(PROJECT)/$(OUT)/four_state_netlist sh scripts/four_state_reset.sh $$NETLIST ;; \
   *.tcl) openroad -no_init -threads $(NUM_CORES) -exit $(1) ;; \
   *.sh) sh $(1) ;; \
   *.py) python3 $(1) ;; \
@@ -276,7 +302,7 @@ run_check = case $(1) in \
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan global_place place cts global_route route final views picture checks signoff report congestion \
-  check_setup check_floorplan check_floorplan_case check_views ci clean paths four_state_netlist power_breakdown spare_islands trial_change \
+  check_setup check_floorplan check_floorplan_case check_views ci clean paths power_sources four_state_netlist power_breakdown spare_islands trial_change \
   trial_change_signoff FORCE
 synth: $(RESULTS)/1_synth.odb
 
@@ -284,7 +310,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 global_place: $(RESULTS)/3_3_place_gp.odb
 
-place: $(RESULTS)/3_place.odb build/loss_processor.place_timing.txt
+place: $(RESULTS)/3_place.odb $(OUT)/loss_processor.place_timing.txt $(OUT)/loss_processor.place_units.txt \
+    $(OUT)/loss_processor_place.png
 	$(MAKE) check_floorplan CHECK_ODB=$(RESULTS)/3_place.odb
 
 cts: $(RESULTS)/4_cts.odb
@@ -297,18 +324,18 @@ final: $(FINAL)/6_final.gds $(FINAL)/6_final.v $(FINAL)/6_final.spef
 
 views: $(VIEW_FILES)
 
-picture: build/loss_processor.png
+picture: $(OUT)/loss_processor.png
 
 checks: $(FINAL)/6_final.gds $(FINAL)/6_final.spef $(FINAL)/6_final.v $(FINAL_SCAN_REPORT)
-	@mkdir -p build/checks
+	@mkdir -p $(OUT)/checks
 	@failed=""; \
 	for check in $(CHECK_SCRIPTS); do \
 	  echo "check $$check"; \
-	  if ! ( export $(CHECK_ENV); $(call run_check,$$check) ) > build/checks/$$(basename $$check).log 2>&1; then \
+	  if ! ( export $(CHECK_ENV); $(call run_check,$$check) ) > $(OUT)/checks/$$(basename $$check).log 2>&1; then \
 	    failed="$$failed $$check"; \
 	  fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed (logs in build/checks)"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "failed:$$failed (logs in $(OUT)/checks)"; exit 1; fi
 
 # every level from the sources to GDS and the hand-off views, then the sign-off command and
 # the project's own checks
@@ -325,47 +352,47 @@ signoff: final views picture paths
 check_views: $(VIEWS)/loss_processor.lef $(VIEWS)/loss_processor_slow.lib $(VIEWS)/loss_processor_fast.lib \
     $(VIEWS)/loss_processor_front_end.rpt $(WORK)/views/loss_processor_func_slow.sdc \
     $(WORK)/views/loss_processor_func_fast.sdc $(FINAL)/6_final.odb $(FINAL)/6_final.v $(FINAL)/6_final.spef
-	@mkdir -p build/checks
+	@mkdir -p $(OUT)/checks
 	@failed=""; \
 	FINAL_ODB=$(FINAL)/6_final.odb LEF=$(VIEWS)/loss_processor.lef $(OPENROAD) scripts/check_lef.tcl \
-	  > build/checks/check_lef.log 2>&1 || failed="$$failed check_lef"; \
+	  > $(OUT)/checks/check_lef.log 2>&1 || failed="$$failed check_lef"; \
 	for corner in slow fast; do \
 	  libs="$$( [ $$corner = fast ] && echo '$(FAST_LIBS)' || echo '$(SLOW_LIBS)' )"; \
 	  CORNER=$$corner LIBERTY="$$libs" FINAL_ODB=$(FINAL)/6_final.odb FINAL_SPEF=$(FINAL)/6_final.spef \
 	    MODEL=$(VIEWS)/loss_processor_$$corner.lib $(OPENROAD) scripts/check_liberty.tcl \
-	    > build/checks/check_liberty_$$corner.log 2>&1 || failed="$$failed check_liberty_$$corner"; \
+	    > $(OUT)/checks/check_liberty_$$corner.log 2>&1 || failed="$$failed check_liberty_$$corner"; \
 	  CORNER=$$corner LIBERTY="$$libs" NETLIST=$(FINAL)/6_final.v FINAL_SPEF=$(FINAL)/6_final.spef \
 	    SDC=$(WORK)/views/loss_processor_func_$$corner.sdc MODEL=$(VIEWS)/loss_processor_$$corner.lib \
 	    NUM_CORES=$(NUM_CORES) sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/compare_model.tcl \
-	    > build/checks/compare_model_$$corner.log 2>&1 || failed="$$failed compare_model_$$corner"; \
+	    > $(OUT)/checks/compare_model_$$corner.log 2>&1 || failed="$$failed compare_model_$$corner"; \
 	done; \
 	python3 scripts/check_front_end_report.py $(VIEWS)/loss_processor_front_end.rpt \
-	  > build/checks/check_front_end_report.log 2>&1 || failed="$$failed check_front_end_report"; \
+	  > $(OUT)/checks/check_front_end_report.log 2>&1 || failed="$$failed check_front_end_report"; \
 	RESULTS=$(FINAL) VIEWS=$(VIEWS) FLOW_VIEWS=$(WORK)/views LIBERTY="$(SLOW_LIBS)" FAST_LIBERTY="$(FAST_LIBS)" \
 	  NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
-	  sh tests/view_checks_bad_input.sh > build/checks/view_checks_bad_input.log 2>&1 \
+	  sh tests/view_checks_bad_input.sh > $(OUT)/checks/view_checks_bad_input.log 2>&1 \
 	  || failed="$$failed view_checks_bad_input"; \
-	grep -h '^FAIL' build/checks/check_lef.log build/checks/check_liberty_slow.log build/checks/check_liberty_fast.log \
-	  build/checks/compare_model_slow.log build/checks/compare_model_fast.log \
-	  build/checks/check_front_end_report.log build/checks/view_checks_bad_input.log; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed (logs in build/checks)"; exit 1; fi
+	grep -h '^FAIL' $(OUT)/checks/check_lef.log $(OUT)/checks/check_liberty_slow.log $(OUT)/checks/check_liberty_fast.log \
+	  $(OUT)/checks/compare_model_slow.log $(OUT)/checks/compare_model_fast.log \
+	  $(OUT)/checks/check_front_end_report.log $(OUT)/checks/view_checks_bad_input.log; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed (logs in $(OUT)/checks)"; exit 1; fi
 
 # four-state reset on the final netlist alone, as make checks runs it
 four_state_netlist: $(FINAL)/6_final.v
-	FOUR_STATE_WORK=$(PROJECT)/build/four_state_netlist sh scripts/four_state_reset.sh $<
+	FOUR_STATE_WORK=$(PROJECT)/$(OUT)/four_state_netlist sh scripts/four_state_reset.sh $<
 
 # power by group of a sign-off run's final layout on the workload, with the SRAM clock pins also
 # weighted by the enable states that the workload holds, then the breakdown against its bad inputs
-POWER_RUN ?= build/signoff/loss_processor
+POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
 power_breakdown: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl $(POWER_RUN)/layout/final.odb \
     $(POWER_RUN)/power/macro0.lib $(POWER_RUN)/bench/models.sv
-	@mkdir -p build/power
-	ENABLE_DUTY_PROBES=scripts/memory_state_probe.sv ENABLE_DUTY_WORK=$(PROJECT)/build/power/states \
-	  sh scripts/enable_duty.sh $(POWER_RUN) > build/power/memory_states.txt
-	RUN=$(POWER_RUN) OUT=build/power/groups.tsv FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 1 -exit scripts/power_groups.tcl
-	python3 scripts/power_breakdown.py --run $(POWER_RUN) --table build/power/groups.tsv \
-	  --states build/power/memory_states.txt --out build/power/breakdown.txt
-	RUN=$(POWER_RUN) STATES=build/power/memory_states.txt FLOW_HOME=$(FLOW_HOME) sh tests/power_breakdown_bad_input.sh
+	@mkdir -p $(OUT)/power
+	ENABLE_DUTY_PROBES=scripts/memory_state_probe.sv ENABLE_DUTY_WORK=$(PROJECT)/$(OUT)/power/states \
+	  sh scripts/enable_duty.sh $(POWER_RUN) > $(OUT)/power/memory_states.txt
+	RUN=$(POWER_RUN) OUT=$(OUT)/power/groups.tsv FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 1 -exit scripts/power_groups.tcl
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --table $(OUT)/power/groups.tsv \
+	  --states $(OUT)/power/memory_states.txt --out $(OUT)/power/breakdown.txt
+	RUN=$(POWER_RUN) STATES=$(OUT)/power/memory_states.txt FLOW_HOME=$(FLOW_HOME) sh tests/power_breakdown_bad_input.sh
 
 # spare islands against the logic, and the clock tree that reaches only spares, on a sign-off run's layout
 spare_islands: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/layout/final.odb
@@ -460,11 +487,16 @@ trial_change_signoff: $(SPARE_CLOCK_RESULTS)/6_final.gds $(SPARE_CLOCK_RESULTS)/
 	  -D first_flop=$$(grep '_flop[0-9]*$$' $(SPARE_CLOCK_RESULTS)/spares_used.txt | sed -n 1p) \
 	  -D second_flop=$$(grep '_flop[0-9]*$$' $(SPARE_CLOCK_RESULTS)/spares_used.txt | sed -n 2p)
 
-report: build/loss_processor.place_timing.txt
+# feed points of the power grid where the chip's straps, 300 um apart, cross the block's own
+POWER_SOURCES := signoff/power_sources$(if $(VARIANT_MK),_$(VARIANT)).toml
+power_sources: $(RESULTS)/2_floorplan.odb
+	GRID_ODB=$< STRAP_PITCH_UM=300 SOURCES_TOML=$(POWER_SOURCES) openroad -no_init -threads 1 -exit scripts/power_sources.tcl
+
+report: $(OUT)/loss_processor.place_timing.txt
 
 paths: $(PATH_REPORTS)
 
-congestion: build/loss_processor.place_congestion.txt
+congestion: $(OUT)/loss_processor.place_congestion.txt
 
 # functional constraints against the placed netlist, read from the source so that unmatched names show
 check_setup: $(RESULTS)/3_3_place_gp.odb
@@ -474,12 +506,13 @@ check_setup: $(RESULTS)/3_3_place_gp.odb
 
 CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
 check_floorplan: $(CHECK_ODB)
-	PLACED_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+	VARIANT=$(VARIANT) PLACED_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
-# a flipped macro, a pin on the wrong edge and a broken chain must fail the check
+# a die over its area, a flipped macro, a pin on the wrong edge and a broken chain must fail the check
 check_floorplan_case: $(RESULTS)/3_3_place_gp.odb
-	! PLACED_ODB=$< CASE=tests/cases/floorplan_broken.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	! VARIANT=$(VARIANT) PLACED_ODB=$< CASE=tests/cases/floorplan_broken.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(REPORTS)/check_floorplan_case.log 2>&1
+	grep '^FAIL outline' $(REPORTS)/check_floorplan_case.log
 	grep '^FAIL macro_orientation' $(REPORTS)/check_floorplan_case.log
 	grep '^FAIL pins' $(REPORTS)/check_floorplan_case.log
 	grep '^FAIL scan_chains' $(REPORTS)/check_floorplan_case.log
@@ -500,4 +533,4 @@ ci:
 	CHAIN_ODB=$(RESULTS)/3_3_place_gp.odb sh tests/scan_chain_report_bad_input.sh
 
 clean:
-	rm -rf $(WORK) $(VIEWS) build/checks build/loss_processor.*.txt build/loss_processor.png
+	rm -rf $(WORK) $(VIEWS) build/checks build/loss_processor.*.txt $(OUT)/loss_processor.png

@@ -74,3 +74,8 @@ export SKIP_REPORT_METRICS = 1
 # clock tree, routing and fill
 include $(FLOW_DIR)/clock.mk
 include $(FLOW_DIR)/route.mk
+
+# derivative outlines of the same netlist
+ifneq ($(filter-out base,$(VARIANT)),)
+include $(FLOW_DIR)/$(VARIANT).mk
+endif

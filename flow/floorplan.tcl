@@ -69,15 +69,27 @@ foreach {pattern x y orient} $banks {
 # keep-outs, wider on the pin edge
 set keepout [expr {int($::env(MACRO_KEEPOUT_UM) * $dbu)}]
 set pin_keepout [expr {int($::env(MACRO_KEEPOUT_PIN_UM) * $dbu)}]
+# The macro placer adds a blockage's area to the memory's that it covers, which overfills the
+# compact outline (MPL-0065), so there the keep-out is drawn as four strips around the memory.
+set keepout_ring [expr {[info exists ::env(MACRO_KEEPOUT_RING)] && $::env(MACRO_KEEPOUT_RING)}]
 foreach {pattern x y orient} $banks {
   set box [[find_macro $pattern] getBBox]
   set bottom [expr {$orient == "R0" ? $pin_keepout : $keepout}]
   set top [expr {$orient == "MX" ? $pin_keepout : $keepout}]
-  odb::dbBlockage_create $block \
-    [expr {max([$core xMin], [$box xMin] - $keepout)}] \
-    [expr {max([$core yMin], [$box yMin] - $bottom)}] \
-    [expr {min([$core xMax], [$box xMax] + $keepout)}] \
-    [expr {min([$core yMax], [$box yMax] + $top)}]
+  set x0 [expr {max([$core xMin], [$box xMin] - $keepout)}]
+  set y0 [expr {max([$core yMin], [$box yMin] - $bottom)}]
+  set x1 [expr {min([$core xMax], [$box xMax] + $keepout)}]
+  set y1 [expr {min([$core yMax], [$box yMax] + $top)}]
+  if { !$keepout_ring } {
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    continue
+  }
+  foreach {bx0 by0 bx1 by1} [list $x0 $y0 $x1 [$box yMin] $x0 [$box yMax] $x1 $y1 \
+      $x0 [$box yMin] [$box xMin] [$box yMax] [$box xMax] [$box yMin] $x1 [$box yMax]] {
+    if { $bx1 > $bx0 && $by1 > $by0 } {
+      odb::dbBlockage_create $block $bx0 $by0 $bx1 $by1
+    }
+  }
 }
 
 # pins

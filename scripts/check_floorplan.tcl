@@ -4,13 +4,13 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 if { [info exists ::env(CASE)] } {
   source $::env(CASE)
 }
+set die [$block getDieArea]
 
 set failures {}
 set checks 0
@@ -41,25 +41,43 @@ proc overlaps { a b } {
   return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
 }
 
-# targets
-set target_utilization 0.52
-set target_aspect 1.6
+# targets of each outline
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
+set outlines {
+  base    {utilization {0.52 0.62} core {2348.16 1470.42} die_area 3536200 channel {100 125}}
+  compact {utilization {0.652 0.75} core {2105.76 1307.88} die_area 2829000 channel {85 100}}
+}
+if { ![dict exists $outlines $variant] } {
+  puts "FAIL settings: no targets for the outline $variant"
+  exit 1
+}
+set outline [dict get $outlines $variant]
+lassign [dict get $outline utilization] target_utilization utilization_limit
+lassign [dict get $outline core] target_core_width target_core_height
+set channel_range [dict get $outline channel]
+set aspect_range {1.58 1.62}
 set target_chains 8
-set channel_range {100 125}
 set keepout_um 5
 set pin_keepout_um 10
 
-# flow settings
+# flow settings, a derivative's own over the base's
 set settings [dict create]
-set config [open $project/flow/config.mk]
-foreach line [split [read $config] "\n"] {
-  if { [regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value] } {
-    dict set settings $name [string trim $value]
-  }
+set setting_files [list $project/flow/config.mk]
+if { $variant != "base" } {
+  lappend setting_files $project/flow/$variant.mk
 }
-close $config
+foreach setting_file $setting_files {
+  set config [open $setting_file]
+  foreach line [split [read $config] "\n"] {
+    if { [regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value] } {
+      dict set settings $name [string trim $value]
+    }
+  }
+  close $config
+}
 set wanted [dict create MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5 IO_PLACER_H Metal3 \
-  IO_PLACER_V Metal2 CORE_TARGET_UTILIZATION $target_utilization CORE_WIDTH_UM 2348.16 CORE_HEIGHT_UM 1470.42 \
+  IO_PLACER_V Metal2 CORE_TARGET_UTILIZATION $target_utilization CORE_WIDTH_UM $target_core_width \
+  CORE_HEIGHT_UM $target_core_height \
   SCAN_CHAINS $target_chains MACRO_KEEPOUT_UM $keepout_um MACRO_KEEPOUT_PIN_UM $pin_keepout_um]
 set wrong {}
 dict for {name value} $wanted {
@@ -77,8 +95,15 @@ check settings [expr {[llength $wrong] == 0}] [join $wrong ", "]
 # outline and utilization
 set core_width [expr {[$core xMax] - [$core xMin]}]
 set core_height [expr {[$core yMax] - [$core yMin]}]
-set aspect [expr {double($core_width) / $core_height}]
-check aspect [expr {abs($aspect - $target_aspect) < 0.01}] "core is [um $core_width] x [um $core_height] um"
+set die_width [expr {[$die xMax] - [$die xMin]}]
+set die_height [expr {[$die yMax] - [$die yMin]}]
+set aspect [expr {double($die_width) / $die_height}]
+set die_area [expr {double($die_width) * $die_height / $dbu / $dbu}]
+set off_grid [expr {$core_width % $site_width || $core_height % $row_height}]
+check outline [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1] && !$off_grid && \
+  $die_area <= [dict get $outline die_area]}] \
+  [format "die %s x %s um (%.0f um2, %.3f:1), core %s x %s um%s" [um $die_width] [um $die_height] $die_area $aspect \
+  [um $core_width] [um $core_height] [expr {$off_grid ? ", off the site and row grid" : ""}]]
 
 set cell_area 0.0
 set macros {}
@@ -92,7 +117,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$cell_area / (double($core_width) * $core_height)}]
-check utilization [expr {$utilization >= $target_utilization - 0.01 && $utilization <= 0.62}] \
+check utilization [expr {$utilization >= $target_utilization - 0.01 && $utilization <= $utilization_limit}] \
   [format "%.1f%% of the core" [expr {100 * $utilization}]]
 
 # macros: legal, in their columns and facing their lanes
@@ -189,18 +214,26 @@ foreach inst $macros {
     [expr {max([$core xMin], [$box xMin] - $keepout)}] [expr {max([$core yMin], [$box yMin] - $bottom)}] \
     [expr {min([$core xMax], [$box xMax] + $keepout)}] [expr {min([$core yMax], [$box yMax] + $top)}]]
 }
+# each strip of a keep-out beside its memory lies under one blockage
 set wrong {}
-foreach keepout $keepouts {
+foreach keepout $keepouts inst $macros {
   lassign $keepout x1 y1 x2 y2
-  set covered 0
-  foreach blockage [$block getBlockages] {
-    lassign [box $blockage] bx1 by1 bx2 by2
-    if { $bx1 <= $x1 && $by1 <= $y1 && $bx2 >= $x2 && $by2 >= $y2 } {
-      set covered 1
+  lassign [box $inst] mx1 my1 mx2 my2
+  foreach strip [list [list $x1 $y1 $x2 $my1] [list $x1 $my2 $x2 $y2] [list $x1 $my1 $mx1 $my2] [list $mx2 $my1 $x2 $my2]] {
+    lassign $strip sx1 sy1 sx2 sy2
+    if { $sx2 <= $sx1 || $sy2 <= $sy1 } {
+      continue
     }
-  }
-  if { !$covered } {
-    lappend wrong "no blockage over [um $x1] [um $y1]"
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      lassign [box $blockage] bx1 by1 bx2 by2
+      if { $bx1 <= $sx1 && $by1 <= $sy1 && $bx2 >= $sx2 && $by2 >= $sy2 } {
+        set covered 1
+      }
+    }
+    if { !$covered } {
+      lappend wrong "no blockage over [um $sx1] [um $sy1] beside [$inst getName]"
+    }
   }
 }
 # cells are held out of the keep-outs once they are legalized

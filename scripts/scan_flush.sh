@@ -1,8 +1,8 @@
 #!/bin/sh
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
-results=$root/build/flow/results/ihp-sg13g2/loss_processor/base
-reports=$root/build/flow/reports/ihp-sg13g2/loss_processor/base
+results=${RESULTS:-$root/build/flow/results/ihp-sg13g2/loss_processor/base}
+reports=${REPORTS:-$root/build/flow/reports/ihp-sg13g2/loss_processor/base}
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=RM_IHPSG13_1P_512x64_c2_bm_bist
 threads=${NUM_CORES:-4}

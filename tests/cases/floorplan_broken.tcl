@@ -1,4 +1,5 @@
-# bank_a0 turned over, scan_in[0] moved to the north edge and cut from its chain
+# bank_a0 turned over, scan_in[0] moved to the north edge and cut from its chain, the die a
+# micrometre over its area
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] && [string match *bank_a0* [$inst getName]] } {
@@ -22,3 +23,6 @@ foreach iterm [$net getITerms] {
     $iterm disconnect
   }
 }
+
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [$block getDbUnitsPerMicron]}] [$die yMax]]

@@ -1,0 +1,20 @@
+# compact derivative (Specification, Compact derivative)
+
+# outline
+# The core is the largest on the site and row grid at 1.6:1 whose die, with the base's margins,
+# stays within the specification's die area.
+export CORE_WIDTH_UM = 2105.76
+export CORE_HEIGHT_UM = 1307.88
+export CORE_TARGET_UTILIZATION = 0.652
+
+# lane channels
+# A lane channel of the base holds about 35,000 um2 of the lane's pipeline, its memory tie-offs,
+# clock leaves and one spare island. The channel keeps that area at 62% of its rows.
+export LANE_CHANNEL_UM = 90
+
+# placement
+# The free rows average about 60% once routed, against 41% in the base.
+export PLACE_DENSITY = 0.68
+
+# memory keep-outs
+export MACRO_KEEPOUT_RING = 1
