@@ -14,10 +14,10 @@ Outline and orientation
 -----------------------
 
 The block must be placed in R0, because every pin group is on the edge that
-faces its partner. The core has the size fixed at the RTL freeze, and the
-figures are those of route-10 (release 1.1), whose outline, pins and supply
-grid releases 1.2 and 1.3 keep. Figures that the spare cells or the change
-moved name their run.
+faces its partner. The core has the size fixed at the RTL freeze. The figures
+of the outline, the pins and the supply grid were read from the final
+database of route-15 (release 2.0), and they are equal to those of releases
+1.1 to 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -74,12 +74,12 @@ the lane's logic.
      - ``bank_b2``
      - MX
 
-In route-10 the sample and DAC registers of each pad channel and their port
+In route-15 the sample and DAC registers of each pad channel and their port
 buffers are placed over the channel's own pins, in the rows below y = 30 um.
 The rest of each channel lies in pad order from west to east. The channels
 of pads 1 and 2 sit in the south band just north of their pins. Those of pads
-0 and 3 lie further north and are drawn toward the centre, and about a quarter
-of the registers of pad 3 sit at the foot of the spine, up to y = 590 um. The
+0 and 3 lie further north and are drawn toward the centre, and 21 of the 339
+other registers of pad 0 sit at the foot of the spine, up to y = 531 um. The
 table gives cell centres, and for the rest of a channel the span that holds
 80% of its other registers.
 
@@ -92,20 +92,20 @@ table gives cell centres, and for the rest of a channel the span that holds
      - rest of the channel (um)
    * - pad 0
      - 214.56 to 377.76
-     - 210.7 to 377.5
-     - x = 322 to 809, y = 232 to 471
+     - 221.8 to 382.8
+     - x = 377 to 834, y = 319 to 474
    * - pad 1
      - 806.40 to 969.60
-     - 808.1 to 986.6
-     - x = 896 to 1,134, y = 77 to 335
+     - 800.2 to 970.3
+     - x = 821 to 1,091, y = 59 to 240
    * - pad 2
      - 1,398.72 to 1,561.92
-     - 1,396.6 to 1,567.9
-     - x = 1,350 to 1,686, y = 62 to 327
+     - 1,393.4 to 1,569.6
+     - x = 1,484 to 1,735, y = 51 to 267
    * - pad 3
      - 1,990.56 to 2,153.76
-     - 1,991.0 to 2,153.5
-     - x = 1,490 to 2,123, y = 297 to 531
+     - 1,986.2 to 2,155.4
+     - x = 1,485 to 2,007, y = 331 to 459
 
 The spine holds the slot tagger, the permit unit and the register file toward
 its south end, the hit queues and merger in the middle, and the readout stage
@@ -117,7 +117,7 @@ Pins
 Every signal pin sits on the die edge. Pins on the north and south edges are
 0.2 um wide and 1.0 um deep on Metal2, and those on the west and east edges
 are 1.0 × 0.2 um on Metal3. The span gives the centres of the first and last
-pin of a group, read from the route-10 database. Within a bus the bits rise
+pin of a group, read from the route-15 database. Within a bus the bits rise
 from west to east, or from south to north.
 
 .. list-table::
@@ -220,7 +220,7 @@ Supply
 ``VDD`` and ``VSS`` are pins on the block's TopMetal1 straps, which run
 south to north over the whole core, macros included. The macros' ``VDD!`` and
 ``VDDARRAY!`` are joined to ``VDD`` inside the block. The positions are those
-of route-10.
+of route-15.
 
 .. list-table::
    :header-rows: 1
@@ -273,13 +273,13 @@ Clocks
 ------
 
 ``core_clk`` enters at the south centre. A root buffer
-(``core_clk_root_buffer``, ``sg13g2_buf_16``) sits at the pin and drives the
-main tree, whose trunk runs north up the spine, and two early branches, one
-for the front-end registers and one for the eight SRAM clock pins. The
-front-end branch starts with two delay cells (``sg13g2_buf_2`` and
+(``core_clk_root_buffer18274``, ``sg13g2_buf_16``) sits at the pin and drives
+the main tree, whose trunk runs north up the spine, and two early branches,
+one for the front-end registers and one for the eight SRAM clock pins. The
+front-end branch starts with three delay cells (two ``sg13g2_buf_2`` and a
 ``sg13g2_dlygate4sd3_1``) and reaches the 40 ADC and 32 DAC registers through
 five buffer levels. ``reg_clk`` enters at the north centre through its own
-root buffer (``reg_clk_root_buffer``) and reaches the 78 registers of the
+root buffer (``reg_clk_root_buffer18275``) and reaches the 78 registers of the
 ``reg_clk`` domain. It is asynchronous to ``core_clk``, and the chip does not
 balance the two.
 
@@ -361,8 +361,8 @@ pin until at least 0.915 ns after the next one. The block's worst functional
 setup path is also that of a DAC bit, at +0.157 ns in signoff-13, which takes
 12% more wire capacitance at the slow corner than the flow's extraction. The
 front-end registers sit about 0.1 ns later on the tree than in release 1.3
-(1.92 against 1.81 ns), which takes the DAC outputs' slack from +0.270 to
-+0.186 ns.
+(1.92 ns in route-15 against 1.81 ns in eco-2), which takes the DAC outputs'
+slack from +0.270 ns (eco-2) to +0.186 ns.
 
 Resets
 ------
@@ -484,10 +484,8 @@ From release 1.3 the register map has ``PERMIT_PAD_MASK`` at word address
 0x00D (bits 3:0, reset 0). A pad whose bit is 1 is left out of the four
 permit sums, and its hits still reach the histograms, ``HIT_COUNT`` and the
 readout. Software finds the field by writing 0xF and reading it back, since
-release 1.2 and earlier read 0 at that address. The change was made in metal
-on the spare cells of release 1.2, so the outline, the pins, the supply grid
-and the clock tree are release 1.2's, and the views of release 1.3 replace
-release 1.2's at the chip.
+release 1.2 and earlier read 0 at that address. Release 1.3 made the change
+in metal on the spare cells of release 1.2, and release 2.0 has it in the RTL.
 
 Decap cells
 -----------
@@ -499,11 +497,9 @@ gives no capacitance for them, so they were simulated from their netlists with
 the typical MOS models at 1.2 V and 27 °C, which gives 35.5 fF for
 ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4``. The layout of
 release 2.0 (route-15) holds 88,136 and 9,674 of them, about 3.3 nF, at a
-leakage of about 74 uW at the typical corner. The spare islands took the
-room of about 3,700 of route-10's. Placed after routing, they broke no
-Metal1 rule of the kit on route-4, where the closest approach was 0.235 um
-beside ``sg13g2_and2_1`` (M1.b asks for 0.18 um). The chip adds its own
-decoupling outside the block.
+leakage of about 74 uW at the typical corner (signoff-13). They are placed
+after routing, and the kit's DRC deck found no marker on route-15 in
+signoff-13. The chip adds its own decoupling outside the block.
 
 Changes in metal
 ----------------
@@ -584,11 +580,13 @@ block's own sign-off or treat as stated.
   DAC bits the front-end report gives both checks at both corners.
 - The driver into each input. Setup and hold are scalars taken at the slew
   that an ``sg13g2_buf_4`` gives, and include that buffer's delay into the
-  pin net (about 27 ps on ``adc_sample[0]`` and 74 ps on ``injection_flag``
-  at the slow corner in route-10), which the chip's own driver counts again.
-  This is pessimistic for setup. Hold is optimistic by the same delay on the
-  fast corner, about 26 ps on ``injection_flag`` and up to 55 ps on the
-  register-port inputs (``reg_addr[3]``, route-10), whose hold is far from binding.
+  pin net, which the chip's own driver counts again. At the slow corner in
+  route-15 it is about 27 ps on ``adc_sample[0]``, 34 ps on
+  ``injection_flag`` and at most 141 ps, on ``reg_addr[3]``. This is
+  pessimistic for setup. Hold is optimistic by the same delay on the fast
+  corner, about 11 ps on ``injection_flag`` and up to 59 ps on the
+  register-port inputs (``reg_addr[3]``, route-15), whose hold is far from
+  binding.
 - The clock tree in detail. Insertion delay is given as the earliest and the
   latest register of each clock, and there are no power, transition or
   capacitance limits on the pins.
@@ -606,7 +604,7 @@ What the chip provides
    * - supply grid
      - TopMetal2 straps of each net at most 300 um apart over the block, with
        TopVia2 at every crossing of their own net, the rings, and the pads and
-       package within the remaining 1.81% of drop, all keeping TM2.bR
+       package within the remaining 1.92% of drop, all keeping TM2.bR
    * - TopMetal2 fill
      - fill and density over the outline, where the block draws nothing
    * - ``core_clk``

@@ -53,6 +53,50 @@ lines = [f"unit areas of {os.path.basename(database_path)}: {len(cells)} cells, 
 for (name, _), count, area, x, y in zip(legend, counts, areas, xs, ys):
     lines.append(f"{name:22s} {count:7d} {area:10.0f} {spread(x)} {spread(y)}")
 lines.append(f"{'total':22s} {sum(counts):7d} {sum(areas):10.0f}")
+# regions of the floorplan: the band south of the memory columns in three parts, the spine
+# between the columns and the channels between memories stacked in a column
+core = block.getCoreArea()
+boxes = sorted((macro.getBBox() for macro in macros), key=lambda box: (box.xMin(), box.yMin()))
+columns = {}
+for box in boxes:
+    columns.setdefault(box.xMin(), []).append(box)
+column_edges = sorted((min(box.xMin() for box in column), max(box.xMax() for box in column))
+                      for column in columns.values())
+band_top = min(box.yMin() for box in boxes) if boxes else core.yMax()
+regions = []
+if len(column_edges) == 2:
+    (west_low, west_high), (east_low, east_high) = column_edges
+    regions += [("band west", (core.xMin(), core.yMin(), west_high, band_top)),
+                ("band centre", (west_high, core.yMin(), east_low, band_top)),
+                ("band east", (east_low, core.yMin(), core.xMax(), band_top)),
+                ("spine", (west_high, band_top, east_low, core.yMax()))]
+for column in columns.values():
+    column.sort(key=lambda box: box.yMin())
+    for lower, upper in zip(column, column[1:]):
+        if upper.yMin() - lower.yMax() > 20 * micron:
+            regions.append((f"channel {lower.xMin() / micron:.0f} {lower.yMax() / micron:.0f}",
+                            (lower.xMin(), lower.yMax(), lower.xMax(), upper.yMin())))
+
+
+def overlap(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return width * height if width > 0 and height > 0 else 0
+
+
+blockages = [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+             for box in (blockage.getBBox() for blockage in block.getBlockages())]
+lines.append("")
+lines.append(f"{'region':22s} {'rows_um2':>10s} {'cells_um2':>10s} {'density':>8s}")
+for name, region in regions:
+    rows = (region[2] - region[0]) * (region[3] - region[1]) - sum(overlap(region, other) for other in blockages)
+    used = 0
+    for cell in cells:
+        box = cell.getBBox()
+        used += overlap(region, (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    rows /= micron * micron
+    used /= micron * micron
+    lines.append(f"{name:22s} {rows:10.0f} {used:10.0f} {used / rows if rows > 0 else 0:8.2f}")
 with open(report_path, "w") as stream:
     stream.write("\n".join(lines) + "\n")
 print("\n".join(lines))

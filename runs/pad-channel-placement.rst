@@ -261,3 +261,65 @@ sign-off). The moved registers would reach the same distance from their pins,
 so that margin would stay as it is, but an output path faster than pad 2's
 would need hold delay. The ADC inputs gain nothing, since their slack is set
 by the delay cells.
+
+Route-15
+--------
+
+The integration notes give the placement of route-15, the release build of
+release 2.0, whose sample and DAC registers and port buffers the flow places
+over their pins. Its final database and parasitics were read with the same
+script and the same inputs at four threads::
+
+  LIBERTY="<slow standard cells> <memory slow view, load limit in pF>" \
+    FINAL_ODB=6_final.odb FINAL_SPEF=6_final.spef \
+    SDC_SOURCE=constraints/loss_processor_func.sdc OUTPUT=unit_placement.txt \
+    openroad -no_init -threads 4 -exit scripts/report_unit_placement.tcl
+
+Of the 56,413 logic cells, 9,064 are named and 43,395 were labelled by their
+neighbours, and 3,954 were left without a unit. The script gives neither the
+port buffers nor the spread in y, so these were read from the same database
+by name: the centres of the 18 sample and DAC registers of each pad with the
+18 port buffers on their pin nets, and the 10th to 90th percentile in x and y
+of the pad's 339 other registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad
+     - registers and port buffers (x)
+     - other registers, middle 80% (x; y)
+     - logic centroid (x, y)
+     - pin centre minus centroid (x)
+     - DAC output slack (ns)
+   * - 0
+     - 221.8 to 382.8
+     - 377 to 834; 319 to 474
+     - 622.6, 386.9
+     - −326.5
+     - +0.202
+   * - 1
+     - 800.2 to 970.3
+     - 821 to 1,091; 59 to 240
+     - 965.2, 150.8
+     - −77.2
+     - +0.186
+   * - 2
+     - 1,393.4 to 1,569.6
+     - 1,484 to 1,735; 51 to 267
+     - 1,575.9, 152.9
+     - −95.5
+     - +0.195
+   * - 3
+     - 1,986.2 to 2,155.4
+     - 1,485 to 2,007; 331 to 459
+     - 1,676.4, 389.3
+     - +395.8
+     - +0.198
+
+The front-end cells of every pad lie in the rows below y = 30 um, and every
+DAC register is within 38 um of its pin. The outer channels are still drawn
+330 to 400 um toward the centre, and 21 registers of pad 0 sit at the foot of
+the spine, up to y = 531 um. The worst DAC output of each pad lies between
++0.186 and +0.202 ns. The worst of all, ``dac_baseline[12]`` of pad 1, is set
+by the front-end clock arrival of 1.92 ns and no longer by the distance to
+the pin.

@@ -344,7 +344,7 @@ cell area after it.
      - 0
      - 0
      - 0.881 placed
-     - :doc:`release-build-2.0`
+     - :doc:`release-build-2.0`, :doc:`shift-hold-2.0`, :doc:`pad-channel-placement`
    * - change-1
      - 36ed17e with the clock checks of c3e5753, on route-14 (equal to route-15)
      - trial change ``spare_clock``: two spare flip-flops clocked in metal, checks and its own sign-off
