@@ -527,6 +527,7 @@ ci:
 	signoff run $(BASE_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/ci_function
 	sh tests/clock_gate_check.sh
 	sh tests/threshold_write_check.sh
+	sh tests/queue_overflow_check.sh
 	$(MAKE) global_place check_setup
 	signoff run $(BASE_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 	$(MAKE) check_floorplan check_floorplan_case

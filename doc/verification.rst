@@ -125,6 +125,78 @@ reset check passes on the RTL and, since the chains end on reset registers,
 on the final netlist (``scan_out[4]`` included), and the scan flush passes
 through all eight chains in 1,532 shift cycles.
 
+Hit queue overflow
+~~~~~~~~~~~~~~~~~~
+
+No run of the testbench fills a hit queue, so ``QUEUE_OVERFLOWS``, its
+counter and the counter's clock gate have a bench of their own from release
+2.1, ``tests/queue_overflow_tb.sv``. It drives the block at its ports for four
+loaded turns with N = 1. Pad *k* has one hit in every slot whose slot[1:0] is
+*k* or more, and the sample offsets are 0, 5, 11 and 15. In turns 0, 1 and 2
+the merger's grant (``issue`` of ``u_hit_merger``, which gates the pop of every
+pad) is forced low for 300 cycles from slot 700, so that every queue fills
+while hits keep arriving. The bench follows the fill level of each queue at its
+push and pop ports and takes a push that finds eight entries as lost, also
+when an entry is popped at the same edge. Before the second hold, 0xFF9A
+(101 below the top) is forced into the counter for one cycle without a lost
+hit, so that the second hold takes the count to 0xFFFF and the third finds it
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - checked
+     - against
+   * - ``overflow`` of each hit queue, every edge
+     - high at exactly the pushes that the bench takes as lost
+   * - ``queue_overflows``, every edge
+     - the lost hits of each edge added once, stopping at 0xFFFF
+   * - ``QUEUE_OVERFLOWS`` through the register port
+     - the count held before the access edge, after each hold and once while
+       the second hold climbs to the top
+   * - enable and gated clock of ``u_overflow_clock_gate``
+     - enable high, and one gated clock pulse, at exactly the edges with a
+       lost hit
+   * - every record of the five frames
+     - the reference model's record less the hits lost in its slot and class,
+       and the frame's total equal to the hits pushed less the hits lost
+
+The figures of the run are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - hits lost in each hold
+     - 229
+   * - hits lost on pads 0 to 3
+     - 297, 210, 129 and 51, of 8,192, 6,143, 4,094 and 2,047 pushed
+   * - edges with a lost hit
+     - 300, of which 210 lose hits of two pads or more
+   * - hits lost at an edge that pops their queue
+     - 6
+   * - gated clock pulses of the counter
+     - 300
+   * - ``QUEUE_OVERFLOWS`` after the first hold
+     - 0x00E5 (229)
+   * - ``QUEUE_OVERFLOWS`` after the deposit, during and after the second
+       hold, after the third
+     - 0xFF9A, 0xFFC1, 0xFFFF and 0xFFFF
+   * - hits read out in frames 0 to 2
+     - 4,891 each, of 5,120 pushed
+
+``tests/queue_overflow_check.sh`` builds the bench in Verilator with the kit's
+cell and SRAM models and runs it on the RTL in ``make ci``, in about 17 s at
+two threads, 0.8 s of it in the run. The bench forces signals inside the
+design, which the sign-off testbench's rules do not allow, so it is not an
+extra bench of the sign-off configuration. It does not build in Icarus,
+because the reference model uses unpacked structures. Two planted faults must
+fail it. With ``overflow_count_dropped.patch`` the counter adds nothing, and
+the bench fails at the first lost hit. With
+``overflow_gate_enable_inverted.patch`` the gate's enable is inverted, and the
+bench fails at the first edge after reset.
+
 Surviving mutants
 -----------------
 

@@ -121,3 +121,14 @@ says = "gated clock pulsed"
 patch = "tests/faults/decode_gate_test_enable_stuck.patch"
 command = "sh tests/clock_gate_check.sh"
 says = "gated clock pulsed"
+
+# the hit queue overflow counter and its clock gate
+[[fault]]
+patch = "tests/faults/overflow_count_dropped.patch"
+command = "sh tests/queue_overflow_check.sh"
+says = "queue_overflows holds 0x0000, bench 0x0001"
+
+[[fault]]
+patch = "tests/faults/overflow_gate_enable_inverted.patch"
+command = "sh tests/queue_overflow_check.sh"
+says = "overflow clock gate enable 1 with 0 lost hits"
