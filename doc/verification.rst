@@ -197,36 +197,296 @@ the bench fails at the first lost hit. With
 ``overflow_gate_enable_inverted.patch`` the gate's enable is inverted, and the
 bench fails at the first edge after reset.
 
-Surviving mutants
------------------
+Clock gate activity
+-------------------
 
-In the mutant run of the closure bench, 28 of 30 mutants over all modules and
-18 of 20 in control logic were caught. The four survivors change no output
-that any input can reach, and each was applied by hand in a copy of the RTL,
-where all eleven runs still passed.
+Several clock gates load registers whose extra loads reach no port, so a
+wrong enable changes only the power. The activity bench
+(``tests/gate_activity_tb.sv``) checks them at the gated clocks. Its monitors
+(``tests/gate_activity_monitor.sv``) are bound into the kit's clock gate cell
+and into the SRAM macro, which the RTL and the flat netlist of the mutant runs
+both contain, and count their edges. The bench drives piled-up pulses on all
+four pads, most of them 2 to 8 samples apart and some 25 to 60, with the turn
+counter running. It takes every peak from the reference model and expects
+at every ``core_clk`` edge:
 
-- ``clock_gate``, the test enable of the gate in front of a lane's read data
-  register stuck at 1, so that the register loads the macro output in every
-  cycle. The macro output changes only at a read, and the register loads it in
-  the cycle after every read anyway. The equivalence proof leaves the macro
-  outputs free, so it cannot show this. The clock gate checker below catches
-  it, but the sign-off mutant run uses the testbench alone and still counts it
-  as a survivor.
-- ``bank_lane``, the write term of a read enable stuck at 1. The macro's read
-  output holds during writes, so the extra load reloads the value that the
-  register already has.
-- ``hit_merger``, a slot bit inverted in the compare that finds the slowest
-  pad. It matters only when two pads' positions differ by exactly 256 slots
-  in one turn, while the tag stages differ by at most 15 samples (5 slots).
-- ``tracked_list``, the ring pointer without a reset. Core reset clears every
-  entry, so a pointer left elsewhere is a rotation of the reset state, and
-  the resolver uses only the sum of the tails and the oldest entry.
-- ``tracked_list`` (release 2.0), the live flag of the last cycle stuck at 1,
-  which keeps the entry's clock gate open in every cycle. An entry that is not
-  live holds a zero tap and a zero tail product, so the extra loads reload
-  zeros and only the power changes. No test at the ports can catch it, and
-  the proof that would replace it needs the invariant that an entry of age 0
-  holds a zero tap, which the mutant run's prover does not find in its time.
+- the amplitude gate of a tracked-list entry to open only at the edge that
+  writes the entry, which is e\ :sub:`p` + 6 for a peak at sample *p*, the
+  edge of ``hit_valid``,
+- the entries of each pad to be written in ring order, from entry 0 after
+  core reset,
+- the tail gate of an entry to open from its write through the 13 edges
+  after it (T[4] to T[15] in 12 edges, the zero tap at expiry and the zero
+  product once more), and to start again at a rewrite,
+- the read data gate of each lane's memory to open exactly at the edge after
+  each read of its macro,
+- no gate to open while its enable is low, since ``scan_enable`` and
+  ``test_mode`` are held low.
+
+A core reset is applied while every pad's pointer is at entry 1 with an entry
+live, and after the run ``HIT_COUNT`` of each pad must equal the model's
+count. The bench fails if it does not find all 24 of these gates and the 8
+macros, if an entry is never written, or if no entry is rewritten while live
+or expires. In the flat netlist the simulator shortens the names of the tail
+gates, so the bench pairs each pad's two tail gates with its entries at the
+first edge that tells them apart. A run takes about 26,800 cycles and 0.5 s,
+with about 7,000 entry writes, 2,500 of them to a live entry, and about
+9,000 reads.
+
+The bench passes on the RTL and on the RTL as the mutant run reads it, from a
+start of zeros and of all ones. It fails when the write edge or the end of the
+tail window is moved by one edge in its expectation, and on each of these
+changes made by hand in a copy of the RTL: the live flag of the last cycle
+stuck at 1, the ring pointer without reset, the read flag of a lane set by
+writes too, and the test enable of a read data gate stuck at 1. It is an
+extra bench of the sign-off configuration with seeds 1 and 2, so it counts
+for coverage and mutants but not at a release.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic from the text of each expression, so the unchanged RTL gives the same
+draw in every run. Of the 52 tried, mutants 7 and 95 were proved equivalent
+and replaced, so 50 count. The testbench alone catches 28 of 30 and 16 of
+20, which is what binds at a release. With the extra benches the mutant run
+caught 29 of 30 and 20 of 20, and the benches reached 99.1% of the RTL's
+lines and 96.0% of its branches. The table gives the first run to fail, in
+the order of the mutant run (the testbench's runs first, shortest first).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - file
+     - change
+     - caught by
+   * - 0
+     - ``clock_gate.sv``
+     - test enable of the read data gate of lane 2, memory 0, stuck at 1
+     - ``tests/gate_activity_tb.sv``
+   * - 1
+     - ``permit_unit.sv``
+     - bit 17 of the count loaded into permit sum 5 stuck at 1
+     - ``+test=permit``
+   * - 2
+     - ``register_file.sv``
+     - bit 10 of a register group's read value stuck at 1
+     - ``+test=baseline``
+   * - 3
+     - ``pileup_resolver.sv``
+     - bit 11 of the hit amplitude of pad 2 inverted
+     - ``+test=permit``
+   * - 4
+     - ``tag_stage.sv``
+     - turn enable of tag stage 2 stuck at 0
+     - ``+test=permit``
+   * - 5
+     - ``hit_merger.sv``
+     - slot bit 8 of tag stage 0 inverted in the equality that finds the
+       slowest stage
+     - survives
+   * - 6
+     - ``frame_drain.sv``
+     - bit 2 of the maintenance address of lane 2 stuck at 0
+     - ``+test=baseline``
+   * - 7
+     - ``tail_multiplier.sv``
+     - T[3] product of pad 1 without reset
+     - proved equivalent
+   * - 8
+     - ``hit_queue.sv``
+     - turn bit 0 of the head of queue 0 inverted
+     - ``+test=baseline``
+   * - 9
+     - ``tracked_list.sv``
+     - bit 6 of T[4] inverted where the entries of pad 0 load it
+     - ``+test=permit``
+   * - 10
+     - ``bank_sram.sv``
+     - ``test_mode`` inverted in the memory enable of bank b0
+     - ``+test=baseline``
+   * - 11
+     - ``histogram_engine.sv``
+     - queue head term of a set's busy flag inverted
+     - ``+test=baseline``
+   * - 12
+     - ``bank_lane.sv``
+     - bit 2 of an increment in stage D of lane 1 inverted
+     - ``+test=baseline``
+   * - 13
+     - ``baseline_restorer.sv``
+     - bit 1 of the lower step limit (−63) of pad 0 inverted
+     - ``+test=permit``
+   * - 14
+     - ``reset_sync.sv``
+     - second stage of the ``reg_clk`` reset synchronizer stuck at 1
+     - ``+test=permit``
+   * - 15
+     - ``config_register.sv``
+     - bit 0 of T[3] of pad 2 stuck at 0
+     - ``+test=resolver``
+   * - 16
+     - ``readout_stage.sv``
+     - set term of the spare word's valid flag stuck at 1
+     - ``+test=readout``
+   * - 17
+     - ``register_port.sv``
+     - captured request without reset
+     - ``+test=reset_reg``
+   * - 18
+     - ``set_control.sv``
+     - overrun flag of the drained frame inverted
+     - ``+test=baseline``
+   * - 19
+     - ``shaping_filter.sv``
+     - bit 10 of the corrected sample of pad 0 stuck at 1 in the pair sum
+     - ``+test=permit``
+   * - 20
+     - ``sync_cell.sv``
+     - output of the register port's core reset synchronizer stuck at 0
+     - ``+test=permit``
+   * - 21
+     - ``pad_channel.sv``
+     - bit 1 of the DAC code of pad 3 stuck at 0
+     - ``+test=permit``
+   * - 22
+     - ``slot_tagger.sv``
+     - ``counter_valid`` stuck at 0 in the next turn number
+     - ``+test=swap``
+   * - 23
+     - ``loss_processor.sv``
+     - ``test_mode`` inverted in the test enable of the clock gates
+     - ``+test=permit``
+   * - 24
+     - ``register_file.sv``
+     - pending access flag stuck at 1
+     - ``+test=permit``
+   * - 25
+     - ``register_file.sv``
+     - strobe term of a group write inverted
+     - ``+test=permit``
+   * - 26
+     - ``hit_merger.sv``
+     - order of two queue heads stuck at 0
+     - ``+test=baseline``
+   * - 27
+     - ``hit_merger.sv``
+     - frontier turn bit 3 stuck at 1 in the test that a head has been passed
+     - ``+test=swap``
+   * - 28
+     - ``tracked_list.sv``
+     - bit 1 of T[6] stuck at 0 in the tap select of the entries of pad 1
+     - ``+test=resolver``
+   * - 29
+     - ``pileup_resolver.sv``
+     - sign bit of the residual of pad 0 stuck at 1
+     - ``+test=permit``
+   * - 30
+     - ``hit_merger.sv``
+     - bit 11 of the class counts of an update stuck at 1
+     - ``+test=baseline``
+   * - 90
+     - ``permit_unit.sv``
+     - valid flag of tag stage 2 inverted in the test that the open turn has
+       passed
+     - ``+test=workload``
+   * - 91
+     - ``pileup_resolver.sv``
+     - no-hit and rise term of the peak decision of pad 2 stuck at 1
+     - ``+test=permit``
+   * - 92
+     - ``tracked_list.sv``
+     - ring pointer of pad 0 without reset
+     - ``tests/gate_activity_tb.sv``
+   * - 93
+     - ``bank_lane.sv``
+     - write term of the read flag of lane 2 stuck at 1
+     - ``tests/gate_activity_tb.sv``
+   * - 94
+     - ``bank_lane.sv``
+     - set of stage W of lane 0 stuck at 0
+     - ``+test=baseline``
+   * - 95
+     - ``pileup_resolver.sv``
+     - threshold term of the operand load of pad 1 stuck at 1
+     - proved equivalent
+   * - 96
+     - ``register_port.sv``
+     - ``reg_ack`` term of the acknowledge rise inverted
+     - ``+test=baseline``
+   * - 97
+     - ``readout_stage.sv``
+     - load of the spare word inverted
+     - ``+test=readout``
+   * - 98
+     - ``tracked_list.sv``
+     - live flag of the last cycle of pad 0, entry 0, stuck at 1
+     - ``tests/gate_activity_tb.sv``
+   * - 99
+     - ``permit_unit.sv``
+     - bit 14 of a 256-turn sum stuck at 0
+     - ``tests/permit_window_tb.sv``
+   * - 100
+     - ``pileup_resolver.sv``
+     - threshold comparison of pad 0 stuck at 1
+     - ``+test=permit``
+   * - 101
+     - ``bank_lane.sv``
+     - hold term of the request hold of lane 1 inverted
+     - ``+test=baseline``
+   * - 102
+     - ``histogram_engine.sv``
+     - update hold inverted
+     - ``+test=baseline``
+   * - 103
+     - ``permit_unit.sv``
+     - OR of the injection sums over their limits stuck at 0
+     - ``+test=permit``
+   * - 104
+     - ``permit_unit.sv``
+     - gap trip term of ``beam_permit`` inverted
+     - ``+test=permit``
+   * - 105
+     - ``bank_lane.sv``
+     - enable of memory 1 of lane 3 stuck at 0
+     - ``+test=baseline``
+   * - 106
+     - ``tag_stage.sv``
+     - bit 1 of the phase after phase 2 inverted in tag stage 1
+     - ``+test=permit``
+   * - 107
+     - ``set_control.sv``
+     - started set stuck at 1 in the swap test
+     - ``+test=permit``
+   * - 108
+     - ``slot_tagger.sv``
+     - bit 1 of the phase increment stuck at 0
+     - ``+test=workload``
+   * - 109
+     - ``hit_merger.sv``
+     - slot equality of two queue heads stuck at 1
+     - ``+test=swap``
+   * - 110
+     - ``tag_stage.sv``
+     - last-slot test of the next turn of tag stage 1 stuck at 0
+     - ``+test=markers``
+
+Mutant 5 survives because no input can reach it. The inverted bit makes two
+tag stage positions equal when they are in the same turn and their slots
+differ in bit 8 alone, that is 256 slots apart. Every tag stage holds the
+counter state of a sample at most 15 samples behind the global counter, since
+``SAMPLE_OFFSET`` has four bits and is locked while the counter runs. Two
+positions in the same turn are therefore at most 5 slots apart, also with
+turns of two or three samples, where the 9-bit turn number needs 512 turns to
+come back. The prover would need this bound on the delayed counters as an
+invariant and does not find it in its time.
+
+Mutants 0, 92, 93 and 98 survived the testbench because their extra or
+missing loads reach no port. The read data register of a lane reloads the
+unchanged macro output, the ring pointer without reset only rotates the
+entries, and an entry that is not live holds a zero tap and a zero tail
+product. The activity bench catches each of them at the gate that it changes.
 
 A template tap bit stuck at 0 in one list entry's select, which survived an
 earlier draw, is now caught by the tap sweep of ``+test=resolver`` on either
@@ -261,6 +521,9 @@ The checker is not part of the sign-off testbench, whose rules allow no
 simulations run without it. It applies to the RTL only, since the netlists
 hold the 152 gate cells flat in the top module. With the bench of this
 change the check took 29 s at two threads, 8 s of it in the eleven runs.
+The activity bench makes the same test at the gate cell, so it also runs in
+the mutant check, and each of the five planted faults below fails it at the
+first edge after its reset.
 
 .. list-table::
    :header-rows: 1

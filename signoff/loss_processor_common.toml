@@ -66,6 +66,12 @@ top = "permit_window_tb"
 files = ["tests/permit_window_tb.sv"]
 plusargs = ["+test=window"]
 
+# clock gates of the tracked lists and lane read registers against the loads that the design makes
+[[extra_bench]]
+top = "gate_activity_tb"
+files = ["tb/reference_model.sv", "tests/gate_activity_monitor.sv", "tests/gate_activity_tb.sv"]
+plusargs = ["+test=activity +seed=1", "+test=activity +seed=2"]
+
 # hazards of the design review, planted one at a time
 [[fault]]
 patch = "tests/faults/pad_mask_gap_only.patch"
