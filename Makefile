@@ -252,7 +252,7 @@ $(VIEWS)/loss_processor_front_end.rpt: $(FINAL)/6_final.odb $(FINAL)/6_final.spe
 	mv $@.part $@
 
 # twenty worst setup paths at the slow corner and hold paths at the fast corner, each mode
-PATH_REPORTS := $(foreach mode,func shift,$(OUT)/paths/$(mode)_setup_slow.rpt build/paths/$(mode)_hold_fast.rpt)
+PATH_REPORTS := $(foreach mode,func shift,$(OUT)/paths/$(mode)_setup_slow.rpt $(OUT)/paths/$(mode)_hold_fast.rpt)
 $(OUT)/paths/%.rpt: $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(STAMPS)/paths
 	mkdir -p $(@D)
 	MODE=$(word 1,$(subst _, ,$*)) CHECK=$(word 2,$(subst _, ,$*)) CORNER=$(word 3,$(subst _, ,$*)) \

@@ -8,7 +8,8 @@ from the second, S7 and S8 from the pad channel's own model runs, and C1 to C7
 from the closure of the layout. E1 to E9 come from the review of the spare and
 change plans of releases 1.2 and 1.3, P1 to P8 from the power analysis
 of release 1.3 (*Workload power of release 1.3*), and B1 to B4 from the
-review of the plan of release 2.0 (*Release 2.0*). Each fault is given with its failing case, the fix now in the
+review of the plan of release 2.0 (*Release 2.0*), and D1 to D3 from the
+review of the compact derivative's plan (*Compact derivative*). Each fault is given with its failing case, the fix now in the
 specification (*Loss processor specification* and *Loss processor
 interface*), and the bench run or sign-off check that covers it. Severity is
 high where normal operation gives wrong or lost results, and medium where a
@@ -477,3 +478,44 @@ them.
      - ``scripts/check_spares.tcl`` and ``tests/spare_check_bad_input.sh``
        in ``make checks``, and the trial change ``spare_clock`` on the
        routed release 2.0 database
+   * - D1
+     - The first outline of the compact derivative breaks the die limit. A core
+       of 2,102 × 1,314 um with the base's margins gives a die of
+       2,122.16 × 1,336.68 um, 2,836,649 um², 7,649 um² over the
+       2,829,000 um² limit, and the core is off the site and row grid. The
+       65% was applied to the core while the limit is on the die.
+     - high
+     - The outline is derived from the die limit: 4,387 sites by 346 rows,
+       a die of 2,125.92 × 1,330.56 um (2,828,664 um², 1.598:1), 65.1% of
+       the core at the floorplan.
+     - ``die_area_um2`` and ``die_aspect`` goals of the compact's sign-off;
+       the outline check of ``scripts/check_floorplan.tcl`` (die area,
+       aspect and grid), which fails the case of
+       ``tests/cases/floorplan_broken.tcl`` with a die one micrometre wider
+   * - D2
+     - The column stack is mis-sized. With the floorplan's rounded pitches a
+       column is 992.7 um, not 985 um, which leaves a south band of about
+       314 um (0.65 mm² of rows) and puts 0.5 mm² of pad channels at 77%. A
+       lane channel narrowed without rows or a spare island leaves its cells
+       beyond the 220 um spare reach.
+     - medium
+     - The band is stated from the rounded stack, and each lane channel is
+       sized from the lane's measured area: 75 rows of lane pitch, a 92.16 um
+       channel with 72.16 um of rows and an island, and a band of 351.54 um.
+     - region densities of ``flow/unit_areas.py`` at placement and on the
+       final layout of compact-1; the spare check on the compact's final
+       layout (reach 220 um, free leaf 400 um)
+   * - D3
+     - Pads 0 and 3 cannot rise into the spine, since their pins lie under
+       the macro columns about 447 um from the spine's edges. Moving rows
+       between regions does not lower the average of about 60% of the free
+       rows, against 41% in the base.
+     - medium
+     - Regions are set before placement from the unit areas: pads 0 and 3 in
+       the band's corners under the columns, pads 1 and 2 in the band's
+       centre, the register file along the band's north edge and the spine's
+       south end, the columns flush north.
+     - per-unit placement report and layout picture of compact-1 at
+       placement and at the final layout; front-end report of the compact's
+       final layout
+

@@ -1228,3 +1228,136 @@ run signoff-13) and the project's checks on it.
    * - workload power, limit 40 mW
      - 50.68 mW (52.10 mW with the macros' states)
      - 35.97 mW (37.39 mW with the macros' states)
+
+Compact derivative
+------------------
+
+The compact derivative ``loss_processor_compact`` is the frozen RTL and
+netlist of release 2.0 in an outline one fifth smaller. Its design file,
+testbench, constraints and RTL hashes are the base's, and so is every target
+but the die area, which the specification holds to 2,829,000 um², 80% of the
+base's 3,536,139 um², with the same 1.58 to 1.62 aspect and the long side
+south. The base layout stays as released. The flow builds the derivative with
+``make VARIANT=compact``, which adds the settings of ``flow/compact.mk`` to the
+base's and builds in ``build/compact``, and ``signoff/loss_processor_compact.toml``
+signs it off.
+
+Outline
+~~~~~~~
+
+The outline is derived from the die limit, not from a utilization. With the
+base's margins of 21 sites and 3 rows on each side (20.16 × 22.68 um in
+all), the largest core on the site and row grid at 1.6:1 whose die stays
+under the limit is 4,387 sites by 346 rows, 2,105.76 × 1,307.88 um. The die
+is then 2,125.92 × 1,330.56 um, 2,828,664 um² at 1.598:1. The frozen cells
+(0.593 mm² without buffers) and macros (1.201 mm²) fill 65.1% of the core at
+the floorplan, by the figure that ``flow/outline.tcl`` prints.
+
+Column stack
+~~~~~~~~~~~~
+
+The macro columns stay flush with the north edge, and the stack is computed
+from the floorplan's rounded pitches. Each pitch is rounded up to whole rows
+of 3.78 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pitch
+     - base
+     - compact
+   * - lane pitch (macro and channel)
+     - 80 rows, 302.40 um, channel 111.06 um
+     - 75 rows, 283.50 um, channel 92.16 um
+   * - back-to-back pitch
+     - 52 rows, 196.56 um
+     - 52 rows, 196.56 um
+   * - column height
+     - 992.70 um
+     - 954.90 um
+   * - south band
+     - 476.28 um
+     - 351.54 um
+
+With the base's lane pitch the band would be 313.74 um, 0.65 mm² of rows,
+and the pad channels would sit at about 77%. A lane channel of the base holds
+about 35,000 um² once routed (route-15): the lane's pipeline of 25,000 um²,
+the macros' tie-offs, three or four clock leaves and one spare island. The
+compact channel (``LANE_CHANNEL_UM`` = 90) keeps 72.16 um of rows between the
+two 10 um pin keep-outs, 56,600 um², where that area is 62%. Every channel,
+lanes 1 and 3 included, keeps its rows and its spare island. The 38 um taken
+from the two channels of a column go to the band.
+
+The spine between the columns is 536.48 um wide. The 147 north pins need
+490 um of it at a pitch of 3.36 um, in the same order as in the base.
+
+Regions
+~~~~~~~
+
+The cells of the base take 0.876 mm² once routed, against 1.46 mm² of free
+rows in the compact core, 60% on average (base: 41%). The regions below are
+sized from the unit areas of route-15 before placement. The pins and the
+front-end registers, which are placed over their pins, hold each pad channel
+in its region, so no fence is drawn. The unit areas and region densities that
+``flow/unit_areas.py`` reports at placement (``make VARIANT=compact place``)
+and on the final layout, with the layout picture, show whether each unit
+stays in its region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rows (um²)
+     - units
+     - unit area, route-15 (um²)
+   * - band west, under the west column
+     - 271,900
+     - pad channel 0
+     - 74,500
+   * - band centre, between the columns
+     - 188,500
+     - pad channels 1 and 2, each half under a column
+     - 71,000 and 71,400
+   * - band east, under the east column
+     - 272,000
+     - pad channel 3
+     - 68,600
+   * - band's north edge and spine's south end
+     - shared with the band and the spine
+     - register file and port, with the configuration of every pad
+     - 153,600
+   * - spine
+     - 504,900
+     - slot tagger, permit unit, hit queues and merger, set control, frame
+       drain and readout
+     - 31,300, 34,100, 93,200, 10,800, 19,200
+   * - four lane channels
+     - 56,600 each
+     - one bank lane each, its tie-offs, leaves and island
+     - about 35,000 each
+
+Pads 0 and 3, whose pins lie under the west and east columns, take the band's
+corners and cannot rise into the spine. Pads 1 and 2, whose pins lie under the
+columns' inner edges, take the band's centre, and the register file's
+configuration of the pads fills the band's north edge and the spine's south
+end, beside the units already in the spine.
+
+Power grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's (*Power grid*). Its TopMetal1 straps keep their pitch
+from the core's edge, 28 a net across the smaller core, and the chip's
+TopMetal2 straps, 300 um apart, cross them at 161.34, 461.34, 761.34 and
+1,061.34 um, where the drop analysis feeds them (112 feed points a net,
+``signoff/power_sources_compact.toml``, written by ``make VARIANT=compact
+power_sources``). The spare islands follow the base's rules on the 150 um grid
+and along every channel, and every island must keep a free leaf load of
+``core_clk`` within 400 um (*Spare cells of release 2.0*).
+
+Memory keep-outs
+~~~~~~~~~~~~~~~~
+
+The keep-outs are the base's, drawn as four strips around each macro rather
+than one box over it, because the macro placer adds the area of a blockage
+over a macro to the macro's own and then finds no room for the cells in this
+outline (MPL-0065).

@@ -3,7 +3,7 @@
 # leaf near it and a used spare flip-flop clocked through a spare buffer or not at all
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-results=$root/build/flow/results/ihp-sg13g2/loss_processor/base
+results=${RESULTS:-$root/build/flow/results/ihp-sg13g2/loss_processor/base}
 cases=$root/tests/cases
 unset CASE SPARE_USED SPARE_LEAF_LIMIT_UM
 scratch=$(mktemp -d)

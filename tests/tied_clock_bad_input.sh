@@ -3,8 +3,8 @@
 # and fail on a design register whose clock pin is tied
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/flow
-results=$work/results/ihp-sg13g2/loss_processor/base
+work=${WORK:-$root/build/flow}
+results=${RESULTS:-$work/results/ihp-sg13g2/loss_processor/base}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
 placed=${PLACED_ODB:-$results/3_3_place_gp.odb}
 tree=${TREE_ODB:-$results/4_cts.odb}
