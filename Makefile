@@ -290,7 +290,7 @@ CHECK_ENV := FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) CHECK_ODB=$(FINAL)/6_
   CHECK_GDS=$(FINAL)/6_final.gds SPEF=$(FINAL)/6_final.spef NETLIST=$(FINAL)/6_final.v \
   SCAN_REPORT=$(FINAL_SCAN_REPORT) POWER_BREAKDOWN=$(PROJECT)/$(OUT)/power/breakdown.txt \
   RESULTS=$(RESULTS) REPORTS=$(REPORTS) WORK=$(WORK) SCAN_FLUSH_WORK=$(PROJECT)/$(OUT)/scan_flush \
-  THRESHOLD_WORK=$(PROJECT)/$(OUT)/threshold_check
+  THRESHOLD_WORK=$(PROJECT)/$(OUT)/threshold_check FOUR_STATE_WORK=$(PROJECT)/$(OUT)/four_state_reset
 # four_state_reset.sh runs on the RTL, and again on the final netlist as four_state_netlist
 run_check = case $(1) in \
   four_state_netlist) FOUR_STATE_WORK=$(PROJECT)/$(OUT)/four_state_netlist sh scripts/four_state_reset.sh $$NETLIST ;; \
