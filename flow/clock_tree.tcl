@@ -213,6 +213,60 @@ dict for {net trunk} [clock_tree_nets] {
   }
 }
 
+# sinks on both sides of a memory
+# In the compact outline the tree builder gathered sinks of two lane channels, which a column's
+# memories part, on one net. Its wire across the memories slowed the clock edge past sign-off's
+# limit at those pins. Where LEAF_SPAN_UM is set, a net that drives no buffer and whose loads lie
+# farther apart across the rows is split at the widest gap between them, each part on a buffer
+# of its own.
+if { [info exists ::env(LEAF_SPAN_UM)] } {
+  set span_limit [expr {$::env(LEAF_SPAN_UM) * $dbu}]
+  set split 0
+  dict for {net trunk} [clock_tree_nets] {
+    set loads {}
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]] } {
+        set buffered 1
+      }
+      lappend loads [list [lindex [pin_location $iterm] 1] $iterm]
+    }
+    if { $buffered || [llength $loads] < 2 } {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set gap 0
+    set cut 0
+    for { set index 1 } { $index < [llength $loads] } { incr index } {
+      set step [expr {[lindex $loads $index 0] - [lindex $loads [expr {$index - 1}] 0]}]
+      if { $step > $gap } {
+        set gap $step
+        set cut $index
+      }
+    }
+    if { [lindex $loads end 0] - [lindex $loads 0 0] <= $span_limit || $gap <= $span_limit / 2 } {
+      continue
+    }
+    set pins {}
+    foreach item $loads {
+      lappend pins [lindex $item 1]
+    }
+    set index 0
+    foreach group [list [lrange $pins 0 [expr {$cut - 1}]] [lrange $pins $cut end]] {
+      set buffer [add_clock_buffer [$net getName]_span_$index sg13g2_buf_8 $group]
+      [$buffer findITerm A] connect $net
+      incr index
+    }
+    incr split
+    puts [format "%s: loads %.0f um apart split at a gap of %.0f um" [$net getName] \
+      [expr {double([lindex $loads end 0] - [lindex $loads 0 0]) / $dbu}] [expr {double($gap) / $dbu}]]
+  }
+  puts "clock nets split across a memory: $split"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_sink_latencies "branches without delay"

@@ -16,5 +16,18 @@ export LANE_CHANNEL_UM = 90
 # The free rows average about 60% once routed, against 41% in the base.
 export PLACE_DENSITY = 0.68
 
+# timing repair
+# At the base's margin of 0.2 ns a path through the hit merger, in the denser spine, missed
+# setup by 0.07 ns at sign-off.
+export SETUP_SLACK_MARGIN = 0.3
+
 # memory keep-outs
 export MACRO_KEEPOUT_RING = 1
+
+# clock tree
+# A clock net whose loads lie more than 200 um apart across the rows reaches over a memory, and
+# is split.
+export LEAF_SPAN_UM = 200
+
+# scan outputs
+export SCAN_OUT_DELAY_CELL = sg13g2_dlygate4sd3_1

@@ -93,6 +93,39 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
 }
 
+# scan outputs
+# No repair times a shift path at a port, and in the compact outline the last register of a
+# chain sat close enough to its scan_out pin to miss the output hold by 0.1 ns. Where a delay
+# cell is named, it goes in front of every scan_out buffer.
+if { [info exists ::env(SCAN_OUT_DELAY_CELL)] } {
+  set delay_master [[ord::get_db] findMaster $::env(SCAN_OUT_DELAY_CELL)]
+  foreach bterm [$block getBTerms] {
+    if { ![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] } {
+      continue
+    }
+    set buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set buffer [$iterm getInst]
+      }
+    }
+    if { $buffer eq "" || ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]] } {
+      error "place: scan_out\[$index\] has no output buffer"
+    }
+    set input [$buffer findITerm A]
+    set chain_net [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master scan_out_${index}_delay]
+    set net [odb::dbNet_create $block scan_out_${index}_delayed]
+    $input disconnect
+    $input connect $net
+    [$delay findITerm A] connect $chain_net
+    [$delay findITerm X] connect $net
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+  }
+  puts "scan outputs behind a $::env(SCAN_OUT_DELAY_CELL)"
+}
+
 # spare-cell islands, after the chains so that no spare joins one
 source $::env(PROJECT_FLOW_DIR)/spare_cells.tcl
 
