@@ -216,16 +216,22 @@ dict for {net trunk} [clock_tree_nets] {
 # sinks on both sides of a memory
 # In the compact outline the tree builder gathered sinks of two lane channels, which a column's
 # memories part, on one net. Its wire across the memories slowed the clock edge past sign-off's
-# limit at those pins. Where LEAF_SPAN_UM is set, a net that drives no buffer and whose loads lie
-# farther apart across the rows is split at the widest gap between them, each part on a buffer
-# of its own.
+# limit at those pins. Where LEAF_SPAN_UM is set, a buffer-driven net that drives no other buffer
+# and whose loads lie farther apart across the rows is split at the widest gap between them. The
+# far part gets a copy of the driver on the same input net, so that its arrival stays level with
+# the rest of the tree, which a buffer level more would not.
 if { [info exists ::env(LEAF_SPAN_UM)] } {
   set span_limit [expr {$::env(LEAF_SPAN_UM) * $dbu}]
   set split 0
   dict for {net trunk} [clock_tree_nets] {
     set loads {}
     set buffered 0
+    set driver ""
     foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+        continue
+      }
       if { ![$iterm isInputSignal] } {
         continue
       }
@@ -250,19 +256,30 @@ if { [info exists ::env(LEAF_SPAN_UM)] } {
     if { [lindex $loads end 0] - [lindex $loads 0 0] <= $span_limit || $gap <= $span_limit / 2 } {
       continue
     }
+    if { $driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] } {
+      puts "[$net getName]: loads across a memory left on their driver, which is no buffer"
+      continue
+    }
+    set source [[$driver findITerm A] getNet]
+    if { [llength [$source getITerms]] > 8 } {
+      puts "[$net getName]: loads across a memory left on their driver, whose input net is full"
+      continue
+    }
+    set driver_y [lindex [pin_location [$driver findITerm X]] 1]
+    set lower [lrange $loads 0 [expr {$cut - 1}]]
+    set upper [lrange $loads $cut end]
+    set lower_y [mean [lmap item $lower {lindex $item 0}]]
+    set upper_y [mean [lmap item $upper {lindex $item 0}]]
+    set far [expr {abs($lower_y - $driver_y) > abs($upper_y - $driver_y) ? $lower : $upper}]
     set pins {}
-    foreach item $loads {
+    foreach item $far {
       lappend pins [lindex $item 1]
     }
-    set index 0
-    foreach group [list [lrange $pins 0 [expr {$cut - 1}]] [lrange $pins $cut end]] {
-      set buffer [add_clock_buffer [$net getName]_span_$index sg13g2_buf_8 $group]
-      [$buffer findITerm A] connect $net
-      incr index
-    }
+    set buffer [add_clock_buffer [$net getName]_span [[$driver getMaster] getName] $pins]
+    [$buffer findITerm A] connect $source
     incr split
-    puts [format "%s: loads %.0f um apart split at a gap of %.0f um" [$net getName] \
-      [expr {double([lindex $loads end 0] - [lindex $loads 0 0]) / $dbu}] [expr {double($gap) / $dbu}]]
+    puts [format "%s: loads %.0f um apart, %d beyond a gap of %.0f um moved to a copy of its driver" [$net getName] \
+      [expr {double([lindex $loads end 0] - [lindex $loads 0 0]) / $dbu}] [llength $pins] [expr {double($gap) / $dbu}]]
   }
   puts "clock nets split across a memory: $split"
 }
