@@ -63,14 +63,14 @@ EOF
 openroad -no_init -no_splash -exit "$work/netlist.tcl" > "$work/netlist.log" 2>&1 \
   || fail "cannot write the netlist of $database (see $work/netlist.log)"
 
-# cell models from the kit's Liberty
+# cell models from the kit's Liberty, and the clock gate from its own model
 yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v" \
   || fail "cannot build the cell models (see $work/cells.log)"
 
 memory=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 verilator --binary --timing -j "$threads" --top-module scan_flush_tb --Mdir "$work/obj" \
   -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-  "$root/scripts/scan_flush_tb.sv" "$work/netlist.v" "$work/cells.v" \
+  "$root/scripts/scan_flush_tb.sv" "$work/netlist.v" "$work/cells.v" "$root/tests/clock_gate_cell.sv" \
   "$memory/$sram.v" "$memory/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   > "$work/build.log" 2>&1 || fail "the testbench does not build (see $work/build.log)"
 

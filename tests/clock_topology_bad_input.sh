@@ -2,53 +2,24 @@
 # the clock topology report must pass on a sign-off run and fail on every bad input, for the reason given
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
+. "$root/tests/runner.sh"
 cases=$root/tests/cases
 run=${RUN:-$root/build/signoff/loss_processor}
 openroad="openroad -no_init -no_splash -exit -threads 1 -python"
-scratch=$(mktemp -d)
-trap 'rm -rf "$scratch"' EXIT
+scratch_folder
 status=0
+good_input=$run
+shown_width=160
 
 report() {
   name=$1
   shift
-  $openroad "$root/scripts/clock_topology.py" "$@" > "$scratch/$name.log" 2>&1
-  echo $? > "$scratch/$name.status"
-}
-
-expect_pass() {
-  name=$1
-  if [ "$(cat "$scratch/$name.status")" != 0 ] || ! grep -q "^PASS clock_topology" "$scratch/$name.log"; then
-    echo "FAIL: $name did not pass on $run; the log ends with:"
-    tail -n 5 "$scratch/$name.log"
-    status=1
-    return
-  fi
-  echo "ok: $name: $(grep -m 1 "^summary core_clk" "$scratch/$name.log")"
-}
-
-expect() {
-  name=$1
-  shift
-  if [ "$(cat "$scratch/$name.status")" = 0 ]; then
-    echo "FAIL: $name passed"
-    status=1
-    return
-  fi
-  for pattern in "$@"; do
-    if ! grep -q -- "$pattern" "$scratch/$name.log"; then
-      echo "FAIL: $name: no line matches '$pattern'; the log ends with:"
-      tail -n 5 "$scratch/$name.log"
-      status=1
-      return
-    fi
-  done
-  echo "ok: $name: $(grep -m 1 -- "$1" "$scratch/$name.log" | cut -c 1-160)"
+  run "$name" $openroad "$root/scripts/clock_topology.py" "$@"
 }
 
 # the run as sign-off wrote it
 report signoff_run "$run"
-expect_pass signoff_run
+expect_pass signoff_run "^PASS clock_topology" "^summary core_clk"
 
 # a power table cut short, with a wrong cell and unparsed lines
 mkdir -p "$scratch/short/power"

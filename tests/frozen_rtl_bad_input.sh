@@ -2,8 +2,8 @@
 # the frozen RTL check must fail on a changed base module and on an unparsed hash line
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-scratch=$(mktemp -d)
-trap 'rm -rf "$scratch"' EXIT
+. "$root/tests/runner.sh"
+scratch_folder
 status=0
 
 copy() {
@@ -12,31 +12,23 @@ copy() {
   cp -r "$root/rtl" "$root/design.json" "$scratch/root/"
 }
 
-expect() {
-  name=$1
-  pattern=$2
-  if FROZEN_ROOT="$scratch/root" sh "$root/scripts/check_frozen_rtl.sh" > "$scratch/$name.log" 2>&1; then
-    echo "FAIL: $name passed"
-    status=1
-  elif ! grep -q -- "$pattern" "$scratch/$name.log"; then
-    echo "FAIL: $name: no line matches '$pattern'"
-    cat "$scratch/$name.log"
-    status=1
-  else
-    echo "ok: $name: $(cat "$scratch/$name.log")"
-  fi
+check_frozen() {
+  run "$1" env FROZEN_ROOT="$scratch/root" sh "$root/scripts/check_frozen_rtl.sh"
 }
 
 copy
 echo "// late edit" >> "$scratch/root/rtl/permit_unit.sv"
+check_frozen changed_module
 expect changed_module "^FAIL frozen_rtl: rtl/permit_unit.sv differs from the frozen RTL"
 
 copy
 sed -i '2s/^/x/' "$scratch/root/rtl/frozen.sha256"
+check_frozen unparsed_line
 expect unparsed_line "^FAIL frozen_rtl: unparsed line"
 
 copy
 grep -v ' rtl/sync_cell.sv$' "$root/rtl/frozen.sha256" > "$scratch/root/rtl/frozen.sha256"
+check_frozen missing_hash
 expect missing_hash "^FAIL frozen_rtl: 24 files hashed, 25 in the base list"
 
 exit $status

@@ -2,9 +2,9 @@
 # make_grade.tcl must refuse each bad kit and leave no grade behind
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-command -v tclsh >/dev/null || { echo "FAIL: tclsh is not on PATH"; exit 1; }
-scratch=$(mktemp -d)
-trap 'rm -rf "$scratch"' EXIT
+. "$root/tests/runner.sh"
+need_tools tclsh
+scratch_folder
 status=0
 
 expect_failure() {

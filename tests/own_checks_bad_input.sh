@@ -2,13 +2,13 @@
 # each own check of the layout and the netlist must fail on its bad input, for the reason given
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
+. "$root/tests/runner.sh"
 results=$root/build/flow/results/ihp-sg13g2/loss_processor/base
 cases=$root/tests/cases
 python=${PYTHON_EXE:-python3}
 export NUM_CORES=${NUM_CORES:-4}
 unset CASE
-scratch=$(mktemp -d)
-trap 'rm -rf "$scratch"' EXIT
+scratch_folder
 status=0
 
 first_of() {
@@ -23,32 +23,6 @@ first_of() {
 tree=${TREE_ODB:-$(first_of "$results/6_final.odb" "$results/4_cts.odb")}
 routed=${ROUTED_ODB:-$(first_of "$results/6_final.odb" "$results/5_route.odb")}
 stitched=${STITCHED_ODB:-$(first_of "$results/6_final.odb" "$results/3_place.odb")}
-
-run() {
-  name=$1
-  shift
-  "$@" > "$scratch/$name.log" 2>&1
-  echo $? > "$scratch/$name.status"
-}
-
-expect() {
-  name=$1
-  shift
-  if [ "$(cat "$scratch/$name.status")" = 0 ]; then
-    echo "FAIL: $name passed"
-    status=1
-    return
-  fi
-  for pattern in "$@"; do
-    if ! grep -q -- "$pattern" "$scratch/$name.log"; then
-      echo "FAIL: $name: no line matches '$pattern'; the log ends with:"
-      tail -n 5 "$scratch/$name.log"
-      status=1
-      return
-    fi
-  done
-  echo "ok: $name: $(grep -m 1 -- "$1" "$scratch/$name.log")"
-}
 
 openroad="openroad -no_init -no_splash -exit -threads $NUM_CORES"
 

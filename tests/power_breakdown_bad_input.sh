@@ -2,61 +2,23 @@
 # the power breakdown must pass on the sign-off run and fail on every bad input, for the reason given
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
+. "$root/tests/runner.sh"
 cases=$root/tests/cases
 run=${RUN:-$root/build/signoff/loss_processor}
 states=${STATES:-$root/build/power/memory_states.txt}
 
 # the scratch runs link to the run's files, so the folders are taken as absolute paths
-if ! run=$(cd "$run" 2>/dev/null && pwd); then
-  echo "FAIL: no sign-off run folder ${RUN:-}"
-  exit 1
-fi
+run=$(cd "$run" 2>/dev/null && pwd) || fail "no sign-off run folder ${RUN:-}"
 case $states in
   /*) ;;
   *) states=$(pwd)/$states ;;
 esac
 python=${PYTHON_EXE:-python3}
 openroad="openroad -no_init -no_splash -exit -threads 1"
-scratch=$(mktemp -d)
-trap 'rm -rf "$scratch"' EXIT
+scratch_folder
 status=0
-
-run() {
-  name=$1
-  shift
-  "$@" > "$scratch/$name.log" 2>&1
-  echo $? > "$scratch/$name.status"
-}
-
-expect_pass() {
-  name=$1
-  if [ "$(cat "$scratch/$name.status")" != 0 ]; then
-    echo "FAIL: $name did not pass on the sign-off run; the log ends with:"
-    tail -n 5 "$scratch/$name.log"
-    status=1
-    return
-  fi
-  echo "ok: $name: $(tail -n 1 "$scratch/$name.log")"
-}
-
-expect() {
-  name=$1
-  shift
-  if [ "$(cat "$scratch/$name.status")" = 0 ]; then
-    echo "FAIL: $name passed"
-    status=1
-    return
-  fi
-  for pattern in "$@"; do
-    if ! grep -q -- "$pattern" "$scratch/$name.log"; then
-      echo "FAIL: $name: no line matches '$pattern'; the log ends with:"
-      tail -n 5 "$scratch/$name.log"
-      status=1
-      return
-    fi
-  done
-  echo "ok: $name: $(grep -m 1 -- "$1" "$scratch/$name.log" | cut -c 1-160)"
-}
+good_input="the sign-off run"
+shown_width=160
 
 # a run folder of links to the sign-off run, in which the case then replaces one file
 copy_run() {

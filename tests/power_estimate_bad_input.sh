@@ -2,19 +2,17 @@
 # the power estimate must pass on the tree-stage database and fail on every bad input, for the reason given
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
+. "$root/tests/runner.sh"
 cases=$root/tests/cases
 odb=${ODB:-$root/build/flow/results/ihp-sg13g2/loss_processor/base/4_cts.odb}
 run_folder=${RUN:-$root/build/signoff/loss_processor}
 activity=$run_folder/activity/activity.tcl
-scratch=$(mktemp -d)
-trap 'rm -rf "$scratch"' EXIT
+scratch_folder
 status=0
+shown_width=160
 
 for input in "$odb" "$activity" "$run_folder/power/power.tcl"; do
-  if [ ! -f "$input" ]; then
-    echo "FAIL: no input $input"
-    exit 1
-  fi
+  [ -f "$input" ] || fail "no input $input"
 done
 
 # bad activity files sit in a run folder of their own, beside the power script that names the libraries
@@ -23,31 +21,16 @@ cp "$run_folder/power/power.tcl" "$scratch/run/power/"
 sed -f "$cases/power_activity_unparsed.sed" "$activity" > "$scratch/run/activity/unparsed.tcl"
 awk -f "$cases/power_activity_bad_duty.awk" "$activity" > "$scratch/run/activity/bad_duty.tcl"
 
-run() {
+estimate() {
   name=$1
   database=$2
   annotation=$3
-  ODB=$database ACTIVITY=$annotation OUT=$scratch/$name \
-    openroad -no_init -no_splash -threads 1 -exit "$root/scripts/power_estimate.tcl" > "$scratch/$name.log" 2>&1
-  echo $? > "$scratch/$name.status"
+  shift 3
+  run "$name" env ODB="$database" ACTIVITY="$annotation" OUT="$scratch/$name" "$@" \
+    openroad -no_init -no_splash -threads 1 -exit "$root/scripts/power_estimate.tcl"
 }
 
-expect() {
-  name=$1
-  pattern=$2
-  if [ "$(cat "$scratch/$name.status")" = 0 ]; then
-    echo "FAIL: $name passed"
-    status=1
-  elif ! grep -q -- "$pattern" "$scratch/$name.log"; then
-    echo "FAIL: $name: no line matches '$pattern'; the log ends with:"
-    tail -n 5 "$scratch/$name.log"
-    status=1
-  else
-    echo "ok: $name: $(grep -m 1 -- "$pattern" "$scratch/$name.log" | cut -c 1-160)"
-  fi
-}
-
-run good "$odb" "$activity"
+estimate good "$odb" "$activity"
 if [ "$(cat "$scratch/good.status")" != 0 ] || ! grep -q "^total " "$scratch/good/summary.txt" \
   || ! grep -q "^pins_unannotated 0$" "$scratch/good/summary.txt"; then
   echo "FAIL: good: the estimate did not pass on $odb; the log ends with:"
@@ -57,16 +40,16 @@ else
   echo "ok: good: $(tail -n 1 "$scratch/good.log")"
 fi
 
-run missing_odb "$scratch/missing.odb" "$activity"
+estimate missing_odb "$scratch/missing.odb" "$activity"
 expect missing_odb "no ODB file"
 
-SPEF=$scratch/missing.spef run missing_spef "$odb" "$activity"
+estimate missing_spef "$odb" "$activity" SPEF="$scratch/missing.spef"
 expect missing_spef "no SPEF file"
 
-run unparsed "$odb" "$scratch/run/activity/unparsed.tcl"
+estimate unparsed "$odb" "$scratch/run/activity/unparsed.tcl"
 expect unparsed "unparsed line: set_power_activity -global"
 
-run bad_duty "$odb" "$scratch/run/activity/bad_duty.tcl"
+estimate bad_duty "$odb" "$scratch/run/activity/bad_duty.tcl"
 expect bad_duty "bad activity values"
 
 exit $status

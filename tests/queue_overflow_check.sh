@@ -2,16 +2,12 @@
 # hit queue overflow under a held merger, QUEUE_OVERFLOWS, its saturation and clock gate, on the RTL
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
+. "$root/tests/runner.sh"
+check_name=queue_overflow_check
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 sram=RM_IHPSG13_1P_512x64_c2_bm_bist
 
-fail() {
-  echo "FAIL queue_overflow_check: $*"
-  exit 1
-}
-
-command -v verilator >/dev/null || fail "verilator is not on PATH"
-command -v python3 >/dev/null || fail "python3 is not on PATH"
+need_tools verilator python3
 [ -f "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" ] || fail "no cell models under $kit"
 [ -f "$kit/sg13g2_sram/verilog/$sram.v" ] || fail "no SRAM model under $kit"
 
@@ -25,15 +21,11 @@ files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$root/design.json") \
   || fail "cannot read design.json"
 
-(cd "$root" && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --top-module queue_overflow_tb -j "${NUM_CORES:-2}" --Mdir "$work/obj" -o bench \
+(cd "$root" && build_bench --top-module queue_overflow_tb -j "${NUM_CORES:-2}" \
   $files tb/reference_model.sv tests/queue_overflow_tb.sv \
   "$kit/sg13g2_sram/verilog/$sram.v" "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v") \
-  > "$work/build.log" 2>&1 || {
-  grep '%Error' "$work/build.log" | head -n 10
-  fail "Verilator cannot build the bench (see $work/build.log)"
-}
+  || fail "Verilator cannot build the bench (see $work/build.log)"
 
 log="$work/run.log"
 (cd "$root" && timeout 120 "$work/obj/bench" "+period_ns=$period") > "$log" 2>&1

@@ -2,22 +2,16 @@
 # the chain report must be written from the final database and refused on every bad input, for the reason given
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
+. "$root/tests/runner.sh"
 cases=$root/tests/cases
 results=${RESULTS:-$root/build/flow/results/ihp-sg13g2/loss_processor/eco}
 database=${CHAIN_ODB:-$results/6_final.odb}
 chains=${CHAINS:-8}
 openroad="openroad -no_init -no_splash -exit -threads 1"
 unset CASE
-scratch=$(mktemp -d)
-trap 'rm -rf "$scratch"' EXIT
+scratch_folder
 status=0
-
-run() {
-  name=$1
-  shift
-  "$@" > "$scratch/$name.log" 2>&1
-  echo $? > "$scratch/$name.status"
-}
+shown_width=160
 
 report() {
   name=$1
@@ -25,28 +19,14 @@ report() {
   run "$name" env ODB="$database" CHAINS="$chains" OUT="$scratch/$name.rpt" "$@" $openroad "$root/scripts/scan_chain_report.tcl"
 }
 
-expect() {
-  name=$1
-  shift
-  if [ "$(cat "$scratch/$name.status")" = 0 ]; then
-    echo "FAIL: $name passed"
+# a refused run leaves no report
+expect_no_report() {
+  if refused "$1" && { [ -e "$scratch/$1.rpt" ] || [ -e "$scratch/$1.rpt.part" ]; }; then
+    echo "FAIL: $1 failed but left a report"
     status=1
     return
   fi
-  if [ -e "$scratch/$name.rpt" ] || [ -e "$scratch/$name.rpt.part" ]; then
-    echo "FAIL: $name failed but left a report"
-    status=1
-    return
-  fi
-  for pattern in "$@"; do
-    if ! grep -q -- "$pattern" "$scratch/$name.log"; then
-      echo "FAIL: $name: no line matches '$pattern'; the log ends with:"
-      tail -n 5 "$scratch/$name.log"
-      status=1
-      return
-    fi
-  done
-  echo "ok: $name: $(grep -m 1 -- "$1" "$scratch/$name.log" | cut -c 1-160)"
+  expect "$@"
 }
 
 # the database as built, whose report has every chain and both trees
@@ -70,7 +50,7 @@ fi
 # chain out of every chain.
 length=$(sed -n 's/^chain 5 length \([0-9]*\) .*/\1/p' "$scratch/built.rpt" 2>/dev/null)
 report broken CASE="$cases/scan_chain_report_broken.tcl"
-expect broken "^FAIL scan_chain_report: chain 5 breaks after " \
+expect_no_report broken "^FAIL scan_chain_report: chain 5 breaks after " \
   "^FAIL scan_chain_report: $((${length:-39} - 39)) flops have their scan enable on scan_enable but are in no chain: " \
   "^FAIL scan_chain_report: .* of chain 2 has its scan enable off the scan_enable tree"
 broken_after=$(sed -n 's/^broken: chain 5 after //p' "$scratch/broken.log")
@@ -82,17 +62,17 @@ fi
 
 # chain count that does not match the block's scan ports
 report too_many CHAINS=$((chains + 1))
-expect too_many "^FAIL scan_chain_report: scan_in\[$chains\] drives nothing"
+expect_no_report too_many "^FAIL scan_chain_report: scan_in\[$chains\] drives nothing"
 report too_few CHAINS=$((chains - 1))
-expect too_few "^FAIL scan_chain_report: the block has more than $((chains - 1)) scan inputs"
+expect_no_report too_few "^FAIL scan_chain_report: the block has more than $((chains - 1)) scan inputs"
 
 # missing inputs
 run missing env ODB="$scratch/missing.odb" CHAINS="$chains" OUT="$scratch/missing.rpt" $openroad "$root/scripts/scan_chain_report.tcl"
-expect missing "missing.odb does not exist"
+expect_no_report missing "missing.odb does not exist"
 echo "no database" > "$scratch/garbage.odb"
 run garbage env ODB="$scratch/garbage.odb" CHAINS="$chains" OUT="$scratch/garbage.rpt" $openroad "$root/scripts/scan_chain_report.tcl"
-expect garbage "is not an OpenDB Database"
+expect_no_report garbage "is not an OpenDB Database"
 run unset env -u CHAINS ODB="$database" OUT="$scratch/unset.rpt" $openroad "$root/scripts/scan_chain_report.tcl"
-expect unset "^FAIL scan_chain_report: CHAINS is not set"
+expect_no_report unset "^FAIL scan_chain_report: CHAINS is not set"
 
 exit $status

@@ -3,46 +3,17 @@
 # leaf near it and a used spare flip-flop clocked through a spare buffer or not at all
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
+. "$root/tests/runner.sh"
 results=${RESULTS:-$root/build/flow/results/ihp-sg13g2/loss_processor/base}
 cases=$root/tests/cases
 unset CASE SPARE_USED SPARE_LEAF_LIMIT_UM
-scratch=$(mktemp -d)
-trap 'rm -rf "$scratch"' EXIT
+scratch_folder
 status=0
 
 odb=${CHECK_ODB:-$results/6_final.odb}
-if [ ! -f "$odb" ]; then
-  echo "FAIL: no database $odb"
-  exit 1
-fi
+[ -f "$odb" ] || fail "no database $odb"
 openroad="openroad -no_init -no_splash -exit -threads 1"
 check=$root/scripts/check_spares.tcl
-
-run() {
-  name=$1
-  shift
-  "$@" > "$scratch/$name.log" 2>&1
-  echo $? > "$scratch/$name.status"
-}
-
-expect() {
-  name=$1
-  shift
-  if [ "$(cat "$scratch/$name.status")" = 0 ]; then
-    echo "FAIL: $name passed"
-    status=1
-    return
-  fi
-  for pattern in "$@"; do
-    if ! grep -q -- "$pattern" "$scratch/$name.log"; then
-      echo "FAIL: $name: no line matches '$pattern'; the log ends with:"
-      tail -n 5 "$scratch/$name.log"
-      status=1
-      return
-    fi
-  done
-  echo "ok: $name: $(grep -m 1 -- "$1" "$scratch/$name.log")"
-}
 
 # the layout itself, with a leaf limit that no island reaches and then with the real one
 run spare_good_far env CHECK_ODB="$odb" SPARE_LEAF_LIMIT_UM=100000 $openroad "$check"

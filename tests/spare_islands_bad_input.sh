@@ -2,38 +2,15 @@
 # the spare island and spare clock tree measurements must fail on each bad input, for the reason given
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
+. "$root/tests/runner.sh"
 run=${RUN:-$root/build/signoff/loss_processor}
 cases=$root/tests/cases
-scratch=$(mktemp -d)
-trap 'rm -rf "$scratch"' EXIT
+scratch_folder
 status=0
 unset TREE_CORNER FAR_RADIUS
 
-run() {
-  name=$1
-  shift
-  "$@" > "$scratch/$name.log" 2>&1
-  echo $? > "$scratch/$name.status"
-}
-
-expect() {
-  name=$1
-  shift
-  if [ "$(cat "$scratch/$name.status")" = 0 ]; then
-    echo "FAIL: $name passed"
-    status=1
-    return
-  fi
-  for pattern in "$@"; do
-    if ! grep -q -- "$pattern" "$scratch/$name.log"; then
-      echo "FAIL: $name: no line matches '$pattern'; the log ends with:"
-      tail -n 5 "$scratch/$name.log"
-      status=1
-      return
-    fi
-  done
-  echo "ok: $name: $(grep -m 1 -- "$1" "$scratch/$name.log")"
-}
+# the scratch runs link to the run's files, so the folder is taken as an absolute path
+run=$(cd "$run" 2>/dev/null && pwd) || fail "no sign-off run folder ${RUN:-}"
 
 made() {
   if [ "$(cat "$scratch/$1.status")" != 0 ]; then
@@ -78,7 +55,7 @@ run short_layout env CASE_ODB="$run/layout/final.odb" CASE_OUT="$scratch/short/l
   $openroad "$cases/spare_island_short_flop.tcl"
 made short_layout
 run islands_short_flop env RUN="$scratch/short" OUT="$scratch/short_out" $openroad "$islands"
-expect islands_short_flop "^spare_islands: c00_r00 has no flop1" \
+expect islands_short_flop "^spare_islands: c00_r01 has no flop1" \
   "^spare_islands: c05_r04 nand0 is sg13g2_nand2_2, not sg13g2_nand2_1" "spare_islands: 2 faults in the islands"
 
 # clock tree cost

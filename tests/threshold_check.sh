@@ -1,15 +1,12 @@
 #!/bin/sh
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
+. "$root/tests/runner.sh"
+check_name=threshold_check
 platform=${FLOW_HOME:-}/platforms/ihp-sg13g2
 memory=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 sram=RM_IHPSG13_1P_512x64_c2_bm_bist
 threads=${NUM_CORES:-4}
-
-fail() {
-  echo "FAIL threshold_check: $*"
-  exit 1
-}
 
 # the RTL of design.json, or a gate netlist given as the first argument or by NETLIST
 source=${1:-${NETLIST:-}}
@@ -17,9 +14,7 @@ source=${1:-${NETLIST:-}}
 [ "$source" = rtl ] || [ -f "$source" ] || fail "no netlist $source"
 [ -f "$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib" ] || fail "no cell Liberty under $platform"
 [ -f "$memory/$sram.v" ] || fail "no SRAM model under $memory"
-for tool in yosys verilator python3; do
-  command -v $tool >/dev/null || fail "$tool is not on PATH"
-done
+need_tools yosys verilator python3
 
 work=${THRESHOLD_WORK:-$root/build/threshold_check}
 rm -rf "$work"
@@ -30,9 +25,16 @@ python3 - "$root" "$source" > "$work/setup" 2> "$work/setup.log" <<'PY' \
   || fail "cannot read the runs of threshold_tb ($(tail -n 1 "$work/setup.log"))"
 import json, sys, tomllib
 root, source = sys.argv[1], sys.argv[2]
-config = tomllib.load(open(f"{root}/signoff/loss_processor.toml", "rb"))
+
+def extra_benches(path):
+    config = tomllib.load(open(path, "rb"))
+    found = config.get("extra_bench", [])
+    for name in config.get("include", []):
+        found += extra_benches(f"{root}/{name}")
+    return found
+
 design = json.load(open(f"{root}/design.json"))
-benches = [bench for bench in config.get("extra_bench", []) if bench["top"] == "threshold_tb"]
+benches = [bench for bench in extra_benches(f"{root}/signoff/loss_processor.toml") if bench["top"] == "threshold_tb"]
 if len(benches) != 1:
     sys.exit("threshold_tb is not one [[extra_bench]]")
 files = design["files"] if source == "rtl" else ["rtl/loss_processor_pkg.sv", source]
@@ -49,13 +51,9 @@ sed -n 's/^run //p' "$work/setup" > "$work/runs"
 yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v" \
   || fail "cannot build the cell models (see $work/cells.log)"
 
-(cd "$root" && verilator --binary --timing --timescale 1ns/1ps -j "$threads" --top-module threshold_tb \
-  --Mdir "$work/obj" -o bench -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+(cd "$root" && build_bench -j "$threads" --top-module threshold_tb -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
   $files "$work/cells.v" tests/clock_gate_cell.sv "$memory/$sram.v" "$memory/RM_IHPSG13_1P_core_behavioral_bm_bist.v") \
-  > "$work/build.log" 2>&1 || {
-  grep '%Error' "$work/build.log" | head -n 10
-  fail "the bench does not build on $source (see $work/build.log)"
-}
+  || fail "the bench does not build on $source (see $work/build.log)"
 
 # every run from all ones and from a random start of the unreset state
 status=0
@@ -64,8 +62,8 @@ while read -r args; do
     name=$(echo "$args" | sed 's/ +period_ns=.*//; s/^+//; s/ +/,/g'),start=$start
     log="$work/$name.log"
     (cd "$root" && timeout 900 "$work/obj/bench" +verilator+rand+reset+$start +verilator+seed+7 $args) > "$log" 2>&1
-    if grep -q '%Error\|BENCH FAIL' "$log"; then
-      echo "FAIL $name: $(grep -m 1 '%Error\|BENCH FAIL' "$log")"
+    if error=$(bench_error "$log"); then
+      echo "FAIL $name: $error"
       status=1
     elif [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ]; then
       echo "FAIL $name: no BENCH PASS; the log ends with:"

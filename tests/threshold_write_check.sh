@@ -2,35 +2,21 @@
 # hit threshold writes at every phase of a pulse under sustained load, one pad channel against the model
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
+. "$root/tests/runner.sh"
+check_name=threshold_write_check
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 
-fail() {
-  echo "FAIL threshold_write_check: $*"
-  exit 1
-}
-
-command -v verilator >/dev/null || fail "verilator is not on PATH"
+need_tools verilator
 [ -f "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" ] || fail "no cell models under $kit"
-
-work=${THRESHOLD_WRITE_WORK:-}
-if [ -z "$work" ]; then
-  work=$(mktemp -d)
-  trap 'rm -rf "$work"' EXIT
-fi
-rm -rf "$work/obj"
-mkdir -p "$work"
+work_folder "${THRESHOLD_WRITE_WORK:-}"
 
 rtl=${THRESHOLD_WRITE_RTL:-$root/rtl}
 files="$rtl/loss_processor_pkg.sv $rtl/clock_gate.sv $rtl/tail_multiplier.sv $rtl/tracked_list.sv
   $rtl/pileup_resolver.sv $rtl/shaping_filter.sv $rtl/baseline_restorer.sv $rtl/pad_channel.sv"
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --top-module threshold_write_tb -j "${NUM_CORES:-2}" --Mdir "$work/obj" -o bench \
+build_bench --top-module threshold_write_tb -j "${NUM_CORES:-2}" \
   "$root/tb/reference_model.sv" $files "$root/tests/threshold_write_tb.sv" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-  > "$work/build.log" 2>&1 || {
-  grep '%Error' "$work/build.log" | head -n 10
-  fail "Verilator cannot build the bench"
-}
+  || fail "Verilator cannot build the bench"
 
 status=0
 for seed in 1 2 3 4; do

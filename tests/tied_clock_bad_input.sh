@@ -3,6 +3,7 @@
 # and fail on a design register whose clock pin is tied
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
+. "$root/tests/runner.sh"
 work=${WORK:-$root/build/flow}
 results=${RESULTS:-$work/results/ihp-sg13g2/loss_processor/base}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
@@ -12,66 +13,28 @@ liberty=${LIBERTY:-$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $work/views/
 case=$root/tests/cases/register_clock_tied.tcl
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 unset CASE
-scratch=$(mktemp -d)
-trap 'rm -rf "$scratch"' EXIT
+scratch_folder
 status=0
 
 for file in "$placed" "$tree" $liberty; do
-  if [ ! -f "$file" ]; then
-    echo "FAIL: missing input $file"
-    exit 1
-  fi
+  [ -f "$file" ] || fail "missing input $file"
 done
 
 openroad="openroad -no_init -no_splash -exit -threads ${NUM_CORES:-2}"
-
-run() {
-  name=$1
-  shift
-  "$@" > "$scratch/$name.log" 2>&1
-  echo $? > "$scratch/$name.status"
-}
 
 # the timer's warnings fail the constraint check, as in make check_setup
 warned() {
   grep -E '^(\[WARNING|\[ERROR|Warning|Error)' "$scratch/$1.log"
 }
 
-passes() {
-  name=$1
-  pattern=$2
-  if [ "$(cat "$scratch/$name.status")" != 0 ] || warned "$name" > /dev/null || ! grep -q -- "$pattern" "$scratch/$name.log"; then
-    echo "FAIL: $name did not pass; the log ends with:"
-    tail -n 5 "$scratch/$name.log"
-    status=1
-    return
-  fi
-  echo "ok: $name: $(grep -m 1 -- "$pattern" "$scratch/$name.log")"
-}
-
-expect() {
-  name=$1
-  shift
-  if [ "$(cat "$scratch/$name.status")" = 0 ] && ! warned "$name" > /dev/null; then
-    echo "FAIL: $name passed"
-    status=1
-    return
-  fi
-  for pattern in "$@"; do
-    if ! grep -q -- "$pattern" "$scratch/$name.log"; then
-      echo "FAIL: $name: no line matches '$pattern'; the log ends with:"
-      tail -n 5 "$scratch/$name.log"
-      status=1
-      return
-    fi
-  done
-  echo "ok: $name: $(grep -m 1 -- "$1" "$scratch/$name.log")"
+refused() {
+  [ "$(cat "$scratch/$1.status")" != 0 ] || warned "$1" > /dev/null
 }
 
 # constraint check
 run setup_good env LIBERTY="$liberty" SDC_SOURCE="$root/constraints/loss_processor_func.sdc" PLACED_ODB="$placed" \
   $openroad "$root/scripts/check_setup.tcl"
-passes setup_good "^unused spare flip-flop clock pins, tied low and excepted: "
+expect_pass setup_good "^unused spare flip-flop clock pins, tied low and excepted: "
 run setup_register_tied env LIBERTY="$liberty" SDC_SOURCE="$root/constraints/loss_processor_func.sdc" PLACED_ODB="$placed" \
   CASE="$case" $openroad "$root/scripts/check_setup.tcl"
 expect setup_register_tied "^Warning: There are 1 unclocked register/latch pins that are no unused spare's" \
@@ -79,7 +42,7 @@ expect setup_register_tied "^Warning: There are 1 unclocked register/latch pins 
 
 # clock tree check
 run tree_good env CHECK_ODB="$tree" $openroad "$root/scripts/check_clock_tree.tcl"
-passes tree_good "^PASS check_clock_tree"
+expect_pass tree_good "^PASS check_clock_tree"
 run tree_register_tied env CHECK_ODB="$tree" CASE="$case" $openroad "$root/scripts/check_clock_tree.tcl"
 expect tree_register_tied "^FAIL 1 register clock pins have no clock: {u_slot_tagger.line_set\[0\]\$_DFFE_PN0P_/CLK}" \
   "^FAIL check_clock_tree"

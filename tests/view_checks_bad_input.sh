@@ -2,6 +2,7 @@
 # each check of the hand-off views must pass on the built views and fail on every bad input, for the reason given
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
+. "$root/tests/runner.sh"
 cases=$root/tests/cases
 results=${RESULTS:-$root/build/flow/results/ihp-sg13g2/loss_processor/base}
 views=${VIEWS:-$root/build/views}
@@ -12,46 +13,10 @@ fast_liberty=${FAST_LIBERTY:-"$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 python=${PYTHON_EXE:-python3}
 openroad="openroad -no_init -no_splash -exit -threads ${NUM_CORES:-4}"
 sta="sta -no_init -no_splash -exit -threads ${NUM_CORES:-4}"
-scratch=$(mktemp -d)
-trap 'rm -rf "$scratch"' EXIT
+scratch_folder
 status=0
-
-run() {
-  name=$1
-  shift
-  "$@" > "$scratch/$name.log" 2>&1
-  echo $? > "$scratch/$name.status"
-}
-
-expect_pass() {
-  name=$1
-  if [ "$(cat "$scratch/$name.status")" != 0 ]; then
-    echo "FAIL: $name did not pass on the built views; the log ends with:"
-    tail -n 5 "$scratch/$name.log"
-    status=1
-    return
-  fi
-  echo "ok: $name: $(tail -n 1 "$scratch/$name.log")"
-}
-
-expect() {
-  name=$1
-  shift
-  if [ "$(cat "$scratch/$name.status")" = 0 ]; then
-    echo "FAIL: $name passed"
-    status=1
-    return
-  fi
-  for pattern in "$@"; do
-    if ! grep -q -- "$pattern" "$scratch/$name.log"; then
-      echo "FAIL: $name: no line matches '$pattern'; the log ends with:"
-      tail -n 5 "$scratch/$name.log"
-      status=1
-      return
-    fi
-  done
-  echo "ok: $name: $(grep -m 1 -- "$1" "$scratch/$name.log" | cut -c 1-160)"
-}
+good_input="the built views"
+shown_width=160
 
 lef_check() {
   name=$1

@@ -1,0 +1,94 @@
+Compact derivative
+==================
+
+The compact derivative is the netlist of release 2.0 in the outline of the
+specification's section *Compact derivative*: a core of 2,105.76 ×
+1,307.88 um and a die of 2,125.92 × 1,330.56 um (2,828,664 um², 1.598:1),
+65.1% of the core at the floorplan. Each attempt below was built with
+``make VARIANT=compact`` and judged at placement and global route before its
+detailed route.
+
+compact-1: the planned floorplan
+--------------------------------
+
+The first build took the planned column stack (75 rows of lane pitch, a
+92.16 um channel, a band of 351.54 um) with the base's flow settings and a
+placement density of 0.68. It was built in a working folder from commit
+a64c1fb, placed at 6 threads and taken from the clock tree on at 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - floorplan
+     - 65.1% utilization, every floorplan check passes (die area, aspect and
+       grid included)
+   * - placement, ideal clocks
+     - setup +0.503 ns at the slow corner; a global route without a tree
+       overflows nowhere (Metal2 37.4%, Metal3 41.7%, Metal4 7.3%, Metal5
+       12.0% used)
+   * - placement, region densities
+     - band west 0.47, band centre 0.63, band east 0.49, spine 0.54, lane
+       channels 0.51 to 0.54
+   * - clock tree
+     - sinks 1.814 to 2.373 ns estimated, front-end branch 2.06 ns; setup
+       +0.041 ns after repair (``dac_baseline``)
+   * - global route
+     - no overflow (Metal2 55.2%, Metal3 51.4%, Metal4 20.0%, Metal5
+       21.3%), setup +0.040 ns (``dac_baseline[3]``), 114 hold buffers
+   * - detailed route
+     - 13,536 violations after the first pass, none after the last
+   * - final layout
+     - 0.876 mm² of cells; band west 0.51, band centre 0.69, band east 0.53,
+       spine 0.63, lane channels 0.64 and 0.65
+   * - front-end report
+     - DAC outputs +0.053 ns (``dac_baseline[20]``), launched at 2.050 ns
+
+The units took the regions that the specification gives them. Pads 0 and 3
+stayed under the columns (pad 0 at x = 113 to 589 um, pad 3 at 1,524 to
+2,070 um, both below y = 350 um), and pads 1 and 2 took the band's centre
+(x = 656 to 1,076 and 1,140 to 1,567 um). The register file lay along the
+band's north edge and the spine's south end (y = 104 to 697 um).
+
+Its sign-off run (signoff-14) failed four checks. Each failure had its own
+cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - failure
+     - cause
+     - change
+   * - ``clocks``, clock-pin slew at the typical corner
+     - 178.6 ps at 12 pins of lane 0, limit 150 ps
+     - the tree builder hung sinks of the lane 0 and lane 1 channels on one
+       leaf (loads 443 um apart across ``bank_b1`` and ``bank_a0``), and two
+       such leaves, driven by ``sg13g2_buf_16``, ran their wire over the
+       macros
+     - a clock net whose loads lie more than 200 um apart across the rows is
+       split at its widest gap, and the far part gets a copy of the driver on
+       the same input net, which keeps its arrival level (``LEAF_SPAN_UM``)
+   * - ``slack``, output hold in shift
+     - −0.105 ns at ``scan_out[4]`` from ``u_register_port.reset_done``,
+       at every corner
+     - no repair times a shift path at a port (*Shift hold of release
+       2.0*), and the chain's last register sat near its pin
+     - a ``sg13g2_dlygate4sd3_1`` in front of every ``scan_out`` buffer
+       (``SCAN_OUT_DELAY_CELL``)
+   * - ``slack``, setup at the slow corner
+     - −0.074 ns from ``g_queue[1]`` to ``g_queue[0]``'s ``read_pointer[2]``,
+       2 of 10,988 endpoints
+     - a path through the hit merger in the denser spine, launched on a late
+       leaf (2.23 ns) and captured on an early one (1.85 ns), with three
+       placement buffers of drive 1 in a row; the repair at global route
+       stopped at +0.040 ns against its 0.2 ns margin
+     - setup repaired to 0.3 ns (``SETUP_SLACK_MARGIN``)
+   * - ``parasitics``
+     - one of 55,123 loaded nets, ``spare_c02_r01_tie1_lo``, extracted in
+       two parts
+     - the router's wiring of that tie net is one shape in the layout but
+       two separate paths in the database, so the extraction sees a net
+       open between a spare ``nand2`` and its tie cell; LVS passes
+     - none in the flow; it is watched in the next build
