@@ -503,8 +503,8 @@ them.
        sized from the lane's measured area: 75 rows of lane pitch, a 92.16 um
        channel with 72.16 um of rows and an island, and a band of 351.54 um.
      - region densities of ``flow/unit_areas.py`` at placement and on the
-       final layout of compact-1; the spare check on the compact's final
-       layout (reach 220 um, free leaf 400 um)
+       final layouts of compact-1 and compact-2; the spare check on
+       compact-2 (reach 220 um, free leaf 400 um)
    * - D3
      - Pads 0 and 3 cannot rise into the spine, since their pins lie under
        the macro columns about 447 um from the spine's edges. Moving rows
@@ -516,6 +516,6 @@ them.
        centre, the register file along the band's north edge and the spine's
        south end, the columns flush north.
      - per-unit placement report and layout picture of compact-1 at
-       placement and at the final layout; front-end report of the compact's
-       final layout
+       placement, and of compact-1 and compact-2 at the final layout;
+       front-end report of compact-2
 

@@ -632,3 +632,161 @@ What the chip provides
    * - memory test
      - none is offered, because the macros' BIST ports are tied off and scan
        does not reach the arrays
+
+Compact derivative
+------------------
+
+The compact derivative ``loss_processor_compact`` is the same netlist in a
+smaller outline (*Compact derivative* in the specification). It has the
+base's ports, pin layers, pin order on every edge, supply pins, clocks,
+resets, scan access, register port and views, and the chip places it in R0
+too. Only the figures below differ from the base's. They were read from the
+derivative's release build, compact-2, and its sign-off run signoff-16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size or position
+   * - die
+     - 2,125.92 × 1,330.56 um (1.598:1, 2.829 mm²)
+   * - core
+     - 2,105.76 × 1,307.88 um, from (10.08, 11.34) to (2,115.84, 1,319.22)
+   * - west macro column
+     - x = 10.08 to 794.56, y = 362.88 to 1,317.78
+   * - east macro column
+     - x = 1,331.04 to 2,115.52, y = 362.88 to 1,317.78
+   * - spine
+     - x = 794.56 to 1,331.04 (536.48 um), from the south band to the north
+       edge
+   * - south band
+     - y = 11.34 to 362.88 (351.54 um) across the full width
+   * - lane channels
+     - 92.16 um, y = 554.22 to 646.38 (lanes 0 and 2) and 1,034.28 to
+       1,126.44 (lanes 1 and 3)
+
+The pins keep the base's edges, layers, sizes and order. Their positions
+follow the smaller die, as the floorplan places each group around the same
+fraction of its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - group
+     - span along the edge (um)
+     - pitch (um)
+   * - south
+     - pad 0, pad 1, pad 2, pad 3 (``adc_sample`` then ``dac_baseline``
+       bits of each pad)
+     - x = 184.32 to 347.52, 715.68 to 878.88, 1,247.04 to 1,410.24 and
+       1,778.40 to 1,941.60
+     - 9.6
+   * - south
+     - ``core_clk``, ``core_rst_n``
+     - x = 1,058.40 and 1,068.00
+     - 9.6
+   * - west
+     - ``turn_marker``, ``injection_flag``, ``beam_permit``,
+       ``injection_inhibit``
+     - y = 207.48 to 236.04
+     - 9.24 to 9.66
+   * - north
+     - ``readout_data[63:0]``, then ``readout_valid``, ``readout_ready``,
+       ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
+       ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``
+     - x = 817.92 to 1,308.48 (``readout_data`` 817.92 to 1,029.60,
+       ``reg_addr`` 1,053.12 to 1,090.08, ``reg_wdata`` 1,093.44 to
+       1,197.60, ``reg_ack`` 1,200.96, ``reg_rdata`` 1,204.32 to 1,308.48)
+     - 3.36
+   * - east
+     - ``scan_enable``, ``test_mode``, then ``scan_in[i]`` and
+       ``scan_out[i]`` in pairs for i = 0 to 7
+     - y = 140.28 to 303.24
+     - 9.24 to 9.66
+
+The north pins are 3.36 um apart, against 4.8 um in the base, so that all 147
+fit the 536 um spine.
+
+The supply grid is the base's on the smaller core: 28 TopMetal1 straps a net
+at the base's pitch (``VDD`` at 61.48 + 75.6·k, ``VSS`` at 23.68 + 75.6·k,
+for k = 0 to 27), from y = 10.71 to 1,319.85 um. The block was analysed
+with each net fed where the chip's TopMetal2 straps, 300 um apart, cross
+them, at y = 161.34, 461.34, 761.34 and 1,061.34 um, which gives 112 feed
+points a net. With those feed points and the workload's power of 36.69 mW,
+sign-off read a worst static drop of 1.83 mV on ``VDD`` and 1.05 mV on
+``VSS`` (signoff-16), 0.15% of the 1.2 V typical supply, which leaves the
+chip 1.85% (22.2 mV) up to the feed points. The drop is 1.8 times the
+base's, with four rows of feed points against the base's five for about the
+same current.
+
+The clock tree has the base's structure: a root buffer at the south pin,
+the main tree up the spine, and early branches for the front-end registers
+and the eight SRAM clock pins. The project's own clock check on compact-2,
+at the slow corner with the late derate and extracted parasitics, gave the
+figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` sinks
+     - count
+     - insertion delay (ns)
+   * - registers
+     - 4,950
+     - 1.903 to 2.349, mean 2.199
+   * - front-end registers
+     - 72
+     - 2.028 to 2.053
+   * - SRAM clock pins
+     - 8
+     - 1.961 to 2.155
+   * - all sinks
+     - 5,030
+     - 1.903 to 2.349, mean 2.196, skew 0.446
+   * - clock gates (inputs of gated branches, not sinks)
+     - 182
+     - 1.095 to 1.801, mean 1.675
+
+The block's pin is a sink of the chip's tree with about 2.20 ns of internal
+insertion delay (2.349 ns at most), 0.25 ns more than the base, and the
+machine-timing, protection and readout budgets count from that mean.
+
+The front-end report of compact-2 gives the figures below for the ADC and DAC
+pins, against the same budgets as the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - ``adc_sample`` setup slack, worst
+     - +1.181 ns (``adc_sample[18]``)
+     - +2.178 ns
+   * - ``adc_sample`` hold slack, worst
+     - +0.416 ns
+     - +0.171 ns (``adc_sample[20]``)
+   * - ``dac_baseline`` setup slack, worst
+     - +0.048 ns (``dac_baseline[19]``)
+     - +1.590 ns
+   * - ``dac_baseline`` hold slack, worst
+     - +2.145 ns
+     - +0.906 ns (``dac_baseline[5]``)
+   * - ``dac_baseline`` change after the clock edge at the pin
+     - 2.635 ns, latest
+     - 0.956 ns, earliest
+
+A DAC code is stable at the pins from 2.635 ns after an edge at the pin until
+at least 0.956 ns after the next one. The front-end registers sit at 2.03 to
+2.05 ns, about 0.12 ns later than in the base, because the tree's latest sink
+is later and the front-end branch is set from it. The DAC outputs are the
+derivative's worst setup paths, at +0.017 ns in signoff-16.
+
+The fill step placed 35,360 ``sg13g2_decap_8`` and 7,333 ``sg13g2_decap_4``
+cells, about 1.39 nF with the capacitances given under *Decap cells*, less
+than half of the base's, since the rows are fuller. Chains, scan ports and the
+spare islands follow the base's rules. Every ``scan_out`` leaves through a
+delay cell ahead of its output buffer, so the tester sees it about 0.2 ns
+later than in the base.

@@ -1,6 +1,107 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 adds the compact derivative, ``loss_processor_compact``: the
+frozen RTL and netlist of release 2.0 in an outline one fifth smaller, built
+with ``make VARIANT=compact`` and signed off by
+``signoff/loss_processor_compact.toml`` (*Compact derivative* in the
+specification). Release 2.0 stays the base. Its flow, stages and results are
+unchanged, and its layout rebuilt from an empty folder (route-16) gives
+views equal to the committed ones of route-15.
+
+What changed from release 2.0:
+
+- Flow: ``VARIANT=compact`` adds ``flow/compact.mk`` to the base's settings
+  and builds in ``build/compact``. It sets the outline from the die limit
+  (core 2,105.76 × 1,307.88 um, die 2,125.92 × 1,330.56 um, 65.1% at the
+  floorplan), lane channels of 90 um sized from the lane's measured area,
+  keep-outs drawn around each macro, a placement density of 0.68, setup
+  repair to 0.3 ns, a delay cell in front of every ``scan_out`` buffer, and
+  the split of a clock net whose loads lie on both sides of a macro onto a
+  copy of its driver. Each setting is off for the base.
+- Sign-off: the two configurations share their modes, crossings, extra benches
+  and faults (``signoff/loss_processor_common.toml``). The derivative has its
+  own limits from the lock, its own feed points
+  (``signoff/power_sources_compact.toml``, written by ``make VARIANT=compact
+  power_sources``), and its own committed views under ``views/compact``.
+- Checks: the floorplan check takes each outline's targets and judges the die
+  area, aspect and grid; ``flow/unit_areas.py`` reports unit areas and region
+  densities at placement, with a layout picture.
+- Tests: a hit-queue overflow bench (``tests/queue_overflow_check.sh``, in
+  CI) with two planted faults; a clock gate activity bench, an extra bench of
+  both configurations, which catches mutant 98; the runners share their
+  helpers (``tests/runner.sh``) and the benches one clock gate model.
+- Documents: the integration notes give route-15's figures (pad-channel
+  placement and input driver delays included) and the derivative's own
+  section; the run record *Shift hold of release 2.0* names the path and its
+  cause; design review rows D1 to D3.
+
+Release 2.1 is commit e77fc00, which release-7 and release-8 judged. The run
+record *Release 2.1 build* gives the two builds and the steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - verdict
+   * - route-16, signoff-15
+     - ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a clean clone
+       with an empty build folder
+     - byte-equal to route-15; SIGNOFF PASS with 31 checks passed, its 18
+       recorded figures equal to signoff-13's; power breakdown 35.97 and
+       37.39 mW; own checks and view checks pass
+   * - compact-2, signoff-16
+     - ``make VARIANT=compact signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
+       in a clean clone with an empty build folder, beside route-16
+     - SIGNOFF FAIL on ``rebuilt`` alone (no committed views yet) with 30
+       checks passed and the configuration's first record rows; power
+       breakdown 36.69 and 38.11 mW; own checks pass; view checks pass with
+       the covered-pin case made independent of the pin positions
+   * - release-7
+     - ``signoff run signoff/loss_processor.toml --release -j 6``, at
+       e77fc00 on route-16
+     - SIGNOFF PASS with 32 checks passed (lock, rebuilt, goals, faults 15 of
+       15 and record 20 of 20 among them; frozen and levels with nothing to
+       judge)
+   * - release-8
+     - ``signoff run signoff/loss_processor_compact.toml --release -j 6``,
+       at e77fc00 on compact-2
+     - SIGNOFF PASS with 32 checks passed (lock, rebuilt of the derivative's
+       views, goals with the die area 2,828,664 um² and power 36.69 mW,
+       faults 15 of 15 and record 20 of 20 among them)
+
+Still open:
+
+- The derivative's DAC outputs are its worst setup paths, at +0.017 ns in
+  signoff-16 (+0.048 ns in the front-end report). The front-end branch is set
+  0.25 ns before the tree's latest sink, which is about 0.12 ns later than in
+  the base.
+- Shift-mode hold at the ports stays thin: +0.019 ns in the base and
+  +0.035 ns in the derivative, from a ``scan_in`` hop that no repair times
+  (*Shift hold of release 2.0*). The derivative's ``scan_out`` delay cells do
+  not reach the ``scan_in`` side.
+- The derivative's first build had one tie net extracted in two parts while
+  LVS passed. It did not recur in compact-2, and its cause in the router's
+  wiring is not understood.
+- The derivative's clock split also takes nets that no macro parts: some of
+  its 10 split nets lie in the band or the spine, with loads more than 200 um
+  apart there.
+- The derivative holds 1.39 nF of decap cells, against 3.3 nF in the base.
+- Power figures are estimates, since the SRAM model is typical only.
+- Mutant 5 survives, because no input reaches it; a proof would need the
+  bound on the tag stages' lag as an invariant.
+- The overflow bench forces a signal inside the design, so it runs on the RTL
+  alone and outside the sign-off mutant and coverage runs. The gate activity
+  bench assumes that the tracked list writes entry 0 first after reset, which
+  the specification does not state.
+- Two figures of the integration notes (the pad channels' spans and the input
+  driver delays) come from timer queries, not from a project script.
+- ``duplicates`` still pairs the extra benches with the locked testbench.
+
 Release 2.0
 -----------
 

@@ -1361,3 +1361,54 @@ The keep-outs are the base's, drawn as four strips around each macro rather
 than one box over it, because the macro placer adds the area of a blockage
 over a macro to the macro's own and then finds no room for the cells in this
 outline (MPL-0065).
+
+Flow settings of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first build in this outline (compact-1 in the run records) failed four
+sign-off checks, and three settings of ``flow/compact.mk``, each off for the
+base, answer them. Setup is repaired to 0.3 ns, since a path through the hit
+merger in the denser spine missed by 0.07 ns at the base's 0.2 ns. A clock net
+that drives no buffer and whose loads lie more than 200 um apart across the
+rows is split at its widest gap, and its far loads go to a copy of the driver
+on the driver's own input net, which keeps their arrival level with the
+tree. The tree builder had hung loads of two lane channels on one leaf across
+the macros, whose clock pins then saw 178.6 ps of slew at the typical corner,
+against sign-off's 150 ps. A delay cell (``sg13g2_dlygate4sd3_1``) goes in
+front of every ``scan_out`` buffer, because no repair times the shift paths
+at the ports and one chain's last register sat close enough to its pin to
+miss the output hold by 0.1 ns.
+
+Figures expected at each stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of the release build of the derivative
+(compact-2), and of its first build (compact-1) where compact-2 did not
+report the stage. A later build should come within a few tens of
+picoseconds of them and should show no overflow at any stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - expected
+   * - floorplan
+     - 65.1% utilization; die 2,828,664 um² at 1.598:1
+   * - placement, ideal clocks (compact-1)
+     - setup +0.50 ns; region densities 0.47 (band west), 0.63 (band
+       centre), 0.49 (band east), 0.54 (spine), 0.51 to 0.54 (lane channels);
+       no overflow in a global route without a tree
+   * - clock tree
+     - sinks 1.8 to 2.4 ns estimated, front-end branch about 2.07 ns; setup
+       about +0.02 ns, bound by the DAC outputs
+   * - global route
+     - no overflow, Metal2 and Metal3 at about 55% and 52%; setup about
+       +0.02 ns
+   * - detailed route
+     - about 14,000 violations after the first pass, none after the last
+   * - final layout
+     - 0.877 mm² of cells, region densities 0.51, 0.69, 0.53, 0.63 and 0.63
+       to 0.65; insertion 2.349 ns and skew 0.446 ns; DAC outputs +0.048 ns in
+       the front-end report and +0.017 ns in sign-off; drop 0.15%; power
+       36.69 mW
+

@@ -562,7 +562,13 @@ watch gated clocks or measure the clock targets, so the project's own scripts
 do. Each fails on a bad input under ``tests/cases``
 (``tests/own_checks_bad_input.sh``, and ``tests/view_checks_bad_input.sh``
 for the model checks), apart from the clock gate check, which must catch the
-planted faults of its table instead.
+planted faults of its table instead. Every runner takes its run, expect and
+bench build helpers from ``tests/runner.sh``, and the scan flush and the
+threshold benches share the clock gate model of ``tests/clock_gate_cell.sv``.
+Each runner refused the same bad inputs before and after that sharing, on
+the release 2.0 build (route-15) at 4 threads. The own checks run on the
+compact derivative's final layout as on the base's
+(``make VARIANT=compact checks check_views``).
 
 .. list-table::
    :header-rows: 1

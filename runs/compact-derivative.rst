@@ -92,3 +92,80 @@ cause.
        two separate paths in the database, so the extraction sees a net
        open between a spare ``nand2`` and its tie cell; LVS passes
      - none in the flow; it is watched in the next build
+
+compact-2: the release build
+----------------------------
+
+The second build is the release build of release 2.1: a clean clone with an
+empty build folder, ``make VARIANT=compact signoff NUM_CORES=8
+SIGNOFF_ARGS=--record``, beside the base's own release build (route-16) at
+the same thread count. The floorplan and placement ran at commit 77ca738,
+which holds the scan-output delay cells and the setup margin. The first tree
+of that commit split the wide clock nets onto a buffer level more, which made
+the latest sink 0.11 ns later (2.497 against 2.389 ns) and took the
+front-end branch and the DAC outputs with it (setup −0.122 ns after the
+tree), so the build was stopped there. Commit 2547873 moves the far loads
+onto a copy of the driver instead, and the build went on from the tree with
+it. Only test files changed after that, before the checks ran. The stages
+that ran are those that an empty folder at 2547873 runs, since each stage
+reruns when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - clock tree
+     - 10 nets split, each moving 1 to 6 loads to a copy of its driver, and
+       one left as it was because its driver's input net was full; sinks
+       1.815 to 2.369 ns estimated, front-end branch 2.067 ns; setup
+       +0.017 ns after repair (``dac_baseline[8]``), 2,213 hold buffers
+   * - global route
+     - no overflow (Metal2 55.8%, Metal3 52.1%, Metal4 20.2%, Metal5
+       21.4%), setup +0.017 ns (``dac_baseline[8]``), 93 hold buffers
+   * - detailed route
+     - 13,865 violations after the first pass, none after the last
+   * - final layout
+     - 0.877 mm² of cells; band west 0.51, band centre 0.69, band east 0.53,
+       spine 0.63, lane channels 0.63 to 0.65
+   * - front-end report
+     - DAC outputs +0.048 ns (``dac_baseline[19]``), launched at 2.031 to
+       2.053 ns; ADC hold +0.171 ns at the fast corner
+   * - stage times at 8 threads, sharing the machine
+     - global placement 4 min, tree 2.5, global route 13, detailed route 15,
+       final report 2.3
+
+Its sign-off run (signoff-16) passed 30 checks. It failed ``rebuilt`` alone,
+because the derivative's views were not yet committed, and ``record`` wrote
+the configuration's first rows. The four failures of compact-1 are gone:
+clock-pin slew 94.0 ps at the typical corner, setup +0.017 ns at the slow
+corner (the DAC outputs, with every internal path above +0.1 ns in the flow's
+extraction), shift hold +0.035 ns (``scan_in[4]``, and every ``scan_out``
+above it), and every loaded net extracted whole.
+
+The project's own checks passed on compact-2, and its release run release-8
+at commit e77fc00, with the derivative's views committed, gave SIGNOFF PASS
+with 32 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on compact-2
+   * - clock tree
+     - insertion 2.349 ns, skew 0.446 ns over 5,030 sinks
+   * - clock slew at every tree pin
+     - 0.321, 0.234 and 0.244 ns at the slow, fast and typical corners
+   * - trunk rule
+     - 709 trunk nets, 40.4 mm on Metal4 and 62.6 mm on Metal5
+   * - spares
+     - 75 islands; reach 201.1 and 178.0 um; every island within 318.5 um of
+       a free leaf load (``h00_00`` at the farthest, on the memory branch)
+   * - scan flush and four-state reset
+     - 1,532 shift cycles; reset passes on the RTL and the netlist
+   * - power
+     - 36.69 mW, 38.11 mW with the macros' enable states
+   * - view checks
+     - LEF, both Liberty models, both model comparisons and the front-end
+       report pass; 32 bad inputs refused once the runner's covered-pin
+       case no longer named the base's first south pin

@@ -355,3 +355,33 @@ cell area after it.
      - 0
      - 0.881 placed
      - :doc:`trial-spare_clock`
+   * - compact-1, signoff-14
+     - a64c1fb with the compact settings of a working folder
+     - compact derivative to GDS, views and sign-off
+     - −0.074
+     - −0.076
+     - −0.105 (shift, every corner)
+     - 0
+     - 0
+     - 0.876 routed
+     - :doc:`compact-derivative`
+   * - compact-2, signoff-16, release-8
+     - 2547873 (clean clone, empty build folder), judged at e77fc00
+     - release 2.1's derivative by ``make VARIANT=compact signoff``, then ``--release``
+     - +0.017
+     - 0
+     - +0.035 (shift, fast)
+     - 0
+     - 0
+     - 0.877 routed
+     - :doc:`compact-derivative`, :doc:`release-build-2.1`
+   * - route-16, signoff-15, release-7
+     - 426e6fc (clean clone, empty build folder), judged at e77fc00
+     - release 2.1's base by ``make signoff``, equal to route-15, then ``--release``
+     - +0.157
+     - 0
+     - +0.019 (shift, fast)
+     - 0
+     - 0
+     - 0.881 placed
+     - :doc:`release-build-2.1`

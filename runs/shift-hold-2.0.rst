@@ -146,3 +146,20 @@ ungated register. The DAC outputs must stay out of such a repair, because
 any delay there comes off the design's worst setup path (``dac_baseline[12]``,
 +0.157 ns in signoff-13). A larger ``HOLD_SLACK_MARGIN`` alone would not
 reach these paths, and it would add delay cells elsewhere.
+
+The compact derivative
+----------------------
+
+The compact derivative's release build (compact-2, signoff-16) reports the
+same figure by the same mechanism: its worst hold check is in shift mode at
+the fast corner, +0.035 ns, the hop from ``scan_in[4]`` through
+``scan_in_4_buffer`` into the first cell of chain 4,
+``u_register_file.g_pad[2].g_tap[3].u_template.value[9]``. The data leaves
+at 0.853 ns, the early arrival of the reference register
+(``u_register_file.g_pad[0].count[20]``), and reaches the pin at 0.964 ns,
+while the template register's gated clock arrives at 0.985 ns, so the hold
+requirement of −0.057 ns (library −0.107, uncertainty +0.050) leaves
++0.035 ns. The derivative places a ``sg13g2_dlygate4sd3_1`` in front of every
+``scan_out`` buffer, since its first build missed the output hold at
+``scan_out[4]`` by 0.105 ns, but the ``scan_in`` hops stay as the chain order
+leaves them, as in the base.
