@@ -151,6 +151,14 @@ decision is known, and the decision only selects them. Older tracked hits use
 the list's own multipliers from age 4. When a hit is found with the list
 full, the oldest entry is dropped.
 
+The list has ``TRACKED_PULSES`` entries, which the hits write in turn as a
+ring (entry 0, 1 and so on, then entry 0 again). A hit writes its entry at the
+edge that raises its ``hit_valid``, whether the entry it replaces is live or
+expired, and the next entry is selected one edge later. Core reset clears the
+entries and selects entry 0, so the first hit after every core reset is
+written to entry 0. Which entry holds a hit cannot be seen at the ports,
+since the entries are alike, but it decides which entry's clock gates open.
+
 The candidate amplitude reaches the three multipliers through an operand
 register, which loads only a residual that can become a peak: one over the
 threshold, in a cycle that follows no peak. The residual is compared with

@@ -214,7 +214,8 @@ at every ``core_clk`` edge:
   writes the entry, which is e\ :sub:`p` + 6 for a peak at sample *p*, the
   edge of ``hit_valid``,
 - the entries of each pad to be written in ring order, from entry 0 after
-  core reset,
+  every core reset, as the tracked list is specified (*Pile-up resolver and
+  peak finder* in the specification),
 - the tail gate of an entry to open from its write through the 13 edges
   after it (T[4] to T[15] in 12 edges, the zero tap at expiry and the zero
   product once more), and to start again at a rewrite,
@@ -225,11 +226,14 @@ at every ``core_clk`` edge:
 
 A core reset is applied while every pad's pointer is at entry 1 with an entry
 live, and after the run ``HIT_COUNT`` of each pad must equal the model's
-count. The bench fails if it does not find all 24 of these gates and the 8
-macros, if an entry is never written, or if no entry is rewritten while live
-or expires. In the flat netlist the simulator shortens the names of the tail
-gates, so the bench pairs each pad's two tail gates with its entries at the
-first edge that tells them apart. A run takes about 26,800 cycles and 0.5 s,
+count. The first write of each pad after each of the two core resets is
+also checked on its own, from the amplitude clocks alone, and must go to
+entry 0. The bench fails if it does not see these 8 first writes, if it does
+not find all 24 of these gates and the 8 macros, if an entry is never
+written, or if no entry is rewritten while live or expires. In the flat
+netlist the simulator shortens the names of the tail gates, so the bench pairs
+each pad's two tail gates with its entries at the first edge that tells them
+apart. A run takes about 26,800 cycles and 0.5 s,
 with about 7,000 entry writes, 2,500 of them to a live entry, and about
 9,000 reads.
 
@@ -237,10 +241,13 @@ The bench passes on the RTL and on the RTL as the mutant run reads it, from a
 start of zeros and of all ones. It fails when the write edge or the end of the
 tail window is moved by one edge in its expectation, and on each of these
 changes made by hand in a copy of the RTL: the live flag of the last cycle
-stuck at 1, the ring pointer without reset, the read flag of a lane set by
-writes too, and the test enable of a read data gate stuck at 1. It is an
-extra bench of the sign-off configuration with seeds 1 and 2, so it counts
-for coverage and mutants but not at a release.
+stuck at 1, the ring pointer without reset, the ring pointer reset to entry 1,
+the entries selected in reverse order, the read flag of a lane set by writes
+too, and the test enable of a read data gate stuck at 1. The three changes to
+the ring make it report entry 1 as the first entry written, after the
+power-on reset or, with the pointer without reset, after the reset in
+mid-ring. It is an extra bench of the sign-off configuration with seeds 1 and
+2, so it counts for coverage and mutants but not at a release.
 
 Mutants
 -------
@@ -486,7 +493,8 @@ Mutants 0, 92, 93 and 98 survived the testbench because their extra or
 missing loads reach no port. The read data register of a lane reloads the
 unchanged macro output, the ring pointer without reset only rotates the
 entries, and an entry that is not live holds a zero tap and a zero tail
-product. The activity bench catches each of them at the gate that it changes.
+product. The activity bench catches each of them at the gate that it changes,
+mutant 92 as entry 1 written first after the reset in mid-ring.
 
 A template tap bit stuck at 0 in one list entry's select, which survived an
 earlier draw, is now caught by the tap sweep of ``+test=resolver`` on either

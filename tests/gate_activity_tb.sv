@@ -184,6 +184,7 @@ module gate_activity_tb;
   int  last_write[PADS][ENTRIES];
   bit  tail_paired[PADS];
   bit  tail_swapped[PADS];
+  bit  first_pending[PADS];
   int  reads_before[LANES][2];
   bit  reset_at_edge;
   bit  model_in_reset;
@@ -198,6 +199,7 @@ module gate_activity_tb;
   int writes[PADS][ENTRIES];
   int rewrites;
   int expiries;
+  int first_writes;
   int reads_checked;
   bit reset_mid_ring;
 
@@ -209,6 +211,7 @@ module gate_activity_tb;
     for (int k = 0; k < PADS; k++) begin
       write_edges[k].delete();
       pointer[k] = 0;
+      first_pending[k] = 1;
       for (int i = 0; i < ENTRIES; i++) begin
         last_write[k][i] = -1;
       end
@@ -250,6 +253,24 @@ module gate_activity_tb;
     for (int k = 0; k < PADS; k++) begin
       int unsigned tail_delta[ENTRIES];
       int unsigned tail_expected[ENTRIES];
+      int first_entry;
+
+      // first write after core reset, told by the amplitude clocks alone
+      first_entry = -1;
+      for (int i = ENTRIES - 1; i >= 0; i--) begin
+        if (gate_activity::entry_pulses[k][i] != entry_seen[k][i]) begin
+          first_entry = i;
+        end
+      end
+      if (first_pending[k] && first_entry >= 0) begin
+        first_pending[k] = 0;
+        first_writes++;
+        if (first_entry != 0) begin
+          fail($sformatf("pad %0d: entry %0d is the first written after core reset, expected entry 0", k,
+                         first_entry));
+        end
+      end
+
       for (int i = 0; i < ENTRIES; i++) begin
         bit expected;
         delta = gate_activity::entry_pulses[k][i] - entry_seen[k][i];
@@ -457,6 +478,9 @@ module gate_activity_tb;
         end
       end
     end
+    if (first_writes != 2 * PADS) begin
+      fail($sformatf("%0d first writes after core reset checked, expected %0d", first_writes, 2 * PADS));
+    end
     if (rewrites == 0 || expiries == 0 || !reset_mid_ring) begin
       fail($sformatf("rewrites of a live entry %0d, expiries %0d, reset in mid-ring %0d", rewrites, expiries,
                      reset_mid_ring));
@@ -478,6 +502,7 @@ module gate_activity_tb;
     cycle = 0;
     rewrites = 0;
     expiries = 0;
+    first_writes = 0;
     reads_checked = 0;
     reset_mid_ring = 0;
     foreach (plan[k, s]) begin
