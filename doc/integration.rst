@@ -80,8 +80,10 @@ The rest of each channel lies in pad order from west to east. The channels
 of pads 1 and 2 sit in the south band just north of their pins. Those of pads
 0 and 3 lie further north and are drawn toward the centre, and 21 of the 339
 other registers of pad 0 sit at the foot of the spine, up to y = 531 um. The
-table gives cell centres, and for the rest of a channel the span that holds
-80% of its other registers.
+table gives cell centres, and for the rest of a channel the span from the 10th
+to the 90th percentile of its other registers, which count the flip-flops, the
+clock gates and the tie cells of the flip-flops. The figures come from
+``make pad_channels`` (``scripts/report_pad_channels.tcl``) on route-15.
 
 .. list-table::
    :header-rows: 1
@@ -93,15 +95,15 @@ table gives cell centres, and for the rest of a channel the span that holds
    * - pad 0
      - 214.56 to 377.76
      - 221.8 to 382.8
-     - x = 377 to 834, y = 319 to 474
+     - x = 377 to 836, y = 319 to 474
    * - pad 1
      - 806.40 to 969.60
      - 800.2 to 970.3
-     - x = 821 to 1,091, y = 59 to 240
+     - x = 820 to 1,091, y = 59 to 240
    * - pad 2
      - 1,398.72 to 1,561.92
      - 1,393.4 to 1,569.6
-     - x = 1,484 to 1,735, y = 51 to 267
+     - x = 1,484 to 1,734, y = 51 to 266
    * - pad 3
      - 1,990.56 to 2,153.76
      - 1,986.2 to 2,155.4
@@ -364,6 +366,91 @@ front-end registers sit about 0.1 ns later on the tree than in release 1.3
 (1.92 ns in route-15 against 1.81 ns in eco-2), which takes the DAC outputs'
 slack from +0.270 ns (eco-2) to +0.186 ns.
 
+Frequency headroom
+------------------
+
+The block is signed off at 8.333 ns only (*Frequency headroom* in the
+specification). The table gives the worst setup slack of each path class at
+that period and the shortest period the class allows, at the slow corner with
+the grade's derates and clock uncertainty, and the worst hold slack at the
+fast corner. It was made by ``make headroom`` (``scripts/report_headroom.tcl``
+with the classes of ``scripts/headroom_classes.txt``, timer only, extracted
+parasitics and the functional constraints) on route-15 (rebuilt as route-16,
+byte-equal).
+
+Between registers, at the ports with a fixed budget and on the crossings,
+whose bound is one ``core_clk`` period, the shortest period is the period less
+the slack. The front-end budgets are 65% of the period, so the ADC and DAC
+classes allow 8.333 − S × 8.333 / 2.933 ns for a slack S. Hold does not depend
+on the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - start and end points
+     - setup slack at 8.333 ns
+     - shortest period
+     - hold slack, fast corner
+   * - SRAM read into stage D
+     - macro clock pins to the lanes' read data registers
+     - +0.341 ns
+     - 7.99 ns
+     - +2.105 ns
+   * - lane stage A
+     - every path into the lanes' sum registers
+     - +0.800 ns
+     - 7.53 ns
+     - +0.184 ns
+   * - resolver multipliers
+     - pad-channel registers to the tail and lead products
+     - +0.905 ns
+     - 7.43 ns
+     - +0.428 ns
+   * - template to multiplier
+     - template and lead-tap registers to the products
+     - +1.058 ns
+     - 7.28 ns
+     - +0.478 ns
+   * - hit counters
+     - every path into the ``HIT_COUNT`` registers
+     - +1.219 ns
+     - 7.11 ns
+     - +0.233 ns
+   * - DAC outputs
+     - every path to ``dac_baseline``
+     - +0.186 ns
+     - 7.80 ns (8.15 ns with 5.4 ns fixed)
+     - +0.865 ns
+   * - ADC inputs
+     - every path from ``adc_sample``
+     - +1.145 ns
+     - 5.08 ns
+     - +0.223 ns
+   * - readout
+     - to ``readout_data`` and ``readout_valid``, from ``readout_ready``
+     - +1.195 ns
+     - 7.14 ns
+     - +0.146 ns
+   * - permit
+     - to ``beam_permit`` and ``injection_inhibit``
+     - +3.365 ns
+     - 4.97 ns
+     - +0.359 ns
+   * - machine timing inputs
+     - from ``turn_marker`` and ``injection_flag``
+     - +3.028 ns
+     - 5.31 ns
+     - +0.219 ns
+   * - register-port crossings
+     - the five bounded crossings between ``reg_clk`` and ``core_clk``
+     - +4.252 ns
+     - 4.08 ns
+     - no hold check
+
+The SRAM read therefore sets the block's shortest period at 7.99 ns, with the
+DAC outputs next. The headroom report names the worst path of each class.
+
 Resets
 ------
 
@@ -581,12 +668,13 @@ block's own sign-off or treat as stated.
 - The driver into each input. Setup and hold are scalars taken at the slew
   that an ``sg13g2_buf_4`` gives, and include that buffer's delay into the
   pin net, which the chip's own driver counts again. At the slow corner in
-  route-15 it is about 27 ps on ``adc_sample[0]``, 34 ps on
-  ``injection_flag`` and at most 141 ps, on ``reg_addr[3]``. This is
-  pessimistic for setup. Hold is optimistic by the same delay on the fast
-  corner, about 11 ps on ``injection_flag`` and up to 59 ps on the
-  register-port inputs (``reg_addr[3]``, route-15), whose hold is far from
-  binding.
+  route-15 it is 31 ps on ``adc_sample[0]`` and 34 ps on ``injection_flag``
+  for a rising input (27 and 30 ps falling), and at most 160 ps, on
+  ``reg_addr[3]``. This is pessimistic for setup. Hold is optimistic by the
+  same delay on the fast corner, 13 ps on ``injection_flag`` and up to 67 ps
+  on the register-port inputs (``reg_addr[3]``), whose hold is far from
+  binding. ``make pad_channels`` lists the delay of every input at both
+  corners.
 - The clock tree in detail. Insertion delay is given as the earliest and the
   latest register of each clock, and there are no power, transition or
   capacitance limits on the pins.

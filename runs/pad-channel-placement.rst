@@ -277,10 +277,17 @@ script and the same inputs at four threads::
 
 Of the 56,413 logic cells, 9,064 are named and 43,395 were labelled by their
 neighbours, and 3,954 were left without a unit. The script gives neither the
-port buffers nor the spread in y, so these were read from the same database
-by name: the centres of the 18 sample and DAC registers of each pad with the
-18 port buffers on their pin nets, and the 10th to 90th percentile in x and y
-of the pad's 339 other registers.
+port buffers nor the spread in y, so these come from
+``scripts/report_pad_channels.tcl`` (``make pad_channels``) on the same
+database: the centres of the 18 sample and DAC registers of each pad with the
+18 port buffers of its pins, and the 10th to 90th percentile in x and y of
+the pad's 339 other registers. The port buffer of an ``adc_sample`` pin is
+the first cell after the hold delay cells on its pin net. The other registers
+are every further cell named in the channel, that is 320 flip-flops, 7 clock
+gates and 12 tie cells named after flip-flops. The script interpolates the
+percentiles between ranks, so four of the spans differ by 1 to 2 um from an
+earlier reading of them by name (pad 0 x 834, pad 1 x 821, pad 2 x 1,735
+and y 267).
 
 .. list-table::
    :header-rows: 1
@@ -293,19 +300,19 @@ of the pad's 339 other registers.
      - DAC output slack (ns)
    * - 0
      - 221.8 to 382.8
-     - 377 to 834; 319 to 474
+     - 377 to 836; 319 to 474
      - 622.6, 386.9
      - −326.5
      - +0.202
    * - 1
      - 800.2 to 970.3
-     - 821 to 1,091; 59 to 240
+     - 820 to 1,091; 59 to 240
      - 965.2, 150.8
      - −77.2
      - +0.186
    * - 2
      - 1,393.4 to 1,569.6
-     - 1,484 to 1,735; 51 to 267
+     - 1,484 to 1,734; 51 to 266
      - 1,575.9, 152.9
      - −95.5
      - +0.195

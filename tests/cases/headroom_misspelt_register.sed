@@ -1,0 +1,1 @@
+s/read_register\*\/D/read_registers*\/D/

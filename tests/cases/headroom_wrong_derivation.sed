@@ -1,0 +1,1 @@
+s/^dac_outputs scaled /dac_outputs cycle /
