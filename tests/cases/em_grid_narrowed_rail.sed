@@ -1,0 +1,2 @@
+# the VDD rail at y 15.12 narrowed to 0.16 um
+s/^wire	VDD	Metal1	FOLLOWPIN	0.0000	14.9000	40.0000	15.3400$/wire	VDD	Metal1	FOLLOWPIN	0.0000	15.0400	40.0000	15.2000/

@@ -1,0 +1,2 @@
+# a geometry file cut short
+/^end$/d

@@ -1,0 +1,2 @@
+# no current factor
+/^current_factor /d

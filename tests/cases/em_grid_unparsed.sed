@@ -1,0 +1,2 @@
+# a resistor line cut short
+4s/,[^,]*,[^,]*$//

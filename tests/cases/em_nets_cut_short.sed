@@ -1,0 +1,2 @@
+# the dump cut short before its end record
+/^end\t/d

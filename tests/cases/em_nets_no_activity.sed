@@ -1,0 +1,2 @@
+# no row for the signal net
+/^data_net\t/d

@@ -1,0 +1,2 @@
+# counts cut off inside the last snapshot
+$d

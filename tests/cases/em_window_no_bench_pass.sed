@@ -1,0 +1,2 @@
+# a workload run that stops before its verdict
+/^BENCH PASS$/d

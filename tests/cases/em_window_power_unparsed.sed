@@ -1,0 +1,2 @@
+# a power figure that is not a number
+/^power run /s/ [^ ]*$/ -/
