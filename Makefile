@@ -120,6 +120,12 @@ $(STAMPS)/picture: FORCE flow/layout_picture.py flow/unit_labels.py
 $(STAMPS)/paths: FORCE $(SDC_INPUTS) scripts/report_paths.tcl
 	$(write_stamp)
 
+$(STAMPS)/headroom: FORCE $(SDC_INPUTS) scripts/report_headroom.tcl scripts/headroom_classes.txt
+	$(write_stamp)
+
+$(STAMPS)/pad_channels: FORCE $(SDC_INPUTS) scripts/report_pad_channels.tcl scripts/pad_channel_groups.txt
+	$(write_stamp)
+
 # The memory's views give the output load limit as 6.4e-14 in a library that counts in
 # picofarads, which stops the resizer. Its tables end at 0.064 pF, so that is the limit.
 $(WORK)/views/%.lib: $(PLATFORM_DIR)/lib/%.lib
@@ -180,6 +186,23 @@ $(OUT)/loss_processor.place_congestion.txt: $(RESULTS)/3_place.odb $(STAMPS)/pla
 # clock tree, its branches and timing repair
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/4_cts
 	$(ORFS) do-4_1_cts do-4_cts
+
+# the tree against the front end: latency by group with the DAC and ADC slack, setup at the
+# slow corner and shift hold at the fast corner, each corner in a session of its own
+TREE_REPORT := $(REPORTS)/4_cts_tree.rpt
+$(STAMPS)/tree_report: FORCE $(SDC_INPUTS) flow/tree_report.tcl
+	$(write_stamp)
+
+$(TREE_REPORT): $(RESULTS)/4_cts.odb $(STAMPS)/tree_report
+	rm -f $@.part
+	MODE=func CHECK=setup CORNER=slow LIBERTY="$(SLOW_LIBS)" TREE_ODB=$< OUTPUT=$@.part \
+	  SDC_SOURCE=$(PROJECT)/constraints/loss_processor_func.sdc \
+	  $(OPENROAD) flow/tree_report.tcl > $(LOGS)/4_cts_tree_slow.log 2>&1 || (tail -5 $(LOGS)/4_cts_tree_slow.log; false)
+	MODE=shift CHECK=hold CORNER=fast LIBERTY="$(FAST_LIBS)" TREE_ODB=$< OUTPUT=$@.part \
+	  SDC_SOURCE=$(PROJECT)/constraints/loss_processor_shift.sdc \
+	  $(OPENROAD) flow/tree_report.tcl > $(LOGS)/4_cts_tree_fast.log 2>&1 || (tail -5 $(LOGS)/4_cts_tree_fast.log; false)
+	mv $@.part $@
+	cat $@
 
 # global route with its repairs, then detailed route and fill
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/5_1_grt
@@ -261,6 +284,31 @@ $(OUT)/paths/%.rpt: $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(STAMPS)/paths
 	  $(OPENROAD) scripts/report_paths.tcl > $@.part 2>&1
 	mv $@.part $@
 
+# worst setup slack and shortest period of each path class at the slow corner and its hold slack at the
+# fast corner, then the pad channels' cells and the input drivers, each corner in a session of its own
+corner_liberty = LIBERTY="$$( [ $$corner = fast ] && echo '$(FAST_LIBS)' || echo '$(SLOW_LIBS)' )"
+$(OUT)/headroom.txt: $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(SRAM_LIBS) $(STAMPS)/headroom
+	mkdir -p $(@D) $(LOGS)
+	rm -f $@.part
+	for corner in slow fast; do \
+	  CORNER=$$corner $(corner_liberty) CLASSES=scripts/headroom_classes.txt FINAL_ODB=$< \
+	    FINAL_SPEF=$(FINAL)/6_final.spef SDC_SOURCE=$(PROJECT)/constraints/loss_processor_func.sdc OUTPUT=$@.part \
+	    $(OPENROAD) scripts/report_headroom.tcl > $(LOGS)/headroom_$$corner.log 2>&1 \
+	    || { tail -5 $(LOGS)/headroom_$$corner.log; exit 1; }; \
+	done
+	mv $@.part $@
+
+$(OUT)/pad_channels.txt: $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(SRAM_LIBS) $(STAMPS)/pad_channels
+	mkdir -p $(@D) $(LOGS)
+	rm -f $@.part
+	for corner in slow fast; do \
+	  CORNER=$$corner $(corner_liberty) GROUPS=scripts/pad_channel_groups.txt FINAL_ODB=$< \
+	    FINAL_SPEF=$(FINAL)/6_final.spef SDC_SOURCE=$(PROJECT)/constraints/loss_processor_func.sdc OUTPUT=$@.part \
+	    $(OPENROAD) scripts/report_pad_channels.tcl > $(LOGS)/pad_channels_$$corner.log 2>&1 \
+	    || { tail -5 $(LOGS)/pad_channels_$$corner.log; exit 1; }; \
+	done
+	mv $@.part $@
+
 VIEW_FILES := $(addprefix $(VIEWS)/loss_processor,.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc _front_end.rpt)
 
 # Without -exit, openroad stays at its Python prompt after the script.
@@ -285,15 +333,17 @@ $(FINAL_SCAN_REPORT): $(FINAL)/6_final.odb $(STAMPS)/scan_chains_final
 CHECK_SCRIPTS := scripts/check_clock_tree.tcl scripts/check_clock_slew.tcl scripts/check_trunk_rule.tcl \
   scripts/check_spares.tcl scripts/scan_flush.sh scripts/four_state_reset.sh four_state_netlist \
   scripts/check_tm2_spacing.py scripts/check_power.py tests/threshold_check.sh \
-  tests/tied_clock_bad_input.sh tests/spare_check_bad_input.sh
+  tests/tied_clock_bad_input.sh tests/spare_check_bad_input.sh em
 CHECK_ENV := FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) CHECK_ODB=$(FINAL)/6_final.odb \
   CHECK_GDS=$(FINAL)/6_final.gds SPEF=$(FINAL)/6_final.spef NETLIST=$(FINAL)/6_final.v \
   SCAN_REPORT=$(FINAL_SCAN_REPORT) POWER_BREAKDOWN=$(PROJECT)/$(OUT)/power/breakdown.txt \
   RESULTS=$(RESULTS) REPORTS=$(REPORTS) WORK=$(WORK) SCAN_FLUSH_WORK=$(PROJECT)/$(OUT)/scan_flush \
   THRESHOLD_WORK=$(PROJECT)/$(OUT)/threshold_check FOUR_STATE_WORK=$(PROJECT)/$(OUT)/four_state_reset
-# four_state_reset.sh runs on the RTL, and again on the final netlist as four_state_netlist
+# four_state_reset.sh runs on the RTL, and again on the final netlist as four_state_netlist, and em
+# is the electromigration target
 run_check = case $(1) in \
   four_state_netlist) FOUR_STATE_WORK=$(PROJECT)/$(OUT)/four_state_netlist sh scripts/four_state_reset.sh $$NETLIST ;; \
+  em) $(MAKE) --no-print-directory em ;; \
   *.tcl) openroad -no_init -threads $(NUM_CORES) -exit $(1) ;; \
   *.sh) sh $(1) ;; \
   *.py) python3 $(1) ;; \
@@ -301,8 +351,8 @@ run_check = case $(1) in \
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan global_place place cts global_route route final views picture checks signoff report congestion \
-  check_setup check_floorplan check_floorplan_case check_views ci clean paths power_sources four_state_netlist power_breakdown spare_islands trial_change \
+.PHONY: synth floorplan global_place place cts global_route route final views picture checks signoff report congestion em \
+  check_setup check_floorplan check_floorplan_case check_views ci clean paths headroom pad_channels power_sources four_state_netlist power_breakdown spare_islands trial_change \
   trial_change_signoff FORCE
 synth: $(RESULTS)/1_synth.odb
 
@@ -314,7 +364,7 @@ place: $(RESULTS)/3_place.odb $(OUT)/loss_processor.place_timing.txt $(OUT)/loss
     $(OUT)/loss_processor_place.png
 	$(MAKE) check_floorplan CHECK_ODB=$(RESULTS)/3_place.odb
 
-cts: $(RESULTS)/4_cts.odb
+cts: $(RESULTS)/4_cts.odb $(TREE_REPORT)
 
 global_route: $(RESULTS)/5_1_grt.odb
 
@@ -339,7 +389,7 @@ checks: $(FINAL)/6_final.gds $(FINAL)/6_final.spef $(FINAL)/6_final.v $(FINAL_SC
 
 # every level from the sources to GDS and the hand-off views, then the sign-off command and
 # the project's own checks
-signoff: final views picture paths
+signoff: final views picture paths $(TREE_REPORT)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=" signoff"; \
 	$(MAKE) --no-print-directory power_breakdown || failed="$$failed power_breakdown"; \
@@ -393,6 +443,52 @@ power_breakdown: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity
 	python3 scripts/power_breakdown.py --run $(POWER_RUN) --table $(OUT)/power/groups.tsv \
 	  --states $(OUT)/power/memory_states.txt --out $(OUT)/power/breakdown.txt
 	RUN=$(POWER_RUN) STATES=$(OUT)/power/memory_states.txt FLOW_HOME=$(FLOW_HOME) sh tests/power_breakdown_bad_input.sh
+
+# electromigration at end of life, on a sign-off run's layout and drop run
+# The sustained window of the workload gives the current factor of the supply grid and the
+# nets' activity. The grid is judged on the drop run's currents, and every clock and signal net
+# on its average current each way. Each part then meets its bad inputs on the same layout.
+EM := $(OUT)/em
+EM_SPEFS := $(POWER_RUN)/parasitics/slow_1p08V_125C.spef $(POWER_RUN)/parasitics/fast_1p32V_m40C.spef
+
+$(STAMPS)/em_window: FORCE scripts/em_window.sh scripts/em_window.py scripts/em_window.tcl scripts/em_window_count.cpp
+	$(write_stamp)
+
+$(EM)/scale.txt: $(FINAL)/6_final.odb $(FINAL)/6_final.v $(FINAL)/6_final.spef $(POWER_RUN)/power/instances.tsv \
+    $(STAMPS)/em_window
+	ODB=$(FINAL)/6_final.odb NETLIST=$(FINAL)/6_final.v SPEF=$(FINAL)/6_final.spef POWER_RUN=$(abspath $(POWER_RUN)) \
+	  EM_OUT=$(PROJECT)/$(EM) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) sh scripts/em_window.sh
+
+$(EM)/activity_sustained.tsv: $(EM)/scale.txt
+
+$(EM)/grid_shapes.tsv: $(POWER_RUN)/layout/final.odb scripts/em_grid_shapes.tcl
+	@mkdir -p $(@D)
+	ODB=$< SHAPES=$@ openroad -no_init -no_splash -threads 1 -exit scripts/em_grid_shapes.tcl > $(EM)/grid_shapes.log 2>&1 \
+	  || (tail -5 $(EM)/grid_shapes.log; false)
+
+$(EM)/nets.dump: $(FINAL)/6_final.odb $(FINAL)/6_final.sdc $(EM_SPEFS) scripts/em_nets_dump.tcl
+	@mkdir -p $(@D)
+	ODB=$(FINAL)/6_final.odb SDC=$(FINAL)/6_final.sdc SLOW_SPEF=$(word 1,$(EM_SPEFS)) FAST_SPEF=$(word 2,$(EM_SPEFS)) \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" OUT=$@ \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/em_nets_dump.tcl > $(EM)/nets_dump.log 2>&1 \
+	  || (tail -5 $(EM)/nets_dump.log; false)
+
+em: $(EM)/scale.txt $(EM)/activity_sustained.tsv $(EM)/grid_shapes.tsv $(EM)/nets.dump \
+    $(POWER_RUN)/ir/VDD.current.csv $(POWER_RUN)/ir/VSS.current.csv
+	@failed=""; \
+	python3 scripts/em_grid.py --run $(POWER_RUN) --shapes $(EM)/grid_shapes.tsv --scale $(EM)/scale.txt \
+	  --out $(EM)/grid.txt > $(EM)/grid.log 2>&1 || failed=" em_grid"; \
+	grep -h '^FAIL em_grid\|^PASS' $(EM)/grid.log; \
+	python3 scripts/em_nets.py --dump $(EM)/nets.dump --activity $(EM)/activity_sustained.tsv \
+	  --scale $(EM)/scale.txt --out $(EM)/nets.txt > $(EM)/nets.log 2>&1 || failed="$$failed em_nets"; \
+	grep -h '^FAIL em_nets\|^PASS' $(EM)/nets.log; \
+	EM_WINDOW_WORK=$(PROJECT)/$(EM)/window POWER_RUN=$(abspath $(POWER_RUN)) NETLIST=$(FINAL)/6_final.v \
+	  sh tests/em_window_bad_input.sh > $(EM)/window_bad_input.log 2>&1 || failed="$$failed em_window_bad_input"; \
+	RUN=$(POWER_RUN) ODB=$(POWER_RUN)/layout/final.odb SCALE=$(EM)/scale.txt FLOW_HOME=$(FLOW_HOME) \
+	  sh tests/em_grid_bad_input.sh > $(EM)/grid_bad_input.log 2>&1 || failed="$$failed em_grid_bad_input"; \
+	DUMP=$(EM)/nets.dump ACTIVITY=$(EM)/activity_sustained.tsv \
+	  sh tests/em_nets_bad_input.sh > $(EM)/nets_bad_input.log 2>&1 || failed="$$failed em_nets_bad_input"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed (logs in $(EM))"; exit 1; fi
 
 # spare islands against the logic, and the clock tree that reaches only spares, on a sign-off run's layout
 spare_islands: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/layout/final.odb
@@ -496,6 +592,12 @@ report: $(OUT)/loss_processor.place_timing.txt
 
 paths: $(PATH_REPORTS)
 
+headroom: $(OUT)/headroom.txt
+	cat $<
+
+pad_channels: $(OUT)/pad_channels.txt
+	cat $<
+
 congestion: $(OUT)/loss_processor.place_congestion.txt
 
 # functional constraints against the placed netlist, read from the source so that unmatched names show
@@ -521,6 +623,10 @@ ci:
 	sh scripts/check_frozen_rtl.sh
 	sh tests/frozen_rtl_bad_input.sh
 	sh tests/grade_bad_input.sh
+	sh tests/em_window_bad_input.sh
+	sh tests/em_grid_bad_input.sh
+	sh tests/em_nets_bad_input.sh
+	sh tests/timer_reports_bad_input.sh --no-layout
 	mkdir -p $(WORK)
 	tclsh scripts/make_grade.tcl -output $(WORK)/grade.sdc
 	cmp $(WORK)/grade.sdc constraints/grade.sdc

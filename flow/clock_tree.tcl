@@ -216,10 +216,31 @@ dict for {net trunk} [clock_tree_nets] {
 # sinks on both sides of a memory
 # In the compact outline the tree builder gathered sinks of two lane channels, which a column's
 # memories part, on one net. Its wire across the memories slowed the clock edge past sign-off's
-# limit at those pins. Where LEAF_SPAN_UM is set, a buffer-driven net that drives no other buffer
-# and whose loads lie farther apart across the rows is split at the widest gap between them. The
-# far part gets a copy of the driver on the same input net, so that its arrival stays level with
-# the rest of the tree, which a buffer level more would not.
+# limit at those pins. Where LEAF_SPAN_UM is set, a buffer-driven net that drives no other buffer,
+# whose loads lie farther apart across the rows and have a memory in the widest gap between them,
+# is split at that gap. The far part gets a copy of the driver on the same input net, so that its
+# arrival stays level with the rest of the tree, which a buffer level more would not.
+proc memory_between { lower upper } {
+  set bottom [lindex $lower end 0]
+  set top [lindex $upper 0 0]
+  set xs {}
+  foreach item [concat $lower $upper] {
+    lappend xs [lindex [pin_location [lindex $item 1]] 0]
+  }
+  set left [tcl::mathfunc::min {*}$xs]
+  set right [tcl::mathfunc::max {*}$xs]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![$inst isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box yMax] > $bottom && [$box yMin] < $top && [$box xMax] > $left && [$box xMin] < $right } {
+      return 1
+    }
+  }
+  return 0
+}
+
 if { [info exists ::env(LEAF_SPAN_UM)] } {
   set span_limit [expr {$::env(LEAF_SPAN_UM) * $dbu}]
   set split 0
@@ -268,6 +289,9 @@ if { [info exists ::env(LEAF_SPAN_UM)] } {
     set driver_y [lindex [pin_location [$driver findITerm X]] 1]
     set lower [lrange $loads 0 [expr {$cut - 1}]]
     set upper [lrange $loads $cut end]
+    if { ![memory_between $lower $upper] } {
+      continue
+    }
     set lower_y [mean [lmap item $lower {lindex $item 0}]]
     set upper_y [mean [lmap item $upper {lindex $item 0}]]
     set far [expr {abs($lower_y - $driver_y) > abs($upper_y - $driver_y) ? $lower : $upper}]
@@ -286,7 +310,149 @@ if { [info exists ::env(LEAF_SPAN_UM)] } {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# delay buffers above late branches
+# The tree builder pads every clock gate's branch and the register tree to the latest that it
+# estimates, and in the compact outline the padded branches came out up to 0.35 ns later than
+# the branches it had left unpadded. Where TREE_TRIM is set, a delay buffer of the builder is
+# taken out wherever every sink below it still arrives no earlier than the tree's earliest sink
+# once it is gone, so the late end of the tree moves in and the skew does not grow.
+proc sink_arrival { iterm } {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc earliest_below { net memo_name } {
+  upvar $memo_name memo
+  set name [$net getName]
+  if { [info exists memo($name)] } {
+    return $memo($name)
+  }
+  set earliest ""
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [[$inst getMaster] getName]] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          set below [earliest_below [$output getNet] memo]
+          if { $below ne "" && ($earliest eq "" || $below < $earliest) } {
+            set earliest $below
+          }
+        }
+      }
+    } elseif { [$inst isBlock] || [[$inst getMaster] isSequential] } {
+      set arrival [sink_arrival $iterm]
+      if { $arrival ne "" && ($earliest eq "" || $arrival < $earliest) } {
+        set earliest $arrival
+      }
+    }
+  }
+  set memo($name) $earliest
+  return $earliest
+}
+
+proc buffers_above { inst } {
+  set names {}
+  while { 1 } {
+    set net [[$inst findITerm [expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return $names
+    }
+    set inst $driver
+    lappend names [$inst getName]
+  }
+}
+
+if { [info exists ::env(TREE_TRIM)] } {
+  report_sink_latencies "tree as built"
+  set removed 0
+  for { set round 0 } { $round < 20 } { incr round } {
+    set floor [tcl::mathfunc::min {*}[dict get [sink_latencies] tree]]
+    array unset memo
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if { ![regexp {^delaybuf_\d+_core_clk} [$inst getName]] } {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      set delay [expr {[sink_arrival [$inst findITerm X]] - [sink_arrival [$inst findITerm A]]}]
+      set earliest [earliest_below $output memo]
+      if { $earliest eq "" || $earliest - 1.2 * $delay < $floor } {
+        continue
+      }
+      lappend candidates [list [expr {$earliest - $delay}] $inst $input $output [buffers_above $inst]]
+    }
+    if { [llength $candidates] == 0 } {
+      break
+    }
+
+    # the latest branch first, and no two buffers on one path in a round, since their delays add
+    set taken {}
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      lassign $candidate earliest inst input output above
+      set clash 0
+      dict for {name path} $taken {
+        if { [lsearch -exact $above $name] >= 0 || [lsearch -exact $path [$inst getName]] >= 0 } {
+          set clash 1
+        }
+      }
+      if { $clash } {
+        continue
+      }
+      dict set taken [$inst getName] $above
+      foreach iterm [$output getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    estimate_parasitics -placement
+    puts "round $round: [dict size $taken] taken out, [llength [dict get [sink_latencies] tree]] tree sinks"
+  }
+  puts "delay buffers of the tree builder taken out: $removed"
+}
 report_sink_latencies "branches without delay"
+
+# a delay cell ahead of the branch's top, which becomes the new top
+proc delay_stage { top cell location branch } {
+  insert_buffer -load_pins [get_pins [$top getName]/A] -buffer_cell $cell -location $location \
+    -buffer_name ${branch}_clock_delay_buffer -net_name ${branch}_clock_delay
+  foreach iterm [[[$top findITerm A] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set top [$iterm getInst]
+    }
+  }
+  estimate_parasitics -placement
+  return $top
+}
+
+proc undo_stage { top } {
+  set input [[$top findITerm A] getNet]
+  set output [[$top findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $top
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
 
 # branch delay
 # The SRAM branch is set to arrive 0.45 ns before the latest sink of the tree, which keeps
@@ -296,25 +462,54 @@ report_sink_latencies "branches without delay"
 set window 0.6
 set guards [dict create memory 0.15 front_end 0.35]
 set latest [tcl::mathfunc::max {*}[dict get [sink_latencies] tree]]
+set steps [dict create memory 0.1 front_end 0.1]
+
+# Where FRONT_END_LEAD_NS is set, the front-end branch is set from the tree's mean instead, to
+# arrive at most that lead before it, since each 0.1 ns of lead costs about 0.04 ns of DAC
+# output hold in shift at the fast corner. The branch aims at three quarters of the lead, and its
+# last stage is the buffer size that lands nearest that aim within the lead.
+set lead 0.0
+if { [info exists ::env(FRONT_END_LEAD_NS)] } {
+  set lead $::env(FRONT_END_LEAD_NS)
+  dict set steps front_end [expr {$lead / 4.0}]
+}
 dict for {branch top} $branch_tops {
   set target [expr {$latest - $window + [dict get $guards $branch]}]
+  set fine [expr {$branch eq "front_end" && $lead > 0}]
+  if { $fine } {
+    set target [expr {[mean [dict get [sink_latencies] tree]] - 0.75 * $lead}]
+  }
   puts [format "early branch %s target %.3f ns" $branch $target]
   set location [list [expr {double([lindex [pin_location [$top findITerm A]] 0]) / $dbu}] \
     [expr {double([lindex [pin_location [$top findITerm A]] 1]) / $dbu}]]
   for {set stage 0} {$stage < 12} {incr stage} {
     set gap [expr {$target - [mean [dict get [sink_latencies] $branch]]}]
-    if { $gap < 0.1 } {
+    if { $gap < [dict get $steps $branch] } {
       break
     }
     set cell [expr {$gap > 0.7 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
-    insert_buffer -load_pins [get_pins [$top getName]/A] -buffer_cell $cell -location $location \
-      -buffer_name ${branch}_clock_delay_buffer -net_name ${branch}_clock_delay
-    foreach iterm [[[$top findITerm A] getNet] getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set top [$iterm getInst]
+
+    # the last step is the buffer size whose arrival lands nearest the target
+    if { $fine && $gap < 0.3 } {
+      set best ""
+      foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+        set trial [delay_stage $top $size $location $branch]
+        set arrival [mean [dict get [sink_latencies] $branch]]
+        set center [mean [dict get [sink_latencies] tree]]
+        set miss [expr {abs($target - $arrival) + ($arrival < $center - $lead || $arrival > $center ? 1.0 : 0.0)}]
+        puts [format "  %s %s would put the branch at %.3f ns" $branch $size $arrival]
+        if { $best eq "" || $miss < [lindex $best 0] } {
+          set best [list $miss $size]
+        }
+        undo_stage $trial
       }
+      set cell [lindex $best 1]
     }
-    estimate_parasitics -placement
+    set top [delay_stage $top $cell $location $branch]
+    puts [format "  %s %s, branch at %.3f ns" $branch $cell [mean [dict get [sink_latencies] $branch]]]
+    if { $fine && $gap < 0.3 } {
+      break
+    }
   }
 }
 report_sink_latencies "branches with delay"

@@ -25,9 +25,21 @@ export SETUP_SLACK_MARGIN = 0.3
 export MACRO_KEEPOUT_RING = 1
 
 # clock tree
-# A clock net whose loads lie more than 200 um apart across the rows reaches over a memory, and
-# is split.
+# A clock net whose loads lie more than 200 um apart across the rows, with a memory between
+# them, is split.
 export LEAF_SPAN_UM = 200
+
+# The tree builder padded the branches of the compact outline up to 0.35 ns past the ones it
+# left unpadded, which put the tree's mean 0.2 ns later than the base's. Its delay buffers are
+# taken out where every sink below stays within the tree's earliest arrival.
+export TREE_TRIM = 1
+
+# The front-end branch follows the tree's mean, at most 0.1 ns before it.
+export FRONT_END_LEAD_NS = 0.10
+
+# scan ports
+# Their hops get shift's hold budget at the tree stage and are repaired to 0.15 ns there.
+export SHIFT_HOLD_MARGIN = 0.15
 
 # scan outputs
 export SCAN_OUT_DELAY_CELL = sg13g2_dlygate4sd3_1
