@@ -4,7 +4,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from openroad import Design, Tech
-from unit_labels import label_cells, legend
+from unit_labels import floorplan_regions, label_cells, legend
 
 if len(sys.argv) != 3:
     sys.exit("usage: openroad -no_init -python unit_areas.py <odb> <report>")
@@ -53,29 +53,7 @@ lines = [f"unit areas of {os.path.basename(database_path)}: {len(cells)} cells, 
 for (name, _), count, area, x, y in zip(legend, counts, areas, xs, ys):
     lines.append(f"{name:22s} {count:7d} {area:10.0f} {spread(x)} {spread(y)}")
 lines.append(f"{'total':22s} {sum(counts):7d} {sum(areas):10.0f}")
-# regions of the floorplan: the band south of the memory columns in three parts, the spine
-# between the columns and the channels between memories stacked in a column
-core = block.getCoreArea()
-boxes = sorted((macro.getBBox() for macro in macros), key=lambda box: (box.xMin(), box.yMin()))
-columns = {}
-for box in boxes:
-    columns.setdefault(box.xMin(), []).append(box)
-column_edges = sorted((min(box.xMin() for box in column), max(box.xMax() for box in column))
-                      for column in columns.values())
-band_top = min(box.yMin() for box in boxes) if boxes else core.yMax()
-regions = []
-if len(column_edges) == 2:
-    (west_low, west_high), (east_low, east_high) = column_edges
-    regions += [("band west", (core.xMin(), core.yMin(), west_high, band_top)),
-                ("band centre", (west_high, core.yMin(), east_low, band_top)),
-                ("band east", (east_low, core.yMin(), core.xMax(), band_top)),
-                ("spine", (west_high, band_top, east_low, core.yMax()))]
-for column in columns.values():
-    column.sort(key=lambda box: box.yMin())
-    for lower, upper in zip(column, column[1:]):
-        if upper.yMin() - lower.yMax() > 20 * micron:
-            regions.append((f"channel {lower.xMin() / micron:.0f} {lower.yMax() / micron:.0f}",
-                            (lower.xMin(), lower.yMax(), lower.xMax(), upper.yMin())))
+regions = floorplan_regions(block, macros)
 
 
 def overlap(a, b):

@@ -99,3 +99,31 @@ def label_cells(block):
     unreached = sum(1 for unit in label if unit is None)
     label = [other_unit if unit is None else unit for unit in label]
     return cells, macros, label, index_of, named, unreached
+
+
+def floorplan_regions(block, macros):
+    # the band south of the memory columns in three parts, the spine between the columns and the
+    # channels between memories stacked in a column
+    micron = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    boxes = sorted((macro.getBBox() for macro in macros), key=lambda box: (box.xMin(), box.yMin()))
+    columns = {}
+    for box in boxes:
+        columns.setdefault(box.xMin(), []).append(box)
+    column_edges = sorted((min(box.xMin() for box in column), max(box.xMax() for box in column))
+                          for column in columns.values())
+    band_top = min(box.yMin() for box in boxes) if boxes else core.yMax()
+    regions = []
+    if len(column_edges) == 2:
+        (west_low, west_high), (east_low, east_high) = column_edges
+        regions += [("band west", (core.xMin(), core.yMin(), west_high, band_top)),
+                    ("band centre", (west_high, core.yMin(), east_low, band_top)),
+                    ("band east", (east_low, core.yMin(), core.xMax(), band_top)),
+                    ("spine", (west_high, band_top, east_low, core.yMax()))]
+    for column in columns.values():
+        column.sort(key=lambda box: box.yMin())
+        for lower, upper in zip(column, column[1:]):
+            if upper.yMin() - lower.yMax() > 20 * micron:
+                regions.append((f"channel {lower.xMin() / micron:.0f} {lower.yMax() / micron:.0f}",
+                                (lower.xMin(), lower.yMax(), lower.xMax(), upper.yMin())))
+    return regions
