@@ -93,7 +93,9 @@ $(STAMPS)/4_cts: FORCE flow/clock.mk flow/clock_prepare.tcl flow/clock_tree.tcl 
     flow/clock_nets.tcl flow/clock_repair.tcl
 	$(write_stamp)
 
-$(STAMPS)/5_1_grt: FORCE flow/route.mk flow/global_route.tcl flow/clock_rules.tcl flow/clock_nets.tcl
+# The compact outline's global-route hook also merges narrow row gaps for the decap cells.
+$(STAMPS)/5_1_grt: FORCE flow/route.mk flow/global_route.tcl flow/clock_rules.tcl flow/clock_nets.tcl \
+    $(if $(filter compact,$(VARIANT)),flow/decap_rows.tcl)
 	$(write_stamp)
 
 $(STAMPS)/5_1_trunks: FORCE flow/route_trunks.tcl flow/clock_nets.tcl
@@ -227,6 +229,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 FINAL := $(RESULTS)
 
+# decap cells, fill and free row area by region of the floorplan on the final database
+$(OUT)/decaps.txt: $(FINAL)/6_final.odb scripts/report_decaps.py flow/unit_labels.py
+	mkdir -p $(@D)
+	openroad -no_init -exit -python scripts/report_decaps.py $< $@.part > $(LOGS)/6_decaps.log 2>&1 \
+	  || (tail -5 $(LOGS)/6_decaps.log; rm -f $@.part; false)
+	mv $@.part $@
+
 # hand-off views
 $(VIEWS)/loss_processor.gds: $(FINAL)/6_final.gds
 	mkdir -p $(@D)
@@ -351,7 +360,7 @@ run_check = case $(1) in \
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan global_place place cts global_route route final views picture checks signoff report congestion em \
+.PHONY: synth floorplan global_place place cts global_route route final views picture checks signoff report congestion em decaps \
   check_setup check_floorplan check_floorplan_case check_views ci clean paths headroom pad_channels power_sources four_state_netlist power_breakdown spare_islands trial_change \
   trial_change_signoff FORCE
 synth: $(RESULTS)/1_synth.odb
@@ -376,6 +385,9 @@ views: $(VIEW_FILES)
 
 picture: $(OUT)/loss_processor.png
 
+decaps: $(OUT)/decaps.txt
+	cat $<
+
 checks: $(FINAL)/6_final.gds $(FINAL)/6_final.spef $(FINAL)/6_final.v $(FINAL_SCAN_REPORT)
 	@mkdir -p $(OUT)/checks
 	@failed=""; \
@@ -389,7 +401,7 @@ checks: $(FINAL)/6_final.gds $(FINAL)/6_final.spef $(FINAL)/6_final.v $(FINAL_SC
 
 # every level from the sources to GDS and the hand-off views, then the sign-off command and
 # the project's own checks
-signoff: final views picture paths $(TREE_REPORT)
+signoff: final views picture paths $(TREE_REPORT) $(OUT)/decaps.txt
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=" signoff"; \
 	$(MAKE) --no-print-directory power_breakdown || failed="$$failed power_breakdown"; \
@@ -638,6 +650,7 @@ ci:
 	signoff run $(BASE_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 	$(MAKE) check_floorplan check_floorplan_case
 	CHAIN_ODB=$(RESULTS)/3_3_place_gp.odb sh tests/scan_chain_report_bad_input.sh
+	sh tests/decap_report_bad_input.sh
 
 clean:
 	rm -rf $(WORK) $(VIEWS) build/checks build/loss_processor.*.txt $(OUT)/loss_processor.png

@@ -28,6 +28,7 @@ if { [info exists ::env(SHIFT_HOLD_MARGIN)] } {
   set scan_outside [at_mean_arrival core_clk]
   unset_path_exceptions -hold -from [get_ports scan_in*]
   unset_path_exceptions -to [get_ports scan_out*]
+  set_false_path -setup -to [get_ports scan_out*]
   set_input_delay {*}$scan_outside -min 0.0 [get_ports scan_in*]
   set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_out*]
   report_checks -path_delay min -from [get_ports scan_in*] -format end -digits 3

@@ -41,5 +41,30 @@ foreach inst [$block getInsts] {
 puts "memory input drivers made drive 4: $resized"
 detailed_placement
 
+# DAC outputs
+# In the compact outline the repair after global routing put a second buffer on one DAC
+# output, which it then read as faster, and the bit came out 0.1 ns later than the others once
+# extracted. Where DAC_OUTPUTS_HELD is set, the nets from the DAC registers to their pins are
+# kept as the tree stage left them.
+if { [info exists ::env(DAC_OUTPUTS_HELD)] } {
+  set held 0
+  foreach port [$block getBTerms] {
+    if { ![string match {dac_baseline*} [$port getName]] } {
+      continue
+    }
+    set net [$port getNet]
+    $net setDoNotTouch 1
+    incr held
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set buffer [$iterm getInst]
+        [[$buffer findITerm A] getNet] setDoNotTouch 1
+        incr held
+      }
+    }
+  }
+  puts "DAC output nets held: $held"
+}
+
 # trunk rule on the clock nets as they stand after repair
 assign_trunk_rule
