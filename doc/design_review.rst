@@ -9,7 +9,11 @@ from the closure of the layout. E1 to E9 come from the review of the spare and
 change plans of releases 1.2 and 1.3, P1 to P8 from the power analysis
 of release 1.3 (*Workload power of release 1.3*), and B1 to B4 from the
 review of the plan of release 2.0 (*Release 2.0*), and D1 to D3 from the
-review of the compact derivative's plan (*Compact derivative*). Each fault is given with its failing case, the fix now in the
+review of the compact derivative's plan (*Compact derivative*). G1 to G5
+come from the review of a speed grade that was then withdrawn (*Frequency
+headroom*), and L1 to L5 from the review of the end-of-life
+electromigration check and of the derivative's next clock tree
+(*Electromigration*, *Compact derivative*). Each fault is given with its failing case, the fix now in the
 specification (*Loss processor specification* and *Loss processor
 interface*), and the bench run or sign-off check that covers it. Severity is
 high where normal operation gives wrong or lost results, and medium where a
@@ -518,4 +522,103 @@ them.
      - per-unit placement report and layout picture of compact-1 at
        placement, and of compact-1 and compact-2 at the final layout;
        front-end report of compact-2
-
+   * - G1
+     - A speed grade at 7.5 ns fails on the SRAM read into the stage D
+       register, which had +0.36 ns at 8.333 ns and so about -0.47 ns at
+       7.5 ns. Delay mapping, Booth trees, cloning and repair do not act on
+       a path from a macro pin to a register, and the skew window is
+       already used.
+     - high
+     - The grade is withdrawn. The read is named as the path that sets the
+       block's shortest period (about 8.0 ns), and a faster grade needs a
+       two-cycle read in the lanes.
+     - headroom by path class on route-15, timer only (``make headroom``,
+       integration notes *Frequency headroom*): SRAM read +0.341 ns, so
+       7.99 ns
+   * - G2
+     - A front-end branch 0.4 to 0.6 ns before the tree's mean breaks the
+       DAC outputs' hold in shift at the fast corner. Port paths are not
+       hold-repaired, and a delay cell costs about three times its hold
+       gain in setup.
+     - high
+     - DAC setup margin comes from an earlier tree as a whole, not from a
+       branch moved earlier, and the branch's lead is bounded by L1.
+     - the derivative's rebuild: DAC setup and shift hold in sign-off, and
+       the tree-stage figures in its record (*Compact derivative* in the
+       run records)
+   * - G3
+     - The grade's clock-to-pin and front-end arrival were older builds'
+       figures, and its latest sink of 2.0 ns had no means to reach it,
+       while every routed base reached 2.058 to 2.119 ns.
+     - medium
+     - Figures are taken from route-15, and a tree target is stated only
+       with the change that reaches it, tried at the tree stage.
+     - front-end table of route-15 in the integration notes
+   * - G4
+     - The base outline caps the cell area at about 6% over the base, since
+       the outline script stops at more than 1% over its utilization
+       target, and delay mapping was bounded only by the size check.
+     - medium
+     - A netlist that grows gets an area budget, a starting utilization and
+       an outline entry of its own.
+     - withdrawn with the grade; the rule stands in *Frequency headroom*
+   * - G5
+     - A power limit scaled to 7.5 ns was set against the sign-off figure,
+       while the binding figure is the corrected total, which scales to
+       41.5 mW and leaves 2.9 mW for added logic, not 4.4 mW.
+     - medium
+     - A power limit that scales with the clock applies to the corrected
+       total too.
+     - withdrawn with the grade; the rule stands in *Frequency headroom*
+   * - L1
+     - A front-end branch 0.25 ns before the tree's mean fails the DAC
+       outputs' shift hold, since the fast tree runs at about 0.41 of the
+       slow one, and the flow set the branch from the latest sink.
+     - high
+     - The front-end registers arrive at most 0.10 ns before the tree's
+       mean at the slow corner, the flow sets the branch from the mean, and
+       the tree stage reports DAC shift hold at the fast corner.
+     - tree-stage report (``make cts``) and the derivative's sign-off: DAC
+       shift hold at the fast corner
+   * - L2
+     - A clock or signal wire carries current both ways, so its signed
+       average is zero and it passes any average test, and the trunk rule
+       widens the wire but leaves single-cut vias.
+     - high
+     - Each net is judged on its average current in each direction against
+       the DC figure, with the driver's via stack and the trunks' Via4 cuts
+       listed apart. RMS and peak are listed and not judged.
+     - ``make em`` on both layouts, and the planted narrowed wire and
+       single cut of ``tests/em_nets_bad_input.sh``
+   * - L3
+     - A cut layer's figure read per um² of cut area instead of per cut is
+       28 times lower on Via1, and the core grid's Metal1-to-TopMetal1
+       stacks carry every cell's current.
+     - high
+     - The unit is taken from the process specification (mA per via) and
+       written into the check, and the rail-crossing stacks are an element
+       class of their own.
+     - ``make em``: the grid's element table in the electromigration
+       record, and the planted single-cut stack of
+       ``tests/em_grid_bad_input.sh``
+   * - L4
+     - The derivative's tree was 0.236 ns later than the base's already at
+       the clock gates, and no change to it had been named.
+     - medium
+     - The cause is named (the tree builder's delay buffers padding the
+       branches past the ones it left unpadded) and the change is tried at
+       the tree stage, accepted on the front-end arrival, DAC setup and
+       DAC shift hold.
+     - the derivative's rebuild record: cause, tree-stage trials, final
+       figures
+   * - L5
+     - The drop run's currents are the typical corner's over the whole
+       workload run, reset and bring-up included, and the technology LEF
+       states no temperature, life or failure fraction, so a margin that is
+       only stated has nothing to pass against.
+     - medium
+     - Currents are scaled to 1.32 V and to the sustained window, and each
+       element is held to the kit's figure derated to 15 years at 125 °C
+       by Black's law, with the exponent and activation energy stated as
+       the project's assumptions.
+     - ``make em`` and its record; the README states the assumptions

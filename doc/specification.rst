@@ -854,6 +854,89 @@ margin is wide, so the grid is set by the macros' pin groups and by routing
 space rather than by the drop, and the power figure is replaced by the
 workload's.
 
+Electromigration
+----------------
+
+The block runs for fifteen years at up to 125 °C. The static drop check does
+not judge current density, so every supply element and every clock and signal
+net is held to the kit's DC average current densities, derated to that life.
+
+The kit gives one average limit per layer, in the technology LEF
+(``DCCURRENTDENSITY AVERAGE``) and in the *SG13G2 Process Specification*
+(Rev. 1.2, section 2.15 *Maximum Current Densities*). Its cut figures are
+per via (unit mA/Via there). Read per um² of cut area they would be 28 times
+lower on Via1, whose cut is 0.19 × 0.19 um. The kit gives no RMS or peak
+limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - kit's limit
+     - derated to 15 years at 125 °C
+   * - Metal1
+     - 1 mA/um
+     - 0.428 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 0.856 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 6.42 mA/um
+   * - TopMetal2
+     - 16 mA/um
+     - 6.85 mA/um
+   * - Via1 to Via4
+     - 0.4 mA per via
+     - 0.171 mA per via
+   * - TopVia1
+     - 1.4 mA per via
+     - 0.599 mA per via
+   * - TopVia2
+     - 10 mA per via
+     - 4.28 mA per via
+
+The process specification allows a fixed 0.36 mA on Metal1 lines of 0.16 to
+0.36 um and 0.6 mA on Metal2 to Metal5 lines of 0.2 to 0.3 um. The check takes
+the width times the density at every width instead, which is lower for those
+lines.
+
+The kit's limits hold for less than 0.01% failures in 11 years at 105 °C (note
+A.v of the process specification). By Black's law the life goes with
+J\ :sup:`-n` exp(Ea/kT), so at the same failure fraction the current density
+for 15 years at 125 °C is the kit's times
+(11/15)\ :sup:`1/n` exp((Ea/nk)(1/398.15 K - 1/378.15 K)). The kit gives
+neither the current exponent nor the activation energy. The project assumes
+n = 2, Black's exponent, and Ea = 0.9 eV, above the largest value that Black
+reports for aluminium lines (0.84 eV, J. R. Black, *Electromigration failure
+modes in aluminum metallization for semiconductor devices*, Proceedings of the
+IEEE, 1969), since a higher activation energy derates more above 105 °C. The
+factor is 0.856 × 0.500 = 0.428. The result rests on these two assumptions.
+
+The supply currents are those of the sign-off command's drop run, taken at the
+typical corner (1.20 V) over the whole workload run. They are scaled by 1.1 to
+1.32 V, and by the ratio of the sustained window's power to the whole run's,
+both computed by one tool and method from a netlist run of the same workload.
+The sustained window is the turns that acquire a frame and read out the one
+before (turns 1 to 3 of the workload). The run before them, with the reset, the
+memory clear and the first turn, and the readout of the last frame after them
+draw 28 to 33 mW, against about 38.8 mW in the window.
+
+The grid's elements are the Metal1 rails, the via stacks from Metal1 to
+TopMetal1 at the rail crossings (five cuts on each of Via1 to Via4 and two on
+TopVia1), the TopMetal1 stripes and the feed points, and over the macros the
+Metal5 stripes, the Via4 and TopVia1 arrays and the macros' Metal4 supply pins.
+A clock or signal wire carries current both ways, so its signed average is
+zero. Each net is judged instead on its average current in each direction,
+I = C V f, with C its extracted wire capacitance at the slow corner plus the
+pin capacitance it drives, V = 1.32 V and f its rising transitions per second
+in the sustained window. Every wire piece and every via of every net carries
+the net's whole current in this check, and an element that fails on it is
+judged again on the capacitance downstream of it. The driver's via stack and
+the trunks' Via4 cuts are listed apart, since the trunk rule widens the wire
+but the router places single cuts. RMS and peak estimates are listed and not
+judged.
+
 Grade
 -----
 
