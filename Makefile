@@ -93,9 +93,7 @@ $(STAMPS)/4_cts: FORCE flow/clock.mk flow/clock_prepare.tcl flow/clock_tree.tcl 
     flow/clock_nets.tcl flow/clock_repair.tcl
 	$(write_stamp)
 
-# The compact outline's global-route hook also merges narrow row gaps for the decap cells.
-$(STAMPS)/5_1_grt: FORCE flow/route.mk flow/global_route.tcl flow/clock_rules.tcl flow/clock_nets.tcl \
-    $(if $(filter compact,$(VARIANT)),flow/decap_rows.tcl)
+$(STAMPS)/5_1_grt: FORCE flow/route.mk flow/global_route.tcl flow/clock_rules.tcl flow/clock_nets.tcl
 	$(write_stamp)
 
 $(STAMPS)/5_1_trunks: FORCE flow/route_trunks.tcl flow/clock_nets.tcl

@@ -1503,6 +1503,21 @@ front of every ``scan_out`` buffer, because no repair times the shift paths
 at the ports and one chain's last register sat close enough to its pin to
 miss the output hold by 0.1 ns.
 
+The rebuild of release 2.2 adds five settings, each off for the base as well.
+The tree builder's delay buffers are taken out wherever every sink below them
+still arrives no earlier than the tree's earliest sink (``TREE_TRIM``). The
+builder pads the branches to the latest that it estimates, and in this
+outline the padded branches came out up to 0.35 ns past the ones it left
+unpadded, which put the tree's mean 0.2 ns later than the base's. The
+front-end branch follows the tree's mean instead of its latest sink, at most
+0.10 ns ahead of it (``FRONT_END_LEAD_NS``), since each 0.1 ns of lead costs
+about 0.04 ns of DAC output hold in shift at the fast corner. The split of a
+clock net is kept to nets that a memory parts. The scan ports' hops get
+shift's hold budget at the tree stage and are repaired there to 0.15 ns at
+the fast corner (``SHIFT_HOLD_MARGIN``). The repair after global routing
+leaves the nets from the DAC registers to their pins alone
+(``DAC_OUTPUTS_HELD``).
+
 Figures expected at each stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

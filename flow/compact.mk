@@ -47,8 +47,3 @@ export SCAN_OUT_DELAY_CELL = sg13g2_dlygate4sd3_1
 # DAC outputs
 # The repair after global routing leaves the nets from the DAC registers to their pins alone.
 export DAC_OUTPUTS_HELD = 1
-
-# decap cells
-# The global-route hook runs the base's hook and then closes row gaps too narrow for a decap
-# cell, so that the fill after routing places about 11% more decap capacitance.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/decap_rows.tcl

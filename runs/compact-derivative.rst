@@ -169,3 +169,100 @@ with 32 checks passed.
      - LEF, both Liberty models, both model comparisons and the front-end
        report pass; 32 bad inputs refused once the runner's covered-pin
        case no longer named the base's first south pin
+
+The compact's clock tree
+------------------------
+
+compact-2 reached an insertion delay of 2.349 ns against the base's 2.119 ns,
+in a smaller die, and its DAC outputs kept +0.017 ns. Its clock gates were
+0.236 ns later than the base's already (mean 1.675 against 1.439 ns at the slow
+corner, extracted). A trace of every clock gate's path up to the root on both
+final layouts gave the cause:
+
+- The tree builder pads each clock gate's branch and the register tree to the
+  latest branch that it estimates. In compact-2 it inserted 76 delay buffers
+  (57 in the base), and the register tree started 0.2 ns later (its top net at
+  1.168 ns against 0.967 ns), behind 7 delay buffers against 5.
+- The padded branches came out later than the branches that the builder had
+  left unpadded. The latest sinks of compact-2 (2.34 ns) are registers of the
+  template gates behind six delay buffers (about 0.7 ns), while the unpadded
+  gates, the lanes' write gates, ended at 1.97 to 2.16 ns. The mean of the
+  whole tree followed the padded branches.
+- The lane channels' branches were a little slower than the base's (0.88 to
+  0.92 ns from gate to register, against 0.78 to 0.84 ns), which set a
+  later target to pad to.
+
+The change to the upper tree is therefore to take the builder's delay buffers
+out again where they overshoot. Set by ``TREE_TRIM`` in ``flow/compact.mk``,
+the tree hook removes a delay buffer of the builder wherever every sink below
+it still arrives no earlier than the tree's earliest sink, one buffer a path
+per round, until none qualifies. The front-end branch is then set from the
+tree's mean (``FRONT_END_LEAD_NS``), at most 0.10 ns ahead of it, and its last
+stage is the buffer size that lands nearest three quarters of that lead.
+
+Each trial ran the tree stage from compact-2's placement (``make
+VARIANT=compact cts``, 4 threads), judged on the tree report (slow corner for
+setup, fast corner in shift for hold, parasitics estimated from placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - tree mean / max
+     - front end, lead
+     - DAC setup
+     - DAC shift hold
+   * - compact-2's tree
+     - none
+     - 2.232 / 2.369 ns
+     - 2.067 ns, 0.165 ns
+     - +0.017 ns
+     - +0.049 ns
+   * - 1
+     - trimming, branch aimed at half the lead
+     - 1.964 / 2.242 ns
+     - 1.950 ns, 0.014 ns
+     - +0.146 ns
+     - +0.159 ns
+   * - 2
+     - as 1, last stage a drive-1 buffer
+     - 1.964 / 2.242 ns
+     - 1.955 ns, 0.010 ns
+     - +0.141 ns
+     - +0.159 ns
+   * - 3
+     - as 1, last stage the buffer size that lands nearest
+     - 1.965 / 2.243 ns
+     - 1.876 ns, 0.089 ns
+     - +0.220 ns
+     - +0.131 ns
+
+Trimming took 55 delay buffers out in four rounds and left the tree's earliest
+sink where it was (1.815 ns), so the skew fell with the latest sink. A first
+run of the scan ports' repair stopped on a constraint command that the timer
+does not have (``reset_path``); ``unset_path_exceptions`` serves instead.
+
+Trial 3 was routed twice, from its tree stage on, at 8 threads:
+
+- compact-3 met every timing check of the sign-off command
+  (``--only parasitics,slack,clocks,electrical``), with insertion 2.178 ns and
+  skew 0.391 ns, but the DAC outputs had only +0.115 ns and the shift hold at
+  ``scan_out[4]`` only +0.025 ns. One DAC bit (``dac_baseline[4]``) was
+  0.1 ns later than every other: the repair after global routing had put a
+  second buffer on it, which it read as faster. The other bits had +0.22 ns
+  and more in the flow's extraction. The scan ports' repair had unset every
+  exception to ``scan_out``, setup included, so the repair after global
+  routing timed the shift outputs against the functional clock and replaced
+  their delay cells by plain buffers.
+- compact-4 held the nets from the DAC registers to their pins through the
+  repair after global routing (``DAC_OUTPUTS_HELD``) and kept the setup false
+  path to ``scan_out``. Its timing checks passed with DAC setup +0.219 ns, DAC
+  shift hold +0.094 ns at the fast corner, every other shift hold at least
+  +0.139 ns (the scan inputs' hops included), hold +0.104 ns in function at
+  the fast corner, insertion 2.186 ns and skew 0.395 ns. Its clock gates
+  arrive at 1.325 ns on average (compact-2: 1.675 ns), 21 of the builder's
+  delay buffers remain, and the front-end registers lead the tree's mean by
+  0.062 ns in the flow's extraction.
+
+Neither trial had the decap hook. The release build has every setting.
