@@ -21,20 +21,20 @@ loss_processor_compact,bench_cycles,29056
 loss_processor_compact,bench_hits_per_slot,4
 loss_processor_compact,bench_permit_latency_cycles,11
 loss_processor_compact,bench_queue_overflows,0
-loss_processor_compact,cell_area_um2,876869
+loss_processor_compact,cell_area_um2,872703
 loss_processor_compact,core_area_um2,2.75408e+06
 loss_processor_compact,die_area_um2,2.82866e+06
 loss_processor_compact,die_aspect,1.59776
-loss_processor_compact,excepted_endpoints,9794
+loss_processor_compact,excepted_endpoints,9788
 loss_processor_compact,exceptions,35
-loss_processor_compact,hold_slack_ns,0.03543
+loss_processor_compact,hold_slack_ns,0.093511
 loss_processor_compact,max_delays_ns,8.333
 loss_processor_compact,period_ns,8.333
-loss_processor_compact,power_mw,36.6943
-loss_processor_compact,setup_slack_ns,0.016914
+loss_processor_compact,power_mw,35.4192
+loss_processor_compact,setup_slack_ns,0.218996
 loss_processor_compact,synth_cells,84620
-loss_processor_compact,timed_endpoints,27607
-loss_processor_compact,wire_length_um,2.61158e+06
+loss_processor_compact,timed_endpoints,27604
+loss_processor_compact,wire_length_um,2.6101e+06
 loss_processor_spare_clock,bench_cycles,29056
 loss_processor_spare_clock,bench_hits_per_slot,4
 loss_processor_spare_clock,bench_permit_latency_cycles,11
