@@ -22,8 +22,7 @@ POWER_RECORD = re.compile(r'"((?:\\.|[^"\\])*)" "([^"]*)"')
 FEED_TOLERANCE = 0.02
 
 
-class InputError(Exception):
-    pass
+InputError = em_limits.InputError
 
 
 def number(text, where):
@@ -37,19 +36,7 @@ def number(text, where):
 
 
 def read_scale(path):
-    if not os.path.isfile(path):
-        raise InputError(f"no scale file {path}")
-    values = {}
-    with open(path) as handle:
-        for count, line in enumerate(handle, start=1):
-            words = line.split(None, 1)
-            if not words:
-                continue
-            if len(words) != 2:
-                raise InputError(f"{path}:{count}: line not parsed: {line.strip()}")
-            values[words[0]] = words[1].strip()
-    if "current_factor" not in values:
-        raise InputError(f"{path}: no current_factor")
+    values = em_limits.read_scale(path, ["current_factor"])
     factor = number(values["current_factor"], f"{path}: current_factor")
     if factor <= 0:
         raise InputError(f"{path}: current_factor {factor:g} is not positive")

@@ -77,6 +77,29 @@ def read_densities(path=None):
     return densities
 
 
+class InputError(Exception):
+    pass
+
+
+def read_scale(path, keys):
+    """Key-value lines of the sustained window's scale file, with every key of keys present."""
+    if not os.path.isfile(path):
+        raise InputError(f"no scale file {path}")
+    values = {}
+    with open(path) as handle:
+        for count, line in enumerate(handle, start=1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 2:
+                raise InputError(f"{path}:{count}: line not parsed: {line.strip()}")
+            values[words[0]] = words[1]
+    for key in keys:
+        if key not in values:
+            raise InputError(f"{path}: no {key}")
+    return values
+
+
 class Limits:
     def __init__(self, path=None):
         self.densities = read_densities(path)

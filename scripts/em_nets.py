@@ -5,7 +5,7 @@ import sys
 from collections import defaultdict, deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from em_limits import Limits  # noqa: E402
+from em_limits import InputError, Limits, read_scale as read_scale_file  # noqa: E402
 
 # the fast corner's supply, the highest of the sign-off corners
 VOLTAGE = 1.32
@@ -20,10 +20,6 @@ STACK_MARGIN = 1.0
 # The Liberty transition runs from 20 % to 80 % of the swing.
 SLEW_SPAN = 0.6
 WORST_NETS = 10
-
-
-class InputError(Exception):
-    pass
 
 
 class Net:
@@ -142,21 +138,7 @@ def read_activity(path):
 
 
 def read_scale(path):
-    if not os.path.isfile(path):
-        raise InputError(f"no scale file {path}")
-    values = {}
-    with open(path) as handle:
-        for count, text in enumerate(handle, start=1):
-            fields = text.split()
-            if not fields:
-                continue
-            if len(fields) != 2:
-                raise InputError(f"{path}:{count}: line not parsed: {text.strip()}")
-            values[fields[0]] = fields[1]
-    for key in ("window_from_ns", "window_to_ns"):
-        if key not in values:
-            raise InputError(f"{path}: no {key}")
-    return values
+    return read_scale_file(path, ("window_from_ns", "window_to_ns"))
 
 
 def inside(x, y, box, margin=0.0):
