@@ -729,7 +729,8 @@ smaller outline (*Compact derivative* in the specification). It has the
 base's ports, pin layers, pin order on every edge, supply pins, clocks,
 resets, scan access, register port and views, and the chip places it in R0
 too. Only the figures below differ from the base's. They were read from the
-derivative's release build, compact-2, and its sign-off run signoff-16.
+derivative's release build, compact-5, and its sign-off run signoff-18, where
+the outline, pins and grid are those of compact-2, which they equal.
 
 .. list-table::
    :header-rows: 1
@@ -802,18 +803,20 @@ at the base's pitch (``VDD`` at 61.48 + 75.6·k, ``VSS`` at 23.68 + 75.6·k,
 for k = 0 to 27), from y = 10.71 to 1,319.85 um. The block was analysed
 with each net fed where the chip's TopMetal2 straps, 300 um apart, cross
 them, at y = 161.34, 461.34, 761.34 and 1,061.34 um, which gives 112 feed
-points a net. With those feed points and the workload's power of 36.69 mW,
-sign-off read a worst static drop of 1.83 mV on ``VDD`` and 1.05 mV on
-``VSS`` (signoff-16), 0.15% of the 1.2 V typical supply, which leaves the
-chip 1.85% (22.2 mV) up to the feed points. The drop is 1.8 times the
+points a net. With those feed points and the workload's power of 35.42 mW,
+sign-off read a worst static drop of 1.91 mV on ``VDD`` and 1.04 mV on
+``VSS`` (release-10), 0.16% of the 1.2 V typical supply, which leaves the
+chip 1.84% (22.1 mV) up to the feed points. The drop is about twice the
 base's, with four rows of feed points against the base's five for about the
 same current.
 
 The clock tree has the base's structure: a root buffer at the south pin,
 the main tree up the spine, and early branches for the front-end registers
-and the eight SRAM clock pins. The project's own clock check on compact-2,
-at the slow corner with the late derate and extracted parasitics, gave the
-figures below.
+and the eight SRAM clock pins. The derivative's rebuild (compact-5) takes out
+the tree builder's delay buffers where they overshoot, so its tree is earlier
+than the base's. The figures below are at the slow corner with the late
+derate and the flow's extracted parasitics, and the insertion and skew equal
+those of the project's own clock check.
 
 .. list-table::
    :header-rows: 1
@@ -823,25 +826,25 @@ figures below.
      - insertion delay (ns)
    * - registers
      - 4,950
-     - 1.903 to 2.349, mean 2.199
+     - 1.791 to 2.186, mean 1.921
    * - front-end registers
      - 72
-     - 2.028 to 2.053
+     - 1.846 to 1.870, mean 1.859
    * - SRAM clock pins
      - 8
-     - 1.961 to 2.155
+     - 1.845 to 1.995
    * - all sinks
      - 5,030
-     - 1.903 to 2.349, mean 2.196, skew 0.446
+     - 1.791 to 2.186, mean 1.920, skew 0.395
    * - clock gates (inputs of gated branches, not sinks)
      - 182
-     - 1.095 to 1.801, mean 1.675
+     - 1.071 to 1.397, mean 1.325
 
-The block's pin is a sink of the chip's tree with about 2.20 ns of internal
-insertion delay (2.349 ns at most), 0.25 ns more than the base, and the
+The block's pin is a sink of the chip's tree with about 1.92 ns of internal
+insertion delay (2.186 ns at most), 0.03 ns less than the base, and the
 machine-timing, protection and readout budgets count from that mean.
 
-The front-end report of compact-2 gives the figures below for the ADC and DAC
+The front-end report of compact-5 gives the figures below for the ADC and DAC
 pins, against the same budgets as the base.
 
 .. list-table::
@@ -851,30 +854,88 @@ pins, against the same budgets as the base.
      - slow corner
      - fast corner
    * - ``adc_sample`` setup slack, worst
-     - +1.181 ns (``adc_sample[18]``)
-     - +2.178 ns
+     - +1.038 ns (``adc_sample[19]``)
+     - +2.122 ns
    * - ``adc_sample`` hold slack, worst
-     - +0.416 ns
-     - +0.171 ns (``adc_sample[20]``)
+     - +0.598 ns
+     - +0.238 ns (``adc_sample[20]``)
    * - ``dac_baseline`` setup slack, worst
-     - +0.048 ns (``dac_baseline[19]``)
-     - +1.590 ns
+     - +0.249 ns (``dac_baseline[8]``)
+     - +1.665 ns
    * - ``dac_baseline`` hold slack, worst
-     - +2.145 ns
-     - +0.906 ns (``dac_baseline[5]``)
+     - +1.991 ns
+     - +0.846 ns (``dac_baseline[5]``)
    * - ``dac_baseline`` change after the clock edge at the pin
-     - 2.635 ns, latest
-     - 0.956 ns, earliest
+     - 2.434 ns, latest
+     - 0.896 ns, earliest
 
-A DAC code is stable at the pins from 2.635 ns after an edge at the pin until
-at least 0.956 ns after the next one. The front-end registers sit at 2.03 to
-2.05 ns, about 0.12 ns later than in the base, because the tree's latest sink
-is later and the front-end branch is set from it. The DAC outputs are the
-derivative's worst setup paths, at +0.017 ns in signoff-16.
+A DAC code is stable at the pins from 2.434 ns after an edge at the pin until
+at least 0.896 ns after the next one. The front-end registers sit at 1.85 to
+1.87 ns, 0.06 ns before the tree's mean, since the flow sets their branch from
+the mean and not from the latest sink. The DAC outputs have +0.219 ns in
+sign-off (signoff-18), and their hold in shift at the fast corner +0.094 ns.
 
-The fill step placed 35,360 ``sg13g2_decap_8`` and 7,333 ``sg13g2_decap_4``
-cells, about 1.39 nF with the capacitances given under *Decap cells*, less
-than half of the base's, since the rows are fuller. Chains, scan ports and the
-spare islands follow the base's rules. Every ``scan_out`` leaves through a
-delay cell ahead of its output buffer, so the tester sees it about 0.2 ns
-later than in the base.
+The fill step placed 35,629 ``sg13g2_decap_8`` and 7,421 ``sg13g2_decap_4``
+cells, 1.40 nF with the capacitances given under *Decap cells*, against the
+base's 3.30 nF, since the rows are fuller. ``make decaps`` gives them by
+region of the floorplan (compact-5 and route-17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rows (mm²)
+     - free
+     - decap (pF)
+     - compact (nF/mm² of rows)
+     - base (nF/mm² of rows)
+   * - band west
+     - 0.270
+     - 49%
+     - 328.9
+     - 1.219
+     - 2.080
+   * - band centre
+     - 0.189
+     - 32%
+     - 132.7
+     - 0.704
+     - 0.928
+   * - band east
+     - 0.270
+     - 47%
+     - 314.8
+     - 1.166
+     - 2.004
+   * - spine
+     - 0.505
+     - 38%
+     - 463.6
+     - 0.919
+     - 1.469
+   * - each lane channel
+     - 0.053
+     - 31% to 33%
+     - 38.3 to 40.9
+     - 0.718 to 0.766
+     - 1.170 to 1.240
+   * - all rows
+     - 1.446
+     - 40%
+     - 1,397.7
+     - 0.966
+     - 1.539
+
+The rows do not allow the base's density anywhere. Every gap of four sites or
+more already holds decap cells, and a decap cell on every free site would give
+1.10 nF/mm² in all (1.59 nF), against the 2.23 nF that the base's density
+needs. A hook that closed gaps too narrow for a decap cell before global
+routing reached 1.54 nF on compact-2's tree, but with the rebuilt tree the
+incremental global route after the repair finished congested, so the
+derivative keeps the fill step alone.
+
+Chains, scan ports and the spare islands follow the base's rules. Every
+``scan_out`` leaves through a delay cell ahead of its output buffer, so the
+tester sees it about 0.2 ns later than in the base, and the scan ports' hops
+are hold-repaired in shift at the tree stage, so every scan port has at least
++0.094 ns of shift hold at the fast corner (signoff-18).

@@ -1,6 +1,119 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 adds an electromigration check at end of life for both layouts,
+rebuilds the compact derivative with an earlier clock tree, states the
+block's frequency headroom, and closes open items of release 2.1. The limits
+and the locked testbench are unchanged. The base stays as released: rebuilt
+from an empty folder (route-17), its netlist and its placed, tree, routed and
+final databases are byte-equal to route-15's.
+
+What changed from release 2.1:
+
+- Electromigration: ``make em`` judges the supply grid on the drop run's
+  currents, scaled to 1.32 V and to the workload's sustained window, and
+  every clock and signal net on its average current in each direction, with
+  the driver's via stack and the trunks' Via4 cuts apart. The limits are the
+  kit's, derated to 15 years at 125 °C by Black's law with the project's
+  assumed exponent and activation energy (specification, *Electromigration*).
+  It runs in ``make checks`` of each configuration, and its three parts meet
+  their bad inputs in CI.
+- The derivative's clock tree: the tree builder's delay buffers are taken out
+  where they overshoot, the front-end branch follows the tree's mean, the
+  clock split takes only nets that a memory parts, the scan ports' shift hold
+  is repaired at the tree stage, and the DAC output nets are held through the
+  repair after global routing. Each setting is off for the base. The tree
+  stage reports latency by group with the DAC and ADC slack (``make cts``).
+- Reports: ``make headroom`` (frequency headroom by path class),
+  ``make pad_channels`` (pad-channel spans and input driver delays) and
+  ``make decaps`` (decap cells by region), each with bad inputs.
+- Tests: the gate activity bench checks that the first hit after every core
+  reset writes tracked-list entry 0, which the specification now states.
+- Documents: specification sections *Electromigration* and *Frequency
+  headroom*, the derivative's settings; the integration notes' headroom
+  table, the pad-channel figures from the script, and the derivative's
+  section from compact-5; design review rows G1 to G5 and L1 to L5; run
+  records *Electromigration at end of life* and the derivative's rebuild in
+  *Compact derivative*.
+
+The base's flow did not change after commit 6cde429, where its release build
+was taken, and the derivative's after 186186f. Release-9 judged the base at
+8999819 and release-10 the derivative at ac665fa, each in a clean clone with
+the build folder of its release build. The run record *Release 2.2 build*
+gives the two builds and their steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - verdict
+   * - route-17, signoff-17
+     - ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a clean clone of
+       6cde429 with an empty build folder
+     - byte-equal to route-15 (netlist, placed, tree, routed and final
+       databases); SIGNOFF PASS with 31 checks passed and its 18 recorded
+       figures equal to signoff-13's; power breakdown 35.97 and 37.39 mW;
+       own checks with ``make em``, and view checks, pass
+   * - compact-5, signoff-18
+     - ``make VARIANT=compact signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in
+       a clean clone of 6cde429 with an empty build folder, beside route-17,
+       and from global routing on at 186186f
+     - byte-equal to compact-4 from the tree stage on; SIGNOFF FAIL on
+       ``rebuilt`` alone (new Liberty models not yet committed) with 30
+       checks passed; power breakdown 35.42 and 36.84 mW; own checks and view
+       checks pass, ``make em`` and the power check again on release-10's
+       results
+   * - release-9
+     - ``signoff run signoff/loss_processor.toml --release -j 6`` at 8999819
+       on route-17
+     - SIGNOFF PASS with 32 checks passed
+   * - release-10
+     - ``signoff run signoff/loss_processor_compact.toml --release -j 6`` at
+       ac665fa on compact-5
+     - SIGNOFF PASS with 32 checks passed (lock, rebuilt of the derivative's
+       new models, goals, faults 15 of 15 and record 20 of 20 among them)
+
+Still open:
+
+- The base keeps its shift hold of +0.019 ns at ``scan_in[5]``. The scan
+  ports' repair at the tree stage is a setting of the derivative, and the
+  base stays as released (route-15).
+- The electromigration result rests on two assumptions, a current exponent
+  of 2 and an activation energy of 0.9 eV, since the kit's documents give
+  neither. RMS and peak currents are listed and not judged, since the kit
+  gives no limit for them: the memory clock nets reach about 0.8 mA RMS
+  through single cuts whose DC limit is 0.17 mA. The activity comes from a
+  run without cell delays, so glitch current is left out, as in the drop
+  run, and leakage at 125 °C is taken from the typical corner's scaling
+  (under 1% of the current).
+- Every via of the signal and clock routing is a single cut, the trunks'
+  Via4 included. The weakest element of either layout is such a cut on a
+  memory clock net, at a margin of about 4.
+- The derivative's decap cells (1.40 nF, 0.97 nF/mm² of rows) cannot reach
+  the base's density (1.54 nF/mm²) in its rows, and the hook that merged
+  narrow gaps left the incremental global route congested with the rebuilt
+  tree.
+- The derivative's DAC output nets are held through the repair after global
+  routing, so no later repair can act on them; their slew was met at the
+  tree stage and in sign-off.
+- The headroom of the DAC outputs depends on how the front-end budgets scale
+  with the period: 7.80 ns at 65% of the period, 8.15 ns at a fixed 5.4 ns.
+- The tie net that compact-1 extracted in two parts did not recur in four
+  later builds, and its cause is not understood.
+- Power figures are estimates, since the SRAM model is typical only.
+- Mutant 5 survives, because no input reaches it.
+- The overflow bench forces a signal inside the design, so it runs on the RTL
+  alone and outside the sign-off mutant and coverage runs.
+- ``duplicates`` still pairs the extra benches with the locked testbench,
+  and the two timer reports share their argument checks by shape.
+- Carried over from release 2.0: the free-leaf rule holds only with the SRAM
+  clock leaves counted, and a ``HIT_THRESHOLD`` write applies one edge later
+  than in release 1.3, within the interface's window.
+
 Release 2.1
 -----------
 

@@ -1522,7 +1522,7 @@ Figures expected at each stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are those of the release build of the derivative
-(compact-2), and of its first build (compact-1) where compact-2 did not
+(compact-5), and of its first build (compact-1) where compact-5 did not
 report the stage. A later build should come within a few tens of
 picoseconds of them and should show no overflow at any stage.
 
@@ -1538,16 +1538,17 @@ picoseconds of them and should show no overflow at any stage.
        centre), 0.49 (band east), 0.54 (spine), 0.51 to 0.54 (lane channels);
        no overflow in a global route without a tree
    * - clock tree
-     - sinks 1.8 to 2.4 ns estimated, front-end branch about 2.07 ns; setup
-       about +0.02 ns, bound by the DAC outputs
+     - 55 of the builder's delay buffers taken out in four rounds; sinks
+       1.815 to 2.243 ns estimated, mean 1.965 ns; front-end branch 1.876 ns
+       (0.089 ns before the mean); setup +0.091 ns; DAC outputs +0.220 ns at
+       the slow corner and +0.131 ns in shift hold at the fast corner
    * - global route
-     - no overflow, Metal2 and Metal3 at about 55% and 52%; setup about
-       +0.02 ns
+     - no overflow, Metal2 and Metal3 at about 56% and 52%; setup about
+       +0.22 ns after repair, bound by the DAC outputs
    * - detailed route
-     - about 14,000 violations after the first pass, none after the last
+     - about 13,700 violations after the first pass, none after the last
    * - final layout
-     - 0.877 mm² of cells, region densities 0.51, 0.69, 0.53, 0.63 and 0.63
-       to 0.65; insertion 2.349 ns and skew 0.446 ns; DAC outputs +0.048 ns in
-       the front-end report and +0.017 ns in sign-off; drop 0.15%; power
-       36.69 mW
+     - 0.873 mm² of cells; insertion 2.186 ns and skew 0.395 ns; DAC outputs
+       +0.249 ns in the front-end report and +0.219 ns in sign-off; drop
+       0.16%; power 35.42 mW
 

@@ -649,6 +649,35 @@ compact derivative's final layout as on the base's
        writes the report that scan flush reads
        (``tests/scan_chain_report_bad_input.sh``, in CI on the global
        placement)
+   * - ``scripts/em_window.sh``
+     - the workload's sustained window and its current factor, from a
+       netlist run of the testbench whose whole-run power must match the
+       sign-off run's within 1% (``tests/em_window_bad_input.sh``: a failed
+       bench, no readout, a reset in the window, uneven markers, a turn off
+       the window's power, unparsed or missing counts, a net without
+       activity, another run's power)
+   * - ``scripts/em_grid.py``
+     - every element class of the supply grid against the kit's derated
+       current densities (``tests/em_grid_bad_input.sh``: a narrowed rail
+       and stripe, a single-cut stack, a missing current file, an unparsed
+       line, a class with no data, a resistor off the layout; on the layout,
+       every rail narrowed to 0.10 um)
+   * - ``scripts/em_nets.py``
+     - every wire piece and via of every net on its average current each way
+       (``tests/em_nets_bad_input.sh``: a narrowed wire, a single cut where two
+       are needed, a cut-short dump, missing activity, a class with no data;
+       on the layout, every rate five times over)
+   * - ``scripts/report_headroom.tcl``, ``scripts/report_pad_channels.tcl``
+     - timer reports of route-15, which refuse a class or pad that matches
+       nothing, a wrong derivation and missing inputs
+       (``tests/timer_reports_bad_input.sh``, its layout-free cases in CI)
+   * - ``scripts/report_decaps.py``
+     - decap, fill and free row area by region, which refuses a row outside
+       every region and an unknown spacer (``tests/decap_report_bad_input.sh``,
+       in CI)
+
+The three electromigration runners need no layout for their hand-written
+cases, which CI runs; ``make em`` also runs each on the layout it judges.
 
 Power analysis
 --------------

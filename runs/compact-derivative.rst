@@ -243,7 +243,9 @@ sink where it was (1.815 ns), so the skew fell with the latest sink. A first
 run of the scan ports' repair stopped on a constraint command that the timer
 does not have (``reset_path``); ``unset_path_exceptions`` serves instead.
 
-Trial 3 was routed twice, from its tree stage on, at 8 threads:
+Trial 3 was taken to a routed layout twice, at 8 threads. compact-3 routed
+trial 3's tree stage, and compact-4 ran the tree stage again with the scan
+ports' fix below and routed it:
 
 - compact-3 met every timing check of the sign-off command
   (``--only parasitics,slack,clocks,electrical``), with insertion 2.178 ns and
@@ -266,3 +268,63 @@ Trial 3 was routed twice, from its tree stage on, at 8 threads:
   0.062 ns in the flow's extraction.
 
 Neither trial had the decap hook. The release build has every setting.
+
+compact-5: the release build of release 2.2
+-------------------------------------------
+
+The release build (*Release 2.2 build*) ran the derivative's settings of
+commit 186186f and is byte-equal to compact-4 from its tree stage to its
+final database and netlist. Signoff-18 passed every check but ``rebuilt``,
+which waited for the new Liberty models, and release-10 passed them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - compact-2
+     - compact-5
+   * - insertion delay and skew (own check)
+     - 2.349 and 0.446 ns
+     - 2.186 and 0.395 ns
+   * - clock gates, mean arrival
+     - 1.675 ns
+     - 1.325 ns
+   * - tree's mean, front-end registers (flow's extraction)
+     - 2.196 and 2.03 to 2.05 ns
+     - 1.920 and 1.846 to 1.870 ns
+   * - DAC setup in sign-off
+     - +0.017 ns
+     - +0.219 ns
+   * - DAC shift hold, fast corner
+     - +0.044 ns
+     - +0.094 ns
+   * - shift hold at the scan ports, fast corner
+     - +0.035 ns (``scan_in[4]``)
+     - +0.094 ns or more
+   * - worst setup and functional hold
+     - +0.017 and +0.072 ns
+     - +0.219 and +0.104 ns
+   * - clock slew at every tree pin, slow / fast / typical
+     - 0.321 / 0.234 / 0.244 ns
+     - 0.324 / 0.171 / 0.214 ns
+   * - trunk nets
+     - 709
+     - 652
+   * - nets split across a memory
+     - 10
+     - 3
+   * - power, sign-off and corrected
+     - 36.69 and 38.11 mW
+     - 35.42 and 36.84 mW
+   * - decap cells
+     - 1.39 nF
+     - 1.40 nF
+   * - spares: reach and free leaf
+     - 201.1 / 178.0 and 318.5 um
+     - 189.2 / 166.9 and 318.5 um
+
+The tie net that compact-1 extracted in two parts while LVS passed did not
+recur: sign-off's ``parasitics`` check found every loaded net extracted whole
+in compact-2, compact-3, compact-4 and compact-5, four builds after compact-1
+and three distinct layouts, since compact-5 equals compact-4. Its cause in the
+router's wiring is still not understood.

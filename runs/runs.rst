@@ -385,3 +385,43 @@ cell area after it.
      - 0
      - 0.881 placed
      - :doc:`release-build-2.1`
+   * - compact-3
+     - a265c0a with the tree settings in the environment, from compact-2's placement
+     - the derivative's tree trial 3 routed, timing checks of the sign-off command
+     - +0.115
+     - 0
+     - +0.025 (shift, fast)
+     - 0
+     - 0
+     - not measured
+     - :doc:`compact-derivative`
+   * - compact-4
+     - 05097af's flow with the settings in the environment, from compact-2's placement
+     - compact-3 with the DAC nets held and the ``scan_out`` setup false path kept, timing checks of the sign-off command
+     - +0.219
+     - 0
+     - +0.094 (shift, fast)
+     - 0
+     - 0
+     - 0.873 routed
+     - :doc:`compact-derivative`
+   * - route-17, signoff-17, release-9
+     - 6cde429 (clean clone, empty build folder), judged at 8999819
+     - release 2.2's base by ``make signoff``, equal to route-15, then ``--release``
+     - +0.157
+     - 0
+     - +0.019 (shift, fast)
+     - 0
+     - 0
+     - 0.881 placed
+     - :doc:`release-build-2.2`, :doc:`electromigration-2.2`
+   * - compact-5, signoff-18, release-10
+     - 6cde429 to the tree and 186186f from global route (clean clone, empty build folder), judged at ac665fa
+     - release 2.2's derivative by ``make VARIANT=compact signoff``, equal to compact-4, then ``--release``
+     - +0.219
+     - 0
+     - +0.094 (shift, fast)
+     - 0
+     - 0
+     - 0.873 routed
+     - :doc:`compact-derivative`, :doc:`release-build-2.2`, :doc:`electromigration-2.2`

@@ -11,23 +11,37 @@ SG13G2, closed at the slow corner with the end-of-life derate.
 
 ## Status
 
-Release 2.1 adds the compact derivative, `loss_processor_compact`: the frozen
-RTL and netlist of release 2.0 in an outline one fifth smaller (die
-2,125.92 × 1,330.56 um, 2,828,664 um², within the specification's
-2,829,000 um²), built by `make VARIANT=compact` and signed off by
-`signoff/loss_processor_compact.toml`. Release 2.0 stays the base, and its
-layout rebuilt from an empty folder equals route-15. Release 2.1 also closes
-open items of release 2.0: the integration notes give route-15's figures, the
-hit-queue overflow logic and the clock gates of the tracked lists have benches
-of their own, the test runners share their helpers, and the shift-mode hold at
-the fast corner is explained in a record of its own. Two clean clones built
-the release side by side from empty folders at 8 threads: the base's layout (route-16) is byte-equal to route-15 and its
-release run gave SIGNOFF PASS with 32 checks passed (release-7); the
-derivative (compact-2) gave SIGNOFF PASS with 32 checks passed (release-8). The
-*Release notes* give the commits, the verdicts, what changed and what is open.
+Release 2.2 adds an electromigration check at end of life for both layouts,
+rebuilds the compact derivative with an earlier clock tree, states the
+block's frequency headroom, and closes open items of release 2.1. The
+figures below come from commit 186186f (flow) and its builds, whose
+documents, views and record rows landed after it. Two clean clones built the
+release at 8 threads: the base (route-17) is byte-equal to route-15 in its
+netlist and its placed, tree, routed and final databases, and its release
+run gave SIGNOFF PASS (release-9); the derivative (compact-5) gave SIGNOFF
+PASS (release-10). `make em` passes on both layouts, and every own check and
+view check passes. The *Release notes* give what changed and what is open.
+
+- Closed: electromigration of the supply grid and of every clock and signal
+  net on both layouts (`make em`, in `make checks` and in CI by its bad
+  inputs); the derivative's tree (insertion 2.349 to 2.186 ns) with its DAC
+  outputs at +0.219 ns in sign-off, above the base's +0.157 ns, and their
+  shift hold at +0.094 ns; the derivative's scan ports' shift hold at
+  +0.094 ns and more; the frequency headroom by path class; the integration
+  figures from timer queries now from `make pad_channels`; the gate activity
+  bench's first write after reset stated and checked; design review rows G1
+  to G5 and L1 to L5.
+- Open: the base keeps its shift hold of +0.019 ns at `scan_in[5]`, since
+  the scan ports' repair is a derivative setting and the base stays as
+  released; the derivative's decap cells (1.40 nF, 0.97 nF/mm² of rows)
+  cannot reach the base's density in its rows; the electromigration result
+  rests on the project's assumed activation energy (0.9 eV) and current
+  exponent (2), since the kit gives neither, and RMS and peak currents are
+  not judged; the other open items are listed in the *Release notes*.
 
 | release | commit | layout | what it adds | release run |
 |---|---|---|---|---|
+| 2.2 | ac665fa (the base judged at 8999819) | route-17 (base), compact-5 (compact) | electromigration check, the derivative's earlier tree, frequency headroom | release-9 and release-10, SIGNOFF PASS |
 | 2.1 | e77fc00 | route-16 (base), compact-2 (compact) | the compact derivative, overflow and gate-activity benches, shared test helpers | release-7 and release-8, SIGNOFF PASS |
 | 2.0 | 6af973a | route-15 | pad mask in the RTL, workload power under 40 mW, unclocked spares, chains ending on reset registers | release-6, SIGNOFF PASS |
 | 1.3 | b16ff92 | eco-1 (the change on route-11) | `PERMIT_PAD_MASK`, in metal on spare cells | release-4, SIGNOFF PASS |
@@ -37,8 +51,8 @@ derivative (compact-2) gave SIGNOFF PASS with 32 checks passed (release-8). The
 
 Each release is built from its own commit in a clean clone with
 `make signoff` at the thread count of its release build, `NUM_CORES=8` for
-releases 2.0 and 2.1 and `NUM_CORES=12` for the earlier ones (release 2.1's
-derivative with `make VARIANT=compact signoff NUM_CORES=8`; release 1.3
+releases 2.0 to 2.2 and `NUM_CORES=12` for the earlier ones (the derivative
+with `make VARIANT=compact signoff NUM_CORES=8`; release 1.3
 builds the base and then the change), and is judged there with `signoff run
 signoff/loss_processor.toml --release` (release 1.3:
 `signoff/loss_processor_eco.toml`; the derivative:
@@ -51,8 +65,8 @@ the derivative's limits, which that commit does not hold.
 The clock trunks are routed first, on their own, on Metal4 and Metal5, and
 held while the other nets are routed. The project's trunk check passes for
 all 679 trunk nets. The base's figures below are those of route-15; its
-rebuild route-16 gave the same 18 recorded sign-off figures and the same own
-check results.
+rebuilds route-16 and route-17 gave the same 18 recorded sign-off figures and
+the same own check results.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -86,36 +100,85 @@ check results.
 ### Compact derivative
 
 The derivative is judged against every target of the base, with the die area
-held to 2,829,000 um². Its release build is compact-2, a clean clone of
-commit 2547873 (the flow of this release) built from an empty folder with
-`make VARIANT=compact signoff NUM_CORES=8`, and its sign-off run is
-signoff-16. The floorplan and the attempt before it are in the run record
-*Compact derivative*.
+held to 2,829,000 um². Its release build is compact-5 (clean clone, empty
+build folder, `make VARIANT=compact signoff NUM_CORES=8`, flow of commit
+186186f), its sign-off run signoff-18 and its release run release-10. The run
+record *Compact derivative* gives the floorplan, the cause of compact-2's
+later tree and the trials of its rebuild.
 
 ![Standard cells of the compact derivative shaded by unit](runs/layout-compact.png)
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner with end-of-life derate | 8.333 ns (120 MHz) | setup +0.017 ns func slow (`dac_baseline[19]`), hold +0.072 ns func fast, +0.035 ns shift fast (`scan_in[4]`) | signoff-16 |
-| register clock | 40 ns (25 MHz) | met in both modes | signoff-16 |
-| clock uncertainty and late derate | 0.25/0.05 ns, 1.113 | in force, `sdc` check and own clock check pass | signoff-16, own check on compact-2 |
-| maximum transition, data and clock | 1.0 ns and 0.4 ns | met; clock at most 0.321 ns at every tree pin; clock-pin slew 94.0 ps at typ (sign-off limit 150 ps) | signoff-16, own check on compact-2 |
-| clock insertion delay | 2.7 ns | 2.349 ns | own check on compact-2 |
-| clock skew | 0.6 ns | 0.446 ns over every register and SRAM clock pin | own check on compact-2 |
-| clock trunks on Metal4 and Metal5 at double width and spacing | every net above the leaf buffers | all 709 trunk nets: 40.4 mm Metal4 and 62.6 mm Metal5, no lower-layer piece away from a pin, no shape of another net within 0.42 um | own check on compact-2 |
-| front-end delays at the pin | 5.4 ns each way | met, worst setup +0.048 ns (`dac_baseline[19]`), worst hold +0.171 ns (`adc_sample[20]`, fast) | front-end report of compact-2 |
-| turn marker and injection flag, permit, readout, register port | 3.7, 3.3, 4.2 and 18 ns | met | signoff-16 |
-| scan shift delays at 25 MHz | 16 ns each way | met, setup +3.453 ns, hold +0.035 ns | signoff-16 |
-| static drop per rail | 2% | 0.15% (1.83 mV), fed where TopMetal2 straps every 300 um cross (112 points a net) | signoff-16 |
-| die area | at most 2,829,000 um² | 2,828,664 um² (2,125.92 × 1,330.56 um) | signoff-16 |
-| die aspect, long side south | 1.58 to 1.62 | 1.598 | signoff-16 |
-| utilization | 65.2% planned at the floorplan | 65.1% at the floorplan, 75.4% routed (cells and macros over the core) | `flow/outline.tcl` in compact-2, signoff-16 |
-| standard cells | as the base | 41,172 logic cells, the base's netlist | signoff-16 |
-| queue overflows, permit latency, hits per slot | 0, 14 cycles, at least 4.0 | 0, 11 cycles, 4.0 | signoff-16 |
-| DRC and LVS | clean, no waiver | DRC 0 markers, LVS clean | signoff-16 |
-| power on the workload | 40 mW | 36.69 mW; 38.11 mW with the macro clock pins weighted by the workload's enable states | signoff-16, `make VARIANT=compact power_breakdown` |
-| spare cells | reach 220 um, free leaf within 400 um | 75 islands; farthest standard cell 201.1 um from a spare flip-flop and 178.0 um from a spare gate; every island within 318.5 um of a free leaf load | own check on compact-2 |
-| scan chains | every chain known after reset | 8 chains, each ending on a register with an asynchronous reset; scan flush in 1,532 shift cycles; four-state reset passes on the RTL and on the netlist | own check on compact-2 |
+| core clock, slow corner with end-of-life derate | 8.333 ns (120 MHz) | setup +0.219 ns func slow (`dac_baseline[8]`), hold +0.104 ns func fast, +0.094 ns shift fast (`dac_baseline[5]`) | signoff-18 |
+| DAC outputs (goal of release 2.2: at least the base's +0.15 ns) | 0 ns in sign-off | setup +0.219 ns, shift hold +0.094 ns at the fast corner; front-end registers 0.06 ns before the tree's mean (at most 0.10 ns) | signoff-18, front-end report of compact-5 |
+| scan ports' shift hold (goal: at least +0.05 ns) | 0 ns in sign-off | +0.094 ns and more at every scan port (the DAC outputs are the worst shift hold) | signoff-18 |
+| register clock | 40 ns (25 MHz) | met in both modes | signoff-18 |
+| clock uncertainty and late derate | 0.25/0.05 ns, 1.113 | in force, `sdc` check and own clock check pass | signoff-18, own check on compact-5 |
+| maximum transition, data and clock | 1.0 ns and 0.4 ns | met; clock at most 0.324 ns at every tree pin; clock-pin slew 100.9 ps at typ (sign-off limit 150 ps) | signoff-18, own check on compact-5 |
+| clock insertion delay | 2.7 ns | 2.186 ns (compact-2: 2.349 ns) | own check on compact-5 |
+| clock skew | 0.6 ns | 0.395 ns over every register and SRAM clock pin | own check on compact-5 |
+| clock trunks on Metal4 and Metal5 at double width and spacing | every net above the leaf buffers | all 652 trunk nets: 38.6 mm Metal4 and 60.4 mm Metal5, no lower-layer piece away from a pin, no shape of another net within 0.42 um | own check on compact-5 |
+| front-end delays at the pin | 5.4 ns each way | met, worst setup +0.249 ns (`dac_baseline[8]`), worst hold +0.238 ns (`adc_sample[20]`, fast) | front-end report of compact-5 |
+| turn marker and injection flag, permit, readout, register port | 3.7, 3.3, 4.2 and 18 ns | met | signoff-18 |
+| scan shift delays at 25 MHz | 16 ns each way | met, hold +0.094 ns | signoff-18 |
+| static drop per rail | 2% | 0.16% (1.91 mV), fed where TopMetal2 straps every 300 um cross (112 points a net) | release-10 |
+| die area | at most 2,829,000 um² | 2,828,664 um² (2,125.92 × 1,330.56 um) | signoff-18 |
+| die aspect, long side south | 1.58 to 1.62 | 1.598 | signoff-18 |
+| utilization | 65.2% planned at the floorplan | 65.1% at the floorplan, 75.3% routed (cells and macros over the core) | `flow/outline.tcl` in compact-5, signoff-18 |
+| standard cells | as the base | the base's netlist | signoff-18 |
+| queue overflows, permit latency, hits per slot | 0, 14 cycles, at least 4.0 | 0, 11 cycles, 4.0 | signoff-18 |
+| DRC and LVS | clean, no waiver | DRC 0 markers, LVS clean | signoff-18 |
+| power on the workload | 40 mW | 35.42 mW; 36.84 mW with the macro clock pins weighted by the workload's enable states | signoff-18, `make VARIANT=compact power_breakdown` |
+| spare cells | reach 220 um, free leaf within 400 um | 75 islands; farthest standard cell 189.2 um from a spare flip-flop and 166.9 um from a spare gate; every island within 318.5 um of a free leaf load | own check on compact-5 |
+| scan chains | every chain known after reset | 8 chains, each ending on a register with an asynchronous reset; scan flush in 1,532 shift cycles; four-state reset passes on the RTL and on the netlist | own check on compact-5 |
+| decap cells | the base's density where the rows allow | 1.40 nF, 0.97 nF/mm² of rows (base 1.54); a decap cell on every free site would give 1.10 | `make VARIANT=compact decaps` on compact-5 |
+
+### Electromigration
+
+`make em` holds every supply element and every clock and signal net to the
+kit's DC average current densities, derated to 15 years at 125 °C
+(specification, *Electromigration*). The supply currents are the drop run's,
+scaled to 1.32 V and to the workload's sustained window; each net carries
+C·V·f each way with its sustained activity. The derating rests on the
+project's assumptions, a current exponent of 2 and an activation energy of
+0.9 eV, since the kit's documents give neither; RMS and peak currents are
+listed and not judged, since they give no such limit. Margin is the derated
+limit over the current, worst instance of each class. The run record
+*Electromigration at end of life* gives every class with its instance.
+
+| element class | route-17, drop run of signoff-17 | compact-5, drop run of release-10 |
+|---|---|---|
+| Metal1 rails | 2.47 (VSS, 0.0763 of 0.1883 mA) | 2.29 (VDD, 0.0823 of 0.1883 mA) |
+| rail-crossing stacks, TopVia1 (2 cuts) | 26.33 (VSS, 0.0455 of 1.1983 mA) | 24.27 (VDD, 0.0494 of 1.1983 mA) |
+| rail-crossing stacks, Via1 to Via4 (5 cuts each) | 18.81 (VSS, 0.0455 of 0.8559 mA) | 17.33 (VDD, 0.0494 of 0.8559 mA) |
+| TopMetal1 stripes | 35.64 (VDD, 0.3962 of 14.1222 mA) | 37.50 (VDD, 0.3766 of 14.1222 mA) |
+| stripe pieces at the feed points | 35.64 (VDD, 0.3962 of 14.1222 mA) | 37.50 (VDD, 0.3766 of 14.1222 mA) |
+| macro grid, Metal5 stripes | 45.69 (VDD, 0.0375 of 1.7118 mA) | 49.72 (VDD, 0.0344 of 1.7118 mA) |
+| macro grid, Via4 arrays | 150.25 (VDD, 0.0273 of 4.1083 mA) | 161.88 (VDD, 0.0254 of 4.1083 mA) |
+| macro grid, TopVia1 arrays | 24.84 (VDD, 0.0482 of 1.1983 mA) | 22.80 (VDD, 0.0525 of 1.1983 mA) |
+| macro supply pins (Metal4) | 48.91 (VDD VDD!, 0.0492 of 2.4051 mA) | 61.30 (VDD VDD!, 0.0392 of 2.4051 mA) |
+| net wires, Metal2 | 17.05 (0.01004 of 0.17118 mA) | 15.04 (0.01138 of 0.17118 mA) |
+| net wires, Metal3 | 12.19 (0.01404 of 0.17118 mA) | 15.04 (0.01138 of 0.17118 mA) |
+| net wires, Metal4 | 8.07 (0.04242 of 0.34236 mA) | 8.10 (0.04227 of 0.34236 mA) |
+| net wires, Metal5 | 8.07 (0.04242 of 0.34236 mA) | 8.10 (0.04227 of 0.34236 mA) |
+| drivers' via stacks, Via1 | 4.04 (0.04242 of 0.17118 mA) | 4.05 (0.04227 of 0.17118 mA) |
+| drivers' via stacks, Via2 | 4.04 (0.04242 of 0.17118 mA) | 4.05 (0.04227 of 0.17118 mA) |
+| drivers' via stacks, Via3 | 4.04 (0.04242 of 0.17118 mA) | 4.05 (0.04227 of 0.17118 mA) |
+| drivers' via stacks, Via4 | 27.66 (0.00619 of 0.17118 mA) | 19.46 (0.00880 of 0.17118 mA) |
+| other vias, Via1 | 4.04 (0.04242 of 0.17118 mA) | 4.05 (0.04227 of 0.17118 mA) |
+| other vias, Via2 | 4.04 (0.04242 of 0.17118 mA) | 4.05 (0.04227 of 0.17118 mA) |
+| other vias, Via3 | 4.04 (0.04242 of 0.17118 mA) | 4.05 (0.04227 of 0.17118 mA) |
+| other vias, Via4 | 12.19 (0.01404 of 0.17118 mA) | 16.55 (0.01034 of 0.17118 mA) |
+| trunks' Via4 cuts | 4.04 (0.04242 of 0.17118 mA) | 4.05 (0.04227 of 0.17118 mA) |
+
+### Frequency headroom
+
+No speed grade is planned. On route-15 the SRAM read into the stage D
+register has +0.341 ns at 8.333 ns, so the block's shortest period is about
+7.99 ns with the present bank lanes; the DAC outputs come next (7.80 ns with
+the front-end budgets at 65% of the period, 8.15 ns if they stay at 5.4 ns).
+`make headroom` gives every path class, and the integration notes the table.
 
 ## Power
 
@@ -129,10 +192,10 @@ holds that total to 40 mW. The read enable of the macros is left as it is,
 because qualifying it would lower the sign-off figure by 8.5 mW for a real
 saving of 0.29 mW. The record *Workload power of release 2.0* in runs/ gives
 the groups against release 1.3 and each measure's saving against the plan.
-The compact derivative draws 36.69 mW on the same workload, 38.11 mW with the
-macros' enable states (signoff-16 and its power breakdown). Its clock tree
-takes 0.78 mW more than the base's, 0.39 mW of it in the 20 more delay cells
-that balance its tree.
+The compact derivative draws 35.42 mW on the same workload, 36.84 mW with the
+macros' enable states (signoff-18 and its power breakdown), 1.27 mW less than
+compact-2, since the rebuilt tree has 26 delay cells where compact-2 had 82
+and its clock tree takes 8.14 mW, against 9.36 mW in compact-2 and 8.58 mW in the base.
 
 | group | release 1.3 (mW) | release 2.0 (mW) |
 |---|---|---|
@@ -166,6 +229,11 @@ make checks        # the project's own layout checks on the routed database
 make check_views   # the hand-off views against the routed block, and each view check against its bad inputs
 make paths         # the twenty worst setup and hold paths by mode and corner
 make place         # placement with its timing, unit areas, region densities and picture, and the floorplan check
+make cts           # the clock tree, with its latency by group and the DAC and ADC slack at the tree stage
+make em            # electromigration of the supply grid and of every net, on a sign-off run's drop run (in make checks)
+make headroom      # worst setup slack and shortest period of each path class, hold at the fast corner
+make pad_channels  # pad-channel cells and input driver delays of the final layout
+make decaps        # decap, fill and free row area by region of the floorplan
 make VARIANT=compact signoff   # the same for the compact derivative, in build/compact
 make VARIANT=compact power_sources   # its feed points, written into signoff/power_sources_compact.toml
 ```
@@ -177,13 +245,13 @@ results do not change with it.
 
 `make` alone does what `make signoff` does. Each flow step reruns when the
 content of its inputs changes. From an empty build folder at 8 threads, with
-the derivative built beside it (route-16), the base took 47 minutes to its
-GDS, the views and path reports 14, the sign-off command 30, the power
-breakdown 3, the own checks 17 and the view checks 9. The derivative
-(compact-2) took 32 minutes from its clock tree to its GDS, 13 for the views
-and path reports, 27 for the sign-off command, 24 for the power breakdown and
-own checks and 9 for the view checks. Other runs shared the machine
-throughout. `make signoff` runs outside CI.
+the derivative built beside it (route-17), the base took 42 minutes to its
+GDS, the views, path, tree and decap reports 13, the sign-off command 31, the
+power breakdown 2, the own checks with `make em` 16 and the view checks 10.
+The derivative (compact-5) took 8 minutes from its sources to its clock tree
+and 25 from its global route to its GDS, 15 for the views and reports and 34
+for the sign-off command. Other runs shared the machine throughout.
+`make signoff` runs outside CI.
 The project needs these tools:
 
 - the `signoff` command, which signs the block off
@@ -193,14 +261,16 @@ The project needs these tools:
 - KLayout with its Python module, which OpenROAD's Python also loads for the
   layout picture
 - Python 3.11 or later with PyYAML
-- the IHP SG13G2 PDK
+- the IHP SG13G2 PDK, whose technology LEF gives the electromigration check
+  its current densities
 
 The sign-off command does not measure utilization, clock skew and insertion
 delay over every sink, clock slew at every tree pin, the Metal4/Metal5 trunk
 rule (its routing check holds nets with a non-default rule to the LEF's
 spacing, not to the rule's), the end-of-life derate in force, scan flush and
-four-state reset, the spare cells, nor the power with the macros' joint enable
-states. The project's own checks do (`make checks`), each with a failing case
+four-state reset, the spare cells, the power with the macros' joint enable
+states, nor current density against electromigration. The project's own
+checks do (`make checks`), each with a failing case
 under `tests/cases` or a planted fault. `tests/clock_gate_check.sh` (in
 `make ci`) runs the testbench with a checker bound into every one of the 182
 clock gates, which the sign-off bench may not hold, and five planted faults
