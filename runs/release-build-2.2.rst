@@ -63,3 +63,8 @@ release-10's power report. ``make VARIANT=compact power_breakdown`` on
 release-10's results gave 35.419 and 36.839 mW again, and the power check
 then passed. ``make em`` passed on that drop run (*Electromigration at end of
 life*), and the view checks had passed with 32 bad inputs refused.
+
+After the release runs, commit 583d359 moved the electromigration checks'
+scale-file reader into ``scripts/em_limits.py``. Run on the same inputs, the
+grid and net checks of that commit give the same reports as those above on
+both layouts, apart from the path lines.
