@@ -111,7 +111,7 @@ $(STAMPS)/views_sdc: FORCE $(SDC_INPUTS) flow/write_sdc.tcl
 $(STAMPS)/views_liberty: FORCE flow/write_liberty.tcl
 	$(write_stamp)
 
-$(STAMPS)/views_front_end: FORCE $(SDC_INPUTS) flow/front_end_report.tcl
+$(STAMPS)/views_front_end: FORCE $(SDC_INPUTS) flow/front_end_report.tcl scripts/shown_path.tcl
 	$(write_stamp)
 
 $(STAMPS)/picture: FORCE flow/layout_picture.py flow/unit_labels.py
@@ -120,10 +120,10 @@ $(STAMPS)/picture: FORCE flow/layout_picture.py flow/unit_labels.py
 $(STAMPS)/paths: FORCE $(SDC_INPUTS) scripts/report_paths.tcl
 	$(write_stamp)
 
-$(STAMPS)/headroom: FORCE $(SDC_INPUTS) scripts/report_headroom.tcl scripts/headroom_classes.txt
+$(STAMPS)/headroom: FORCE $(SDC_INPUTS) scripts/report_headroom.tcl scripts/headroom_classes.txt scripts/shown_path.tcl
 	$(write_stamp)
 
-$(STAMPS)/pad_channels: FORCE $(SDC_INPUTS) scripts/report_pad_channels.tcl scripts/pad_channel_groups.txt
+$(STAMPS)/pad_channels: FORCE $(SDC_INPUTS) scripts/report_pad_channels.tcl scripts/pad_channel_groups.txt scripts/shown_path.tcl
 	$(write_stamp)
 
 # The memory's views give the output load limit as 6.4e-14 in a library that counts in

@@ -57,12 +57,13 @@ foreach delay {max min} {
   }
 }
 
+source [file join [file dirname [info script]] .. scripts shown_path.tcl]
 set report [open $::env(OUTPUT) a]
 puts $report "front-end interface, $::env(CORNER) corner"
 puts $report "libraries: [join [lmap liberty $::env(LIBERTY) { file tail $liberty }] {, }]"
-puts $report "database: $::env(FINAL_ODB)"
-puts $report "parasitics: $::env(FINAL_SPEF), extracted from the routing"
-puts $report "constraints: $::env(SDC_SOURCE)"
+puts $report "database: [shown_path $::env(FINAL_ODB)]"
+puts $report "parasitics: [shown_path $::env(FINAL_SPEF)], extracted from the routing"
+puts $report "constraints: [shown_path $::env(SDC_SOURCE)]"
 puts $report "Times are in ns from the core_clk edge at the block's pin. The budget is the external delay,"
 puts $report "the arrival is at the register's D pin for adc_sample and at the pin for dac_baseline, and the"
 puts $report "latency is that of the capturing or launching register's clock pin."

@@ -481,9 +481,9 @@ def describe(check, element):
 def write_header(lines, arguments, scale, limits, layout):
     lines.append(f"Supply grid electromigration of {layout.design}")
     lines.append("")
-    lines.append(f"drop run: {os.path.abspath(arguments.run)}")
-    lines.append(f"geometry: {os.path.abspath(arguments.shapes)}")
-    lines.append(f"current factor {scale['current_factor']:.4f} from {os.path.abspath(arguments.scale)}"
+    lines.append(f"drop run: {em_limits.shown_path(arguments.run)}")
+    lines.append(f"geometry: {em_limits.shown_path(arguments.shapes)}")
+    lines.append(f"current factor {scale['current_factor']:.4f} from {em_limits.shown_path(arguments.scale)}"
                  + "".join(f", {key} {value}" for key, value in scale.items() if key != "current_factor"))
     lines.append("Currents are the drop run's resistor currents times the current factor. Only the DC average is")
     lines.append("judged, because the kit's documents give no RMS or peak limit for the grid.")

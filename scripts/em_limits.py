@@ -81,6 +81,24 @@ class InputError(Exception):
     pass
 
 
+def shown_path(path):
+    """A file's name in a report: under build when it lies in the folder that the working folder's build
+    link points to, relative to the working folder when it lies in it, otherwise in full."""
+    here = os.getcwd()
+    full = os.path.abspath(path)
+    resolved = os.path.join(os.path.realpath(os.path.dirname(full)), os.path.basename(full))
+    folders = []
+    build = os.path.join(here, "build")
+    if os.path.islink(build):
+        folders.append((os.path.realpath(build), "build"))
+    folders.append((os.path.realpath(here), ""))
+    for folder, prefix in folders:
+        relative = os.path.relpath(resolved, folder)
+        if relative != os.pardir and not relative.startswith(os.pardir + os.sep):
+            return os.path.normpath(os.path.join(prefix, relative))
+    return full
+
+
 def read_scale(path, keys):
     """Key-value lines of the sustained window's scale file, with every key of keys present."""
     if not os.path.isfile(path):

@@ -5,7 +5,7 @@ import sys
 from collections import defaultdict, deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from em_limits import InputError, Limits, read_scale as read_scale_file  # noqa: E402
+from em_limits import InputError, Limits, read_scale as read_scale_file, shown_path  # noqa: E402
 
 # the fast corner's supply, the highest of the sign-off corners
 VOLTAGE = 1.32
@@ -328,17 +328,18 @@ def main():
     report = []
     out = report.append
     out("electromigration of clock and signal nets")
-    out(f"layout: {header.get('odb', '-')}")
+    out(f"layout: {shown_path(header['odb']) if 'odb' in header else '-'}")
     out(f"supply: V = {VOLTAGE:.2f} V, the fast corner's, the highest of the sign-off corners")
+    activity = shown_path(options.activity)
     if scale:
-        out(f"activity: {options.activity}, sustained window {scale['window_from_ns']} ns to {scale['window_to_ns']} ns")
+        out(f"activity: {activity}, sustained window {scale['window_from_ns']} ns to {scale['window_to_ns']} ns")
     else:
-        out(f"activity: {options.activity}, no window given (rates over the whole span of the activity file)")
+        out(f"activity: {activity}, no window given (rates over the whole span of the activity file)")
     slow_nets = sum(1 for net in nets if net.corner == "slow")
     out(f"capacitance: extracted wire capacitance of the larger corner per net (slow {header['total']['slow'] / 1e3:.2f} pF "
         f"in all, fast {header['total']['fast'] / 1e3:.2f} pF; slow for {slow_nets} of {len(nets)} nets), "
         f"pin capacitance of the larger of the slow and fast Liberty models, output ports with their constraint load")
-    out(f"extraction: slow {header['spef']['slow']}, fast {header['spef']['fast']}")
+    out(f"extraction: slow {shown_path(header['spef']['slow'])}, fast {shown_path(header['spef']['fast'])}")
     out("criterion: I = C * V * f_rise, with f_rise half the net's transitions per second, against the derated DC average")
     out(limits.summary().splitlines()[0])
     kinds = {kind: sum(1 for net in nets if net.kind == kind) for kind in NET_CLASSES}

@@ -1,5 +1,6 @@
 fconfigure stdout -buffersize 1000000
 set project [file normalize [file join [file dirname [info script]] ..]]
+source $project/scripts/shown_path.tcl
 
 proc fail { message } {
   puts "Error: power_estimate: $message"
@@ -114,7 +115,7 @@ if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
     fail "no SPEF file $::env(SPEF)"
   }
   read_spef $::env(SPEF)
-  set parasitics "from $::env(SPEF)"
+  set parasitics "from [shown_path $::env(SPEF)]"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
@@ -502,10 +503,10 @@ foreach entry $clock_pins {
 
 # summary
 set summary [open $out/summary.txt w]
-puts $summary "database [file normalize $::env(ODB)]"
-puts $summary "activity [file normalize $::env(ACTIVITY)]"
-puts $summary "override [expr {$override eq "" ? "none" : [file normalize $override]}]"
-puts $summary "libraries $libraries"
+puts $summary "database [shown_path $::env(ODB)]"
+puts $summary "activity [shown_path $::env(ACTIVITY)]"
+puts $summary "override [expr {$override eq "" ? "none" : [shown_path $override]}]"
+puts $summary "libraries [lmap library $libraries { shown_path $library }]"
 puts $summary "parasitics $parasitics"
 foreach part {total internal switching leakage} {
   puts $summary [format "%s %.6e W" $part [dict get $totals $part]]

@@ -150,14 +150,15 @@ proc worst_paths { name line derivation delay } {
   return $found
 }
 
+source [file join [file dirname [info script]] shown_path.tcl]
 set report [open $::env(OUTPUT) a]
 if { !$hold } {
   puts $report "frequency headroom, func mode, core_clk at [format %.3f $period] ns"
   puts $report "libraries: [join [lmap liberty $::env(LIBERTY) { file tail $liberty }] {, }]"
-  puts $report "database: $::env(FINAL_ODB)"
-  puts $report "parasitics: $::env(FINAL_SPEF), extracted from the routing"
-  puts $report "constraints: $::env(SDC_SOURCE), with the grade's derates and clock uncertainty"
-  puts $report "classes: $::env(CLASSES)"
+  puts $report "database: [shown_path $::env(FINAL_ODB)]"
+  puts $report "parasitics: [shown_path $::env(FINAL_SPEF)], extracted from the routing"
+  puts $report "constraints: [shown_path $::env(SDC_SOURCE)], with the grade's derates and clock uncertainty"
+  puts $report "classes: [shown_path $::env(CLASSES)]"
   puts $report ""
   puts $report "The shortest period P' of a class follows from its worst setup slack S at P = [format %.3f $period] ns:"
   puts $report "  cycle   one core_clk cycle between registers, P' = P - S"

@@ -61,6 +61,7 @@ read_spef $::env(FINAL_SPEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(OUTPUT) a]
+source [file join [file dirname [info script]] shown_path.tcl]
 
 proc centre { instance } {
   global dbu
@@ -116,7 +117,7 @@ proc port_buffer { group name net } {
 }
 
 if { $::env(CORNER) eq "slow" } {
-  puts $report "pad channels, final database: $::env(FINAL_ODB)"
+  puts $report "pad channels, final database: [shown_path $::env(FINAL_ODB)]"
 
   # the south band ends at the lowest macro
   set band_top ""

@@ -9,6 +9,7 @@ read_spef $::env(FINAL_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_SOURCE)
 source $project/scripts/report_derate.tcl
+source $project/scripts/shown_path.tcl
 
 # The constraints set the port loads, which the timer takes up only with the parasitics read again.
 read_spef $::env(FINAL_SPEF)
@@ -16,7 +17,7 @@ read_spef $::env(FINAL_SPEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(OUTPUT) w]
-puts $report "unit placement of the pad channels, $::env(FINAL_ODB)"
+puts $report "unit placement of the pad channels, [shown_path $::env(FINAL_ODB)]"
 
 proc emit { line } {
   puts $::report $line

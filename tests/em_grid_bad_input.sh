@@ -22,7 +22,7 @@ grid() {
   name=$1
   folder=$2
   run "$name" "$python" "$root/scripts/em_grid.py" --run "${3:-$folder}" --shapes "$folder/shapes.tsv" \
-    --scale "$folder/scale.txt" --out "$folder/grid.txt"
+    --scale "$folder/scale.txt" --out "$scratch/$name.txt"
 }
 
 # apply a sed case to one file of the copy
@@ -34,6 +34,26 @@ edit() {
 copy_case good
 grid good "$scratch/good"
 expect_pass good "^PASS em_grid"
+
+# file names in the header
+# Run from the repository, a file in it is named relative to it, however it was given, and a file
+# elsewhere in full. From a checkout whose build folder is a link, a file in the linked folder is
+# named under build, also when the link was already resolved.
+(cd "$root" && grid relative tests/cases/em_grid)
+expect_lines relative "^drop run: tests/cases/em_grid$" "^geometry: tests/cases/em_grid/shapes.tsv$" \
+  "^current factor 1.2900 from tests/cases/em_grid/scale.txt, "
+(cd "$root" && grid absolute "$root/tests/cases/em_grid")
+expect_lines absolute "^drop run: tests/cases/em_grid$" "^geometry: tests/cases/em_grid/shapes.tsv$" \
+  "^current factor 1.2900 from tests/cases/em_grid/scale.txt, "
+(cd "$root" && grid outside "$scratch/good")
+expect_lines outside "^drop run: $scratch/good$" "^geometry: $scratch/good/shapes.tsv$" \
+  "^current factor 1.2900 from $scratch/good/scale.txt, "
+mkdir -p "$scratch/checkout" "$scratch/linked"
+cp -r "$good" "$scratch/linked/em"
+ln -s "$scratch/linked" "$scratch/checkout/build"
+(cd "$scratch/checkout" && run linked "$python" "$root/scripts/em_grid.py" --run "$scratch/linked/em" \
+  --shapes "$scratch/checkout/build/em/shapes.tsv" --scale build/em/scale.txt --out "$scratch/linked.txt")
+expect_lines linked "^drop run: build/em$" "^geometry: build/em/shapes.tsv$" "^current factor 1.2900 from build/em/scale.txt, "
 
 # elements over their limit
 copy_case narrowed_rail

@@ -14,6 +14,7 @@ judge() {
   name=$1
   shift
   run "$name" "$python" "$root/scripts/em_nets.py" --out "$scratch/$name.txt" "$@"
+  cat "$scratch/$name.txt" >> "$scratch/$name.log" 2> /dev/null
 }
 
 good=$cases/em_nets_good.dump
@@ -26,6 +27,34 @@ if ! grep -q "^via Via1 1 cut .* downstream  clock_main$" "$scratch/good.txt"; t
   echo "FAIL: good: the far vias of clock_main are not judged on their downstream current"
   status=1
 fi
+
+# file names in the header
+# The dump records the database and parasitics that its run read, and the report names them as it
+# names the activity file. Run from the repository, a file in it is named relative to it, however
+# it was given, and a file elsewhere in full. From a checkout whose build folder is a link, a file
+# in the linked folder is named under build, also when the link was already resolved.
+record() {
+  sed -e "s|^odb\t.*|odb\t$2/6_final.odb|" -e "s|^spef\tslow\t.*|spef\tslow\t$3/slow.spef|" \
+    -e "s|^spef\tfast\t.*|spef\tfast\t$3/fast.spef|" "$good" > "$scratch/$1.dump"
+}
+(cd "$root" && judge relative --dump tests/cases/em_nets_good.dump --activity tests/cases/em_nets_good_activity.tsv)
+expect_lines relative "^activity: tests/cases/em_nets_good_activity.tsv, "
+record absolute "$root/build/flow/results" "$root/build/signoff/parasitics"
+(cd "$root" && judge absolute --dump "$scratch/absolute.dump" --activity "$activity")
+expect_lines absolute "^layout: build/flow/results/6_final.odb$" "^activity: tests/cases/em_nets_good_activity.tsv, " \
+  "^extraction: slow build/signoff/parasitics/slow.spef, fast build/signoff/parasitics/fast.spef$"
+record outside "$scratch/elsewhere/results" "$scratch/elsewhere/parasitics"
+cp "$activity" "$scratch/activity.tsv"
+(cd "$root" && judge outside --dump "$scratch/outside.dump" --activity "$scratch/activity.tsv")
+expect_lines outside "^layout: $scratch/elsewhere/results/6_final.odb$" "^activity: $scratch/activity.tsv, " \
+  "^extraction: slow $scratch/elsewhere/parasitics/slow.spef, fast $scratch/elsewhere/parasitics/fast.spef$"
+mkdir -p "$scratch/checkout" "$scratch/linked/em"
+ln -s "$scratch/linked" "$scratch/checkout/build"
+cp "$activity" "$scratch/linked/em/activity.tsv"
+record linked "$scratch/linked/flow/results" "$scratch/checkout/build/signoff/parasitics"
+(cd "$scratch/checkout" && judge linked --dump "$scratch/linked.dump" --activity "$scratch/linked/em/activity.tsv")
+expect_lines linked "^layout: build/flow/results/6_final.odb$" "^activity: build/em/activity.tsv, " \
+  "^extraction: slow build/signoff/parasitics/slow.spef, fast build/signoff/parasitics/fast.spef$"
 
 # layout
 sed -f "$cases/em_nets_narrow_wire.sed" "$good" > "$scratch/narrow_wire.dump"
@@ -66,6 +95,7 @@ if [ -n "${DUMP:-}" ] || [ -n "${ACTIVITY:-}" ]; then
   [ -f "${ACTIVITY:-}" ] || fail "no activity file ${ACTIVITY:-}"
   judge layout --dump "$DUMP" --activity "$ACTIVITY"
   expect_pass layout "^PASS em_nets"
+  expect_lines layout "^layout: .*6_final.odb$" "^extraction: slow .*\.spef, fast .*\.spef$"
   awk -f "$cases/em_nets_five_times.awk" "$ACTIVITY" > "$scratch/five_times.tsv"
   judge layout_five_times --dump "$DUMP" --activity "$scratch/five_times.tsv"
   expect layout_five_times "^FAIL em_nets: [0-9]* elements over their limit$"

@@ -68,6 +68,34 @@ expect_pass() {
   fi
 }
 
+# A good input must pass with a line matching each pattern, and every matched line is shown. Each
+# miss is listed with the line that begins with the pattern's first word.
+expect_lines() {
+  name=$1
+  shift
+  if refused "$name"; then
+    echo "FAIL: $name did not pass${good_input:+ on $good_input}; the log ends with:"
+    tail -n 5 "$scratch/$name.log"
+    status=1
+    return
+  fi
+  missed=0
+  for pattern in "$@"; do
+    if ! grep -q -- "$pattern" "$scratch/$name.log"; then
+      nearest=$(grep -m 1 -- "${pattern%%[ :]*}" "$scratch/$name.log")
+      echo "FAIL: $name: no line matches '$pattern', the log has: $nearest"
+      missed=1
+    fi
+  done
+  if [ $missed = 1 ]; then
+    status=1
+    return
+  fi
+  for pattern in "$@"; do
+    echo "ok: $name: $(grep -m 1 -- "$pattern" "$scratch/$name.log" | cut -c "1-${shown_width:-}")"
+  done
+}
+
 # bench runs
 work_folder() {
   work=$1
