@@ -732,6 +732,129 @@ too. Only the figures below differ from the base's. They were read from the
 derivative's release build, compact-5, and its sign-off run signoff-18, where
 the outline, pins and grid are those of compact-2, which they equal.
 
+The derivative is judged against every target of the base, with the die area
+held to 2,829,000 um², and its release run release-10 gave SIGNOFF PASS.
+Compact-5 was built in a clean clone from an empty build folder with
+``make VARIANT=compact signoff NUM_CORES=8`` and the flow of commit 186186f.
+The run record *Compact derivative* gives the floorplan, the cause of
+compact-2's later tree and the trials of its rebuild.
+
+.. image:: ../runs/layout-compact.png
+   :alt: Standard cells of the compact derivative shaded by unit
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - core clock, slow corner with end-of-life derate
+     - 8.333 ns (120 MHz)
+     - setup +0.219 ns func slow (``dac_baseline[8]``), hold +0.104 ns func
+       fast, +0.094 ns shift fast (``dac_baseline[5]``)
+     - signoff-18
+   * - DAC outputs (goal of release 2.2: at least the base's +0.15 ns)
+     - 0 ns in sign-off
+     - setup +0.219 ns, shift hold +0.094 ns at the fast corner; front-end
+       registers 0.06 ns before the tree's mean (at most 0.10 ns)
+     - signoff-18, front-end report of compact-5
+   * - scan ports' shift hold (goal: at least +0.05 ns)
+     - 0 ns in sign-off
+     - +0.094 ns and more at every scan port (the DAC outputs are the worst
+       shift hold)
+     - signoff-18
+   * - register clock
+     - 40 ns (25 MHz)
+     - met in both modes
+     - signoff-18
+   * - clock uncertainty and late derate
+     - 0.25/0.05 ns, 1.113
+     - in force, ``sdc`` check and own clock check pass
+     - signoff-18, own check on compact-5
+   * - maximum transition, data and clock
+     - 1.0 ns and 0.4 ns
+     - met; clock at most 0.324 ns at every tree pin; clock-pin slew 100.9 ps
+       at typ (sign-off limit 150 ps)
+     - signoff-18, own check on compact-5
+   * - clock insertion delay
+     - 2.7 ns
+     - 2.186 ns (compact-2: 2.349 ns)
+     - own check on compact-5
+   * - clock skew
+     - 0.6 ns
+     - 0.395 ns over every register and SRAM clock pin
+     - own check on compact-5
+   * - clock trunks on Metal4 and Metal5 at double width and spacing
+     - every net above the leaf buffers
+     - all 652 trunk nets: 38.6 mm Metal4 and 60.4 mm Metal5, no lower-layer
+       piece away from a pin, no shape of another net within 0.42 um
+     - own check on compact-5
+   * - front-end delays at the pin
+     - 5.4 ns each way
+     - met, worst setup +0.249 ns (``dac_baseline[8]``), worst hold +0.238 ns
+       (``adc_sample[20]``, fast)
+     - front-end report of compact-5
+   * - turn marker and injection flag, permit, readout, register port
+     - 3.7, 3.3, 4.2 and 18 ns
+     - met
+     - signoff-18
+   * - scan shift delays at 25 MHz
+     - 16 ns each way
+     - met, hold +0.094 ns
+     - signoff-18
+   * - static drop per rail
+     - 2%
+     - 0.16% (1.91 mV), fed where TopMetal2 straps every 300 um cross (112
+       points a net)
+     - release-10
+   * - die area
+     - at most 2,829,000 um²
+     - 2,828,664 um² (2,125.92 × 1,330.56 um)
+     - signoff-18
+   * - die aspect, long side south
+     - 1.58 to 1.62
+     - 1.598
+     - signoff-18
+   * - utilization
+     - 65.2% planned at the floorplan
+     - 65.1% at the floorplan, 75.3% routed (cells and macros over the core)
+     - ``flow/outline.tcl`` in compact-5, signoff-18
+   * - standard cells
+     - as the base
+     - the base's netlist
+     - signoff-18
+   * - queue overflows, permit latency, hits per slot
+     - 0, 14 cycles, at least 4.0
+     - 0, 11 cycles, 4.0
+     - signoff-18
+   * - DRC and LVS
+     - clean, no waiver
+     - DRC 0 markers, LVS clean
+     - signoff-18
+   * - power on the workload
+     - 40 mW
+     - 35.42 mW; 36.84 mW with the macro clock pins weighted by the workload's
+       enable states
+     - signoff-18, ``make VARIANT=compact power_breakdown``
+   * - spare cells
+     - reach 220 um, free leaf within 400 um
+     - 75 islands; farthest standard cell 189.2 um from a spare flip-flop and
+       166.9 um from a spare gate; every island within 318.5 um of a free leaf
+       load
+     - own check on compact-5
+   * - scan chains
+     - every chain known after reset
+     - 8 chains, each ending on a register with an asynchronous reset; scan
+       flush in 1,532 shift cycles; four-state reset passes on the RTL and on
+       the netlist
+     - own check on compact-5
+   * - decap cells
+     - the base's density where the rows allow
+     - 1.40 nF, 0.97 nF/mm² of rows (base 1.54); a decap cell on every free
+       site would give 1.10
+     - ``make VARIANT=compact decaps`` on compact-5
+
 .. list-table::
    :header-rows: 1
 

@@ -1,6 +1,82 @@
 Release notes
 =============
 
+Releases
+--------
+
+Each release is built from its own commit in a clean clone, from an empty
+build folder, with ``make signoff`` at the thread count of its release build:
+``NUM_CORES=8`` for releases 2.0 to 2.2 and ``NUM_CORES=12`` for the earlier
+ones. The compact derivative is built with
+``make VARIANT=compact signoff NUM_CORES=8``, and release 1.3 builds the base
+and then the change. Each is judged there with
+``signoff run signoff/loss_processor.toml --release``, the derivative with
+``signoff/loss_processor_compact.toml`` and release 1.3 with
+``signoff/loss_processor_eco.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - layout
+     - what it adds
+     - release run
+   * - 2.2
+     - ac665fa (the base judged at 8999819)
+     - route-17 (base), compact-5 (compact)
+     - electromigration check, the derivative's earlier tree, frequency
+       headroom
+     - release-9 and release-10, SIGNOFF PASS
+   * - 2.1
+     - e77fc00
+     - route-16 (base), compact-2 (compact)
+     - the compact derivative, overflow and gate-activity benches, shared test
+       helpers
+     - release-7 and release-8, SIGNOFF PASS
+   * - 2.0
+     - 6af973a
+     - route-15
+     - pad mask in the RTL, workload power under 40 mW, unclocked spares,
+       chains ending on reset registers
+     - release-6, SIGNOFF PASS
+   * - 1.3
+     - b16ff92
+     - eco-1 (the change on route-11)
+     - ``PERMIT_PAD_MASK``, in metal on spare cells
+     - release-4, SIGNOFF PASS
+   * - 1.2
+     - 6bcc92f
+     - route-11
+     - 103 spare-cell islands in the base layers
+     - release-3, SIGNOFF PASS
+   * - 1.1
+     - 4bb03cb
+     - route-10
+     - clock trunks routed first, trunk rule met
+     - release-2, SIGNOFF PASS
+   * - 1.0
+     - f048116
+     - route-8
+     - first closure and hand-off views
+     - release-1, SIGNOFF PASS
+
+The ``lock`` check of releases 1.0 to 1.3 compares them against today's
+limits and testbench, which hold the mask test and the power limit of release
+2.0, so it fails for each of them, and so does the power goal. At release
+2.0's commit ``lock`` fails on one file alone, the derivative's limits, which
+that commit does not hold.
+
+The RTL of release 2.0 is frozen at commit 2b18d68, and ``rtl/frozen.sha256``
+holds its hashes, which CI checks. Its synthesis at ``TRACKED_PULSES`` = 2
+gives 41,174 standard cells without buffers (41,465 planned, the first
+synthesis of release 1.0) and 0.593 mm² of standard-cell area beside
+1.201 mm² of macros, 52.0% of the core that the flow holds fixed since
+release 1.0 (2,348.16 × 1,470.42 um, die 2,368.32 × 1,493.10 um). The compact
+derivative puts the same netlist, synthesized to a byte-equal file, in a core
+of 2,105.76 × 1,307.88 um, which it fills to 65.1%. Later RTL changes need a
+reason from a report, a review or a failing test.
+
 Release 2.2
 -----------
 
@@ -76,6 +152,14 @@ gives the two builds and their steps.
        ac665fa on compact-5
      - SIGNOFF PASS with 32 checks passed (lock, rebuilt of the derivative's
        new models, goals, faults 15 of 15 and record 20 of 20 among them)
+
+From an empty build folder at 8 threads, with the derivative built beside it,
+the base (route-17) took 42 minutes to its GDS, 13 for the views and the path,
+tree and decap reports, 31 for the sign-off command, 2 for the power
+breakdown, 16 for the own checks with ``make em`` and 10 for the view checks.
+The derivative (compact-5) took 8 minutes from its sources to its clock tree,
+25 from its global route to its GDS, 15 for the views and reports and 34 for
+the sign-off command. Other runs shared the machine throughout.
 
 Still open:
 
@@ -302,7 +386,7 @@ builds before it and the figures.
        had no recorded row; the run with ``--record`` gave SIGNOFF PASS
        with 30 checks passed
 
-Releases 1.0 to 1.3 are built from their own commits (see the README), and
+Releases 1.0 to 1.3 are built from their own commits (*Releases*), and
 their ``lock`` check compares them against today's limits and testbench.
 
 

@@ -678,9 +678,66 @@ compact derivative's final layout as on the base's
 
 The three electromigration runners need no layout for their hand-written
 cases, which CI runs; ``make em`` also runs each on the layout it judges.
+The electromigration and timer reports name each file they read relative to
+the repository, as ``build/...`` when it lies behind the build folder's link,
+and in full otherwise (``scripts/em_limits.py`` and
+``scripts/shown_path.tcl``). The electromigration runners and the timer
+runner check each of the three forms in CI.
 
 Power analysis
 --------------
+
+On the testbench's workload (``+test=workload``, the whole run) release 2.0
+draws 35.97 mW at the typical corner (signoff-13), an estimate since the SRAM
+model is typical only. The timer weighs a macro's ``A_MEN``, ``A_WEN`` and
+``A_REN`` as independent, which books the macros' clock pins low, so
+``make power_breakdown`` also gives the total with the clock pins weighted by
+the joint states that the workload holds (37.39 mW), and ``make checks``
+holds that total to 40 mW. The read enable of the macros is left as it is,
+because qualifying it would lower the sign-off figure by 8.5 mW for a real
+saving of 0.29 mW. The run record *Workload power of release 2.0* gives each
+measure's saving against the plan. The compact derivative draws 35.42 mW on
+the same workload, 36.84 mW with the macros' enable states (signoff-18 and
+its power breakdown), 1.27 mW less than compact-2, since its rebuilt tree has
+26 delay cells where compact-2 had 82, and its clock tree takes 8.14 mW,
+against 9.36 mW in compact-2 and 8.58 mW in the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.3 (mW)
+     - release 2.0 (mW)
+   * - clock tree
+     - 16.09
+     - 8.58
+   * - register clock pins
+     - 10.85
+     - 7.82
+   * - clock gates
+     - 0.46
+     - 0.59
+   * - spare cells
+     - 3.43
+     - 0.00
+   * - eight SRAM macros
+     - 10.49
+     - 10.49
+   * - registers without their clock part
+     - 3.25
+     - 3.26
+   * - combinational logic
+     - 6.05
+     - 5.16
+   * - fill, decap, tap and antenna cells
+     - 0.07
+     - 0.07
+   * - total (sign-off figure)
+     - 50.68
+     - 35.97
+   * - total with the macros' enable states
+     - 52.10
+     - 37.39
 
 The power figures of sign-off are broken down and the next base's measures
 are judged by scripts of their own, which measure and check nothing that
@@ -718,3 +775,52 @@ they run outside CI.
 All six runners passed on the empty-folder build of release 1.3 (signoff-10
 on eco-2, and route-12's tree stage for the estimate and the what-ifs), each
 bad input failing for its stated reason.
+
+Reports and analyses
+--------------------
+
+Beside ``make ci``, ``make signoff`` and the checks, the Makefile has targets
+that report on one stage or run an analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - gives
+   * - ``make place``
+     - placement with its timing, unit areas, region densities and picture,
+       and the floorplan check
+   * - ``make cts``
+     - the clock tree, with its latency by group and the DAC and ADC slack at
+       the tree stage (``4_cts_tree.rpt``)
+   * - ``make paths``
+     - the twenty worst setup and hold paths by mode and corner
+   * - ``make headroom``
+     - worst setup slack and shortest period of each path class, hold at the
+       fast corner
+   * - ``make pad_channels``
+     - pad-channel cells and input driver delays of the final layout
+   * - ``make decaps``
+     - decap, fill and free row area by region of the floorplan
+   * - ``make em``
+     - electromigration of the supply grid and of every net, on a sign-off
+       run's drop run (also in ``make checks``)
+   * - ``make power_sources``
+     - the feed points, written into ``signoff/power_sources.toml`` (the
+       derivative's into ``signoff/power_sources_compact.toml``)
+   * - ``make power_breakdown``
+     - power of a sign-off run by group, with the corrected total
+       (``scripts/power_groups.tcl``, ``scripts/power_breakdown.py``,
+       ``scripts/memory_state_probe.sv``)
+   * - ``make spare_islands``
+     - spare islands against the logic, and the tree that reaches only spares
+       (``scripts/spare_islands.tcl``, ``scripts/spare_tree_cost.tcl``)
+   * - ``make trial-NAME``
+     - a trial to the clock tree or to routing, configured in ``trials/NAME/``
+       and run by ``scripts/run_trial.sh``
+   * - ``make whatif-NAME``
+     - an activity what-if on the base's tree stage
+       (``trials/NAME/override.tcl``)
+   * - ``make trial_change``, ``make trial_change_signoff``
+     - a change in metal that clocks two spare flip-flops, in a variant of
+       its own (``trials/spare_clock/``), and its sign-off
