@@ -649,6 +649,8 @@ ci:
 	$(MAKE) check_floorplan check_floorplan_case
 	CHAIN_ODB=$(RESULTS)/3_3_place_gp.odb sh tests/scan_chain_report_bad_input.sh
 	sh tests/decap_report_bad_input.sh
+	sh tests/readme_check_bad_input.sh
+	python3 scripts/check_readme.py README.md
 
 clean:
 	rm -rf $(WORK) $(VIEWS) build/checks build/loss_processor.*.txt $(OUT)/loss_processor.png

@@ -675,6 +675,13 @@ compact derivative's final layout as on the base's
      - decap, fill and free row area by region, which refuses a row outside
        every region and an unknown spacer (``tests/decap_report_bad_input.sh``,
        in CI)
+   * - ``scripts/check_readme.py``
+     - every link, image, title in italics, ``make`` target and repository
+       path that the README names exists, and the README has at most 150
+       lines (``tests/readme_check_bad_input.sh``: a broken link, a missing
+       image, an unknown title, an unknown target in a code span and in a
+       code block, a missing path, a long README, a makefile that cannot be
+       read, no ``make``; both in CI)
 
 The three electromigration runners need no layout for their hand-written
 cases, which CI runs; ``make em`` also runs each on the layout it judges.

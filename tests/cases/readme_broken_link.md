@@ -1,0 +1,3 @@
+# Loss processor
+
+The [specification](doc/specifications.rst) gives every unit.

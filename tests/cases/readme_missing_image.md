@@ -1,0 +1,3 @@
+# Loss processor
+
+![Standard cells of the compact derivative](runs/layout-narrow.png)

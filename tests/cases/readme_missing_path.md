@@ -1,0 +1,3 @@
+# Loss processor
+
+The README is checked by `scripts/check_readme.sh`.

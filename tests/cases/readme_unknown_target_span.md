@@ -1,0 +1,3 @@
+# Loss processor
+
+The block is signed off with `make VARIANT=compact signof`.

@@ -1,0 +1,3 @@
+# Loss processor
+
+The *Release note* list every open item.
