@@ -161,6 +161,19 @@ The derivative (compact-5) took 8 minutes from its sources to its clock tree,
 25 from its global route to its GDS, 15 for the views and reports and 34 for
 the sign-off command. Other runs shared the machine throughout.
 
+The hand-off documents were reorganized after the release runs, at commit
+a4d605a: the README was brought back to a short form, and the tables that it
+held went to the integration notes, the release notes and the verification
+document. From 667254f the electromigration and timer reports name the files
+that they read relative to the repository, and from 4ab5948 CI checks the
+README's links, titles, ``make`` targets and paths. No input of the layout
+flow changed after these commits, so neither layout was rebuilt. The
+front-end report, which ``flow/front_end_report.tcl`` writes from the final
+database, differs only in the file names of its header, at both corners on
+route-17. ``make em`` ran again on both layouts and ``make headroom`` and
+``make pad_channels`` on route-17, with figures unchanged (*Release 2.2
+build*).
+
 Still open:
 
 - The base keeps its shift hold of +0.019 ns at ``scan_in[5]``. The scan

@@ -68,3 +68,23 @@ After the release runs, commit 583d359 moved the electromigration checks'
 scale-file reader into ``scripts/em_limits.py``. Run on the same inputs, the
 grid and net checks of that commit give the same reports as those above on
 both layouts, apart from the path lines.
+
+Reports after the release
+-------------------------
+
+From commit 667254f the electromigration and timer reports name the files they
+read relative to the repository. Their scripts were copied into the two
+release builds, and ``make em NUM_CORES=4`` ran again on route-17 with
+release-9's drop run and ``make VARIANT=compact em NUM_CORES=4`` on compact-5
+with release-10's. On route-17 the window, grid shapes and net dump were
+remade, since release-9 had rewritten the sign-off folder after them, and came
+out byte-equal to the earlier files. Both runs passed, with 673,421 elements
+of 55,158 nets and 693,671 elements of 55,028 nets. ``make headroom`` and
+``make pad_channels`` ran again on route-17 at 4 threads. Against the earlier
+reports, only the lines that name a file and the run time changed, and no such
+line holds a machine path. The front-end report, written again on route-17 by
+``flow/front_end_report.tcl`` at both corners, differs from the build's view
+in its six header lines alone, and ``scripts/check_front_end_report.py``
+passes on it. The two ``current factor`` lines of the report
+excerpts of release 2.2 come from these runs.
+
