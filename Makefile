@@ -644,6 +644,7 @@ ci:
 	sh tests/clock_gate_check.sh
 	sh tests/threshold_write_check.sh
 	sh tests/queue_overflow_check.sh
+	sh tests/drain_rate_check.sh
 	$(MAKE) global_place check_setup
 	signoff run $(BASE_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 	$(MAKE) check_floorplan check_floorplan_case

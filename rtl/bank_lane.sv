@@ -23,7 +23,6 @@ module bank_lane
   input  logic [1:0][RECORD_BITS-1:0]         memory_rdata,
 
   output logic [1:0][RECORD_BITS-1:0]         read_data,
-  output logic                                write_next,
   output logic [1:0]                          set_busy
 );
 
@@ -65,7 +64,6 @@ module bank_lane
   logic [BANK_ADDR_BITS-1:0]           w_address;
   logic                                w_set;
   logic [RECORD_BITS-1:0]              sum;
-  logic [RECORD_BITS-1:0]              write_data;
 
   // read, or take the sum of the update just ahead
   assign forward_data = d_valid && d_set == request_set && d_address == request_address;
@@ -77,11 +75,6 @@ module bank_lane
   assign request_hold = request_valid & ~forward_data & (write_busy | (match_add & d_valid));
   assign advance = request_valid & ~request_hold;
   assign read = advance & ~forward_data;
-
-  // both macros take the same write data, zero outside lane writes,
-  // so maintenance writes zero only in cycles without a lane write
-  assign write_data = sum & {RECORD_BITS{w_valid}};
-  assign write_next = a_valid;
 
   // macro ports, lane and maintenance never use the same macro in one cycle
   for (genvar index = 0; index < 2; index++) begin : g_memory
@@ -95,7 +88,9 @@ module bank_lane
     assign memory_address[index] = lane_write[index] ? w_address
                                  : lane_read[index] ? request_address
                                  : maintenance_address;
-    assign memory_wdata[index] = write_data;
+    // a macro takes the sum only when the lane writes it, and zero otherwise,
+    // so a maintenance write of the other set can share the cycle
+    assign memory_wdata[index] = sum & {RECORD_BITS{lane_write[index]}};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

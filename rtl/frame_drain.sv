@@ -16,7 +16,6 @@ module frame_drain
   output logic [3:0]                             maintenance_write,
   output logic [3:0][BANK_ADDR_BITS-1:0]         maintenance_address,
   input  logic [3:0][1:0][RECORD_BITS-1:0]       read_data,
-  input  logic [3:0]                             write_next,
 
   output logic                                   out_valid,
   output logic [RECORD_BITS-1:0]                 out_data,
@@ -33,6 +32,7 @@ module frame_drain
   logic                          issue;
   logic                          take;
   logic                          after_read;
+  logic                          header_offered;
   logic [1:0]                    zero_bank;
   logic [BANK_ADDR_BITS-1:0]     zero_address;
   logic [1:0]                    drain_select;
@@ -43,10 +43,13 @@ module frame_drain
 
   // a record waits in the read data register of its macro until it is taken,
   // so at most four reads, one per bank, run ahead of the output stage
-  // each read is followed by a zero write, and the two macros of a lane share
-  // their write data, so a read waits while its lane writes in the next cycle
-  assign issue = reading & ~outstanding[2] & ~write_next[read_slot[1:0]];
-  assign out_valid = header_pending | (landed != '0);
+  // each read is followed by a zero write to the drained set, which the lanes
+  // do not use, so the drain never waits on the acquiring set
+  assign issue = reading & ~outstanding[2];
+  // the header is offered from the cycle in which record 0 lands in its read
+  // data register, so record 0 follows the header without an idle cycle
+  assign header_offered = header_pending & (after_read | (landed != '0));
+  assign out_valid = header_offered | (~header_pending & (landed != '0));
   assign take = ~header_pending & (landed != '0) & out_ready;
   assign done = take & (&take_slot);
 
@@ -86,7 +89,7 @@ module frame_drain
     end else begin
       if (start) begin
         header_pending <= 1'b1;
-      end else if (out_ready) begin
+      end else if (header_offered && out_ready) begin
         header_pending <= 1'b0;
       end
       if (take) begin

@@ -69,7 +69,6 @@ module histogram_engine
   logic [BANKS-1:0][1:0][RECORD_BITS-1:0]        memory_wdata;
   logic [BANKS-1:0][1:0][RECORD_BITS-1:0]        memory_rdata;
   logic [BANKS-1:0][1:0][RECORD_BITS-1:0]        read_data;
-  logic [BANKS-1:0]                              write_next;
 
   // sets, drain and output
   logic [1:0]                                    set_busy;
@@ -178,7 +177,6 @@ module histogram_engine
       .memory_wdata        (memory_wdata[bank]),
       .memory_rdata        (memory_rdata[bank]),
       .read_data           (read_data[bank]),
-      .write_next          (write_next[bank]),
       .set_busy            (lane_busy[bank])
     );
   end
@@ -317,7 +315,6 @@ module histogram_engine
     .maintenance_write   (maintenance_write),
     .maintenance_address (maintenance_address),
     .read_data           (read_data),
-    .write_next          (write_next),
     .out_valid           (drain_valid),
     .out_data            (drain_data),
     .out_ready           (drain_ready)

@@ -72,6 +72,12 @@ top = "gate_activity_tb"
 files = ["tb/reference_model.sv", "tests/gate_activity_monitor.sv", "tests/gate_activity_tb.sv"]
 plusargs = ["+test=activity +seed=1", "+test=activity +seed=2"]
 
+# readout drain rate with readout_ready held high, quiet and under load
+[[extra_bench]]
+top = "drain_rate_tb"
+files = ["tb/reference_model.sv", "tests/drain_rate_tb.sv"]
+plusargs = ["+case=quiet", "+case=quiet_offset", "+case=paired +seed=2", "+case=random +seed=3", "+case=dense"]
+
 # hazards of the design review, planted one at a time
 [[fault]]
 patch = "tests/faults/pad_mask_gap_only.patch"
@@ -101,6 +107,17 @@ fails = "bench:run/test=turns*"
 patch = "tests/faults/threshold_stale.patch"
 command = "sh tests/threshold_check.sh rtl"
 says = "FAIL threshold_check: a run failed on rtl"
+
+# drain rate hazards, one at a time
+[[fault]]
+patch = "tests/faults/drain_header_early.patch"
+command = "sh tests/drain_rate_check.sh"
+says = "FAIL case=quiet: frame 0 took 2050 cycles for 2049 words, readout_valid low in 1, first before word 1"
+
+[[fault]]
+patch = "tests/faults/drain_waits_on_lane_write.patch"
+command = "sh tests/drain_rate_check.sh"
+says = "FAIL case=dense: frame 0 took 6143 cycles for 2049 words"
 
 # clock gate test enables whose extra loads reach no port, one per class
 [[fault]]
