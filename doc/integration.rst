@@ -511,11 +511,11 @@ Scan and test
    * - ``core_clk``
      - 120 MHz
      - 25 MHz, tester clock
-     - 25 MHz, tester clock
+     - one tester pulse, in a capture cycle of its own
    * - ``reg_clk``
      - 25 MHz, asynchronous
      - the same tester clock, in phase
-     - the same tester clock, in phase
+     - one tester pulse, in a capture cycle of its own
 
 The block is timed in functional use with ``test_mode`` and ``scan_enable``
 held at 0, and the chip must hold them there. In shift every scan port has
@@ -525,6 +525,13 @@ while shifting. ``test_mode`` also holds ``A_MEN`` of every macro low, so scan
 does not test the memory arrays, and the macros' BIST ports are tied off in
 the block. Clock gates are open while ``scan_enable`` or ``test_mode`` is
 high.
+
+Capture must pulse ``core_clk`` and ``reg_clk`` in separate capture cycles,
+never both in one. Both constraint modes remove the hold check of every
+crossing between the two clocks, and in capture the functional data pins of
+those crossings are live, while the ``reg_clk`` registers see their edge
+earlier than the ``core_clk`` registers. Within each clock, capture has the
+hold timing of ``func``.
 
 There are eight chains from ``scan_in[i]`` to ``scan_out[i]``. The lengths
 below were traced in the final database of release 2.0 (run route-15). The
@@ -701,8 +708,9 @@ What the chip provides
    * - ``reg_clk``
      - 25 MHz, asynchronous to ``core_clk``
    * - shift clock
-     - the tester's 25 MHz clock on both clock pins in phase, and the
-       selection between it and the functional clocks
+     - the tester's 25 MHz clock on both clock pins in phase while
+       shifting, a capture pulse on one clock pin at a time, and the
+       selection between them and the functional clocks
    * - reset generation
      - ``core_rst_n`` and ``reg_rst_n``, each low for at least 160 ns with
        both clocks running

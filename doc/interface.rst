@@ -577,6 +577,29 @@ each block, and 0x180 to 0xFFF, is unmapped.
      - frame_overrun
      - the frame being acquired has been extended by an overrun
 
+The counters and status bits change at the edges below. *p* is a peak
+sample, and *n* the sample of a marker or the first sample of a turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register or bit
+     - changes at
+   * - ``HIT_COUNT``
+     - *e*\ :sub:`p` + 7, for every peak
+   * - ``QUEUE_OVERFLOWS``
+     - *e*\ :sub:`p` + 8, the edge that would push the lost hit
+   * - ``MARKER_ERRORS``
+     - *e*\ :sub:`n` + 1, *n* the misplaced marker
+   * - ``STATUS.counter_valid``
+     - *e*\ :sub:`n` + 1, *n* the first marker
+   * - ``OVERRUN_COUNT``, ``FRAME_NUMBER``, ``STATUS.frame_overrun``
+     - *e*\ :sub:`n` + 2, *n* the first sample of the turn
+   * - ``STATUS.ready``
+     - the 514th ``core_clk`` edge after ``core_rst_n`` rises (see
+       *Resets*). A marker captured at that edge or later is the first
+       marker.
+
 An access is carried out at one ``core_clk`` edge, the access edge *W*. A write
 takes effect at *W*, and the units read their configuration every cycle, so a
 value written at *W* is used from the cycle after *W* onward. A read returns
@@ -600,6 +623,13 @@ register-port reset of that length gives the core time to see the request fall
 and drop its acknowledge (four ``core_clk`` periods at most) long before the
 reg side leaves reset. In ``test_mode`` both synchronizers are bypassed and the
 reset ports act directly.
+
+Edges after a reset are counted from its rise at the port. The first edge of
+the clock after the rise is the first edge, and a rise that meets an edge can
+add one. After core reset the input registers capture from the third
+``core_clk`` edge, and a request held through core reset has its access edge
+*W* at the sixth. After a register-port reset, a request raised during it or
+before the fourth ``reg_clk`` edge has *R*\ :sub:`0` at that fourth edge.
 
 .. list-table::
    :header-rows: 1
@@ -784,7 +814,8 @@ value at the edge that changes it sees the value held before that edge.
      - The second takes the first one's sum and issues no read. Both are
        counted, and the merger does not stall.
    * - update read on a write cycle of the same macro
-     - The read waits one cycle and the merger holds. Nothing is lost.
+     - The read waits while stage W of its lane writes that macro, one cycle
+       for each write, and the merger holds. Nothing is lost.
    * - drain and updates on one set
      - Never at the same time. The drain starts only when every pad has
        passed the first slot of the next frame and no update of the set is
@@ -792,9 +823,11 @@ value at the edge that changes it sees the value held before that edge.
    * - swap due while the other set is not drained
      - The new turn stays in the acquiring set. The frame grows by one
        turn, ``OVERRUN_COUNT`` counts one, and the frame's overrun flag
-       and ``STATUS.frame_overrun`` are set. A set whose last address is
-       written with zero at the edge that starts a turn counts as not
-       drained for that turn. No hit is lost.
+       and ``STATUS.frame_overrun`` are set. The other set counts as
+       drained from the edge at which the output stage takes its last
+       record (with ``readout_ready`` high, the edge that transfers word
+       2,047), and a turn that starts with sample *n* goes to it only if
+       that edge is *e*\ :sub:`n−1` or earlier. No hit is lost.
    * - ``readout_ready`` low in mid-frame
      - The word on ``readout_data`` is held with ``readout_valid`` high,
        and the drain stops once the output stage is full. The frame goes on

@@ -65,6 +65,10 @@ edge is sample *n*, and ``turn_marker`` and ``injection_flag`` captured at the
 same edge belong to the same sample. After core reset every register of the
 pipelines holds zero, which is the same as a run of zero samples.
 
+Edges are named as in the interface description. *e*\ :sub:`n` is the
+``core_clk`` edge that captures sample *n*, *e*\ :sub:`n` + *k* the *k*-th
+edge after it, and *D* the largest ``SAMPLE_OFFSET`` of the four pads.
+
 Pad channel
 -----------
 
@@ -87,7 +91,7 @@ the learning steps of every sample up to and including sample *n* − 10. c is
 Sample *m* is a learning sample when neither *m* nor *m* − 1 is a peak. Its
 step is
 
-   e[m] = r[m] − (A\ :sub:`m+1` · T[0]) >> 10
+   e[m] = r[m] − ((A\ :sub:`m+1` · T[0]) >> 10)
 
 when *m* + 1 is a peak, and r[m] otherwise, clamped to −63..63. The step is
 added to ``acc`` with saturation at 0 and 65,535. After reset ``acc`` is zero.
@@ -128,7 +132,7 @@ defined for every sample:
   sat\ :sub:`13`\ (s[n] − the sum of the tails of the tracked hits at ages
   2 to 15). The tracked hits of sample *n* are the ``TRACKED_PULSES`` most
   recent hits at positions up to *n* − 2.
-- r[n], the final residual, is u[n] − (A\ :sub:`n−1` · T[1]) >> 10 when
+- r[n], the final residual, is u[n] − ((A\ :sub:`n−1` · T[1]) >> 10) when
   *n* − 1 is a hit, saturated to 13 bits, and u[n] otherwise.
 
 The peak finder keeps a direction flag, which is set by a rise and cleared by
@@ -227,8 +231,11 @@ the sums of its own turn and window. Adding a hit changes both of its sums in
 the same cycle. The four pads' hits of one cycle are added together.
 
 A turn closes when every pad has passed its last slot, and its one-turn sums
-are then cleared. A window closes with its last turn. Each sum is 24 bits and
-saturates.
+are then cleared. A window closes with its last turn. With *L* the last sample
+of the turn, the one-turn sums, and at a window's last turn the 256-turn sums,
+are cleared at *e*\ :sub:`L` + *D* + 10, so the compare registered at
+*e*\ :sub:`L` + *D* + 11 is the first to use the cleared sums. Each sum is 24
+bits and saturates.
 
 A gap sum greater than its limit (``GAP_LIMIT_TURN`` or ``GAP_LIMIT_WINDOW``)
 clears ``beam_permit``. An injection sum greater than its limit
@@ -372,6 +379,11 @@ increments count them by class. A pad with two hits in one slot gives a second
 update for the slot in the next cycle. Under one hit per slot on every pad this
 is one update every three cycles.
 
+A tagged hit is pushed at *e*\ :sub:`p` + 8. The merger pops the heads of a
+slot at *e*\ :sub:`s` + *D* + 10 at the earliest, where *s* is the slot's last
+sample, and pops one update an edge. Each cycle in which a lane holds its read
+delays the pops by one edge.
+
 Bank lanes
 ~~~~~~~~~~
 
@@ -380,8 +392,11 @@ add (A) and write (W). The read data is registered at the macro's pins in D.
 The forwarding selects are computed in D from the addresses of the updates in
 A and W and registered, so A is a 3-way select and the field adds. An update to
 the same slot in the next cycle takes the first one's sum and issues no read,
-so back-to-back updates of one slot do not stall. A read that falls on a write
-cycle of the same macro waits one cycle, and the merger holds.
+so back-to-back updates of one slot do not stall. A read waits in every cycle
+in which stage W writes the same macro, and the merger holds. Updates of
+different slots of one bank on successive edges can hold a read for three
+cycles. Each macro takes the lane's sum as write data only in a lane write to
+it, and zero otherwise.
 
 Sets, frames and drain
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -398,8 +413,21 @@ The drain of a finished set starts when every pad's tag stage has passed the
 first slot of the next frame's first turn, and no update of that set is queued
 or in a lane. It reads slots 0 to 2,047 in order, one record a cycle across the
 four banks, and writes zero to each address after reading it. It stops while
-the output stage is full. A set is drained and cleared when its last address
-has been written with zero.
+the output stage is full, and never waits for the acquiring set, whose macros
+it does not use. A finished set counts as drained from the edge at which the
+output stage takes its last record, which is the edge that transfers word
+2,047 when ``readout_ready`` is high and one edge after the last zero write.
+The last records wait in the lanes' read data registers until then, so the
+set is not released earlier. A turn that starts with sample *n* goes to the
+drained set only if that edge is *e*\ :sub:`n−1` or earlier.
+
+With no update of the finished set queued or in a lane, the header of a new
+frame is on ``readout_data`` from *e*\ :sub:`n` + *D* + 15, where *n* is the
+first sample of the new frame's first turn. A queued update of the finished set
+delays the header to the eighth edge after its pop. The header is offered when
+record 0 reaches its read data register, so with ``readout_ready`` high a
+frame has no idle cycle, and its 2,049 words are transferred at 2,049
+successive edges.
 
 A frame on the readout stream is a header word followed by 2,048 records in
 slot order, 2,049 words, a third of a turn without back-pressure.

@@ -197,6 +197,63 @@ the bench fails at the first lost hit. With
 ``overflow_gate_enable_inverted.patch`` the gate's enable is inverted, and the
 bench fails at the first edge after reset.
 
+Drain rate
+----------
+
+The drain must give one record a cycle (*Sets, frames and drain* in the
+specification), which no run of the testbench measures, so the drain-rate
+bench (``tests/drain_rate_tb.sv``) holds ``readout_ready`` high and drives the
+block at its ports for three frames of one turn each (N = 1) after a core
+reset. Every frame must be 2,049 words transferred at 2,049 successive edges,
+with the header mark, the frame number in sequence, one turn and no overrun in
+its header and every record equal to the reference model's. After the run the
+stream must be idle and ``QUEUE_OVERFLOWS``, ``OVERRUN_COUNT`` and
+``MARKER_ERRORS`` must read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - load
+     - header from
+   * - ``+case=quiet``
+     - no hits, every ``SAMPLE_OFFSET`` 0
+     - *e*\ :sub:`n` + 15
+   * - ``+case=quiet_offset``
+     - no hits, offsets 0, 15, 6 and 0
+     - *e*\ :sub:`n` + 30
+   * - ``+case=paired +seed=2``
+     - at every bunch crossing an impulse of 150 to 600 codes on every pad
+       and one of a third of it two samples later, T[0] = T[1] = 512,
+       8,078 to 8,086 hits a frame
+     - *e*\ :sub:`n` + 17
+   * - ``+case=random +seed=3``
+     - random dense hits on every pad, offsets up to 14, about 5,520 hits a
+       frame
+     - *e*\ :sub:`n` + 31 to + 32
+   * - ``+case=dense``
+     - a peak every second sample on every pad, offsets 0, 1, 0 and 1, so
+       that every slot gets two updates on successive edges, 12,288 hits a
+       frame
+     - *e*\ :sub:`n` + 19
+
+A pad cannot give two hits in every slot, because two adjacent samples are
+never both peaks, so ``dense`` is the densest load that the pads can make. On
+the RTL before the drain was mended every run fails. Without hits each frame
+took 2,050 cycles, with an idle cycle after the header, the random load held
+drain reads behind lane writes of the acquiring set for frames of 2,167 to
+2,194 cycles, and the densest load held the drain until the next swap found
+the set not drained. The two halves of that change fail it apart:
+``tests/faults/drain_header_early.patch`` fails ``+case=quiet`` and
+``tests/faults/drain_waits_on_lane_write.patch`` fails ``+case=dense``, and
+both are planted faults of the sign-off configuration.
+
+The bench is an extra bench of the sign-off configuration, so it counts for
+coverage and mutants but not at a release, and the five runs take about 2 s
+there. ``tests/drain_rate_check.sh`` builds the same runs in Verilator with
+the kit's cell and SRAM models and runs them in ``make ci``, in about 25 s at
+four threads, and it is the command that the two faults run.
+
 Clock gate activity
 -------------------
 
