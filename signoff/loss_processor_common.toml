@@ -72,11 +72,11 @@ top = "gate_activity_tb"
 files = ["tb/reference_model.sv", "tests/gate_activity_monitor.sv", "tests/gate_activity_tb.sv"]
 plusargs = ["+test=activity +seed=1", "+test=activity +seed=2"]
 
-# readout drain rate with readout_ready held high, quiet and under load
+# readout drain rate with readout_ready held high, quiet and under load, and class 3 counts past 63 in a frame of eleven turns
 [[extra_bench]]
 top = "drain_rate_tb"
 files = ["tb/reference_model.sv", "tests/drain_rate_tb.sv"]
-plusargs = ["+case=quiet", "+case=quiet_offset", "+case=paired +seed=2", "+case=random +seed=3", "+case=dense"]
+plusargs = ["+case=quiet", "+case=quiet_offset", "+case=paired +seed=2", "+case=random +seed=3", "+case=dense", "+case=deep"]
 
 # hazards of the design review, planted one at a time
 [[fault]]

@@ -3,9 +3,12 @@ module drain_rate_tb;
 
   typedef loss_processor_model::reference_model reference_model_t;
 
-  localparam int MAX_CYCLES = 1 << 15;
+  localparam int MAX_CYCLES = 1 << 17;
+  localparam int SHORT_CYCLES = 1 << 15;
   localparam int TURN = 3 * 2048;
   localparam int FRAMES = 3;
+  localparam int DEEP_TURNS = 11;
+  localparam int DEEP_CLASS_COUNT = 64;
   localparam int FRAME_WORDS = 2049;
   localparam int TRACKED_PULSES = 2;
   localparam int BASE_LEVEL = 120;
@@ -121,6 +124,9 @@ module drain_rate_tb;
   int largest_offset;
   string case_name;
   int seed;
+  int cycle_limit;
+  int frame_count;
+  int frame_turns;
 
   function automatic int sample_of(int pad, int s);
     int value;
@@ -180,7 +186,7 @@ module drain_rate_tb;
     int samples[PADS];
     logic [39:0] bus;
     s = cycle + 1;
-    if (s >= MAX_CYCLES) begin
+    if (s >= cycle_limit) begin
       fail("run longer than the stimulus plan");
       $finish;
     end
@@ -219,6 +225,8 @@ module drain_rate_tb;
   longint hits_min;
   longint hits_max;
   longint expected_hits;
+  int class_three_min;
+  int class_three_max;
 
   // the header appears in the cycle after the edge at which readout_valid rose
   function automatic void watch_stream();
@@ -232,7 +240,7 @@ module drain_rate_tb;
     if (word_index == 0 && !header_seen && readout_valid) begin
       header_seen = 1;
       header_edge = cycle;
-      header_latency = cycle - (turn_first + TURN * (frames_read + 1));
+      header_latency = cycle - (turn_first + TURN * frame_turns * (frames_read + 1));
       if (readout_data[63:56] !== FRAME_HEADER_MARK) begin
         fail($sformatf("frame %0d begins with %h, no header mark", frames_read, readout_data));
       end
@@ -268,9 +276,9 @@ module drain_rate_tb;
       if (word[55:40] !== 16'(frames_read)) begin
         fail($sformatf("frame number %0d out of sequence in header %h, %0d due", word[55:40], word, frames_read));
       end
-      if (word[39:24] !== 16'd1 || word[23] !== 1'b0) begin
-        fail($sformatf("frame %0d header %h gives %0d turns, overrun %b, expected one turn and no overrun",
-                       frames_read, word, word[39:24], word[23]));
+      if (word[39:24] !== 16'(frame_turns) || word[23] !== 1'b0) begin
+        fail($sformatf("frame %0d header %h gives %0d turns, overrun %b, expected %0d turns and no overrun",
+                       frames_read, word, word[39:24], word[23], frame_turns));
       end
       take_edge = cycle;
       idle_cycles = 0;
@@ -278,6 +286,8 @@ module drain_rate_tb;
       frame_hits = 0;
     end else begin
       frame_hits += word[15:0];
+      class_three_min = word[63:52] < class_three_min ? int'(word[63:52]) : class_three_min;
+      class_three_max = word[63:52] > class_three_max ? int'(word[63:52]) : class_three_max;
     end
     last_edge = cycle;
     word_index++;
@@ -352,6 +362,8 @@ module drain_rate_tb;
     reg_access(1, address, value, unused);
     if (address == REG_FRAME_TURNS) begin
       model.frames.frame_turns = value + 1;
+    end else if (address >= REG_CLASS_THRESHOLD_1 && address <= REG_CLASS_THRESHOLD_3) begin
+      model.class_threshold[address - REG_CLASS_THRESHOLD_1] = value;
     end else if (address >= REG_PAD_BASE && address[4:0] == PAD_HIT_THRESHOLD) begin
       model.pads[(address - REG_PAD_BASE) >> 5].hit_threshold = value;
     end else if (address >= REG_PAD_BASE && address[4:0] == PAD_SAMPLE_OFFSET) begin
@@ -403,11 +415,18 @@ module drain_rate_tb;
       write_setting(pad_register(k, PAD_SAMPLE_OFFSET), offsets[k]);
       write_setting(pad_register(k, PAD_TEMPLATE_BASE), 512);
       write_setting(pad_register(k, PAD_TEMPLATE_BASE + 5'd1), 512);
-      if (case_name == "dense") begin
+      if (case_name == "dense" || case_name == "deep") begin
         write_setting(pad_register(k, PAD_TEMPLATE_BASE + 5'd3), 512);
       end
     end
-    write_setting(REG_FRAME_TURNS, 0);
+    write_setting(REG_FRAME_TURNS, frame_turns - 1);
+
+    // every hit in class 3, whose count then passes bit 6 within the frame
+    if (case_name == "deep") begin
+      write_setting(REG_CLASS_THRESHOLD_1, 0);
+      write_setting(REG_CLASS_THRESHOLD_2, 0);
+      write_setting(REG_CLASS_THRESHOLD_3, 0);
+    end
     polls = 0;
     forever begin
       reg_access(0, REG_STATUS, 0, data);
@@ -432,19 +451,23 @@ module drain_rate_tb;
   task automatic run_case();
     int last;
     turn_first = cycle + LEAD;
-    for (int t = 0; t <= FRAMES; t++) begin
+    last = turn_first + TURN * frame_count * frame_turns;
+    if (last + TURN / 2 >= cycle_limit) begin
+      fail($sformatf("the case needs %0d cycles, its plan holds %0d", last + TURN / 2, cycle_limit));
+      $finish;
+    end
+    for (int t = 0; t <= frame_count * frame_turns; t++) begin
       marker[turn_first + TURN * t] = 1;
     end
-    last = turn_first + TURN * FRAMES;
     case (case_name)
-      "paired": plan_paired(turn_first - LOAD_LEAD, MAX_CYCLES - 1);
-      "random": plan_random(turn_first - LOAD_LEAD, MAX_CYCLES - 1);
-      "dense": plan_dense(turn_first - LOAD_LEAD, MAX_CYCLES - 1);
+      "paired": plan_paired(turn_first - LOAD_LEAD, cycle_limit - 1);
+      "random": plan_random(turn_first - LOAD_LEAD, cycle_limit - 1);
+      "dense", "deep": plan_dense(turn_first - LOAD_LEAD, cycle_limit - 1);
       default: ;
     endcase
 
     wait_until(last + 200);
-    while (frames_read < FRAMES && cycle < last + TURN / 2) begin
+    while (frames_read < frame_count && cycle < last + TURN / 2) begin
       wait_until(cycle + 64);
     end
 
@@ -457,20 +480,24 @@ module drain_rate_tb;
     expect_register("QUEUE_OVERFLOWS", REG_QUEUE_OVERFLOWS, 0);
     expect_register("OVERRUN_COUNT", REG_OVERRUN_COUNT, 0);
     expect_register("MARKER_ERRORS", REG_MARKER_ERRORS, 0);
-    expect_register("FRAME_NUMBER", REG_FRAME_NUMBER, FRAMES);
+    expect_register("FRAME_NUMBER", REG_FRAME_NUMBER, frame_count);
   endtask
 
   task automatic report();
-    if (frames_read < FRAMES) begin
-      fail($sformatf("only %0d of %0d frames read out", frames_read, FRAMES));
+    if (frames_read < frame_count) begin
+      fail($sformatf("only %0d of %0d frames read out", frames_read, frame_count));
     end
     if (frames_read == 0) begin
       return;
     end
-    if (case_name == "paired" || case_name == "random" || case_name == "dense") begin
+    if (case_name == "paired" || case_name == "random" || case_name == "dense" || case_name == "deep") begin
       if (hits_min == 0) begin
         fail("a loaded frame holds no hit");
       end
+    end
+    if (case_name == "deep" && class_three_min < DEEP_CLASS_COUNT) begin
+      fail($sformatf("a record holds a class 3 count of %0d, below the %0d that the case must reach",
+                     class_three_min, DEEP_CLASS_COUNT));
     end
     $display("frame cycles min %0d max %0d over %0d frames", cycles_min, cycles_max, frames_read);
     if (latency_min == latency_max) begin
@@ -480,6 +507,7 @@ module drain_rate_tb;
     end
     $display("hits per frame min %0d max %0d, model tagged %0d untagged %0d, cycles %0d", hits_min, hits_max,
              model.tagged_hits, model.untagged_hits, cycle);
+    $display("class 3 hits per record min %0d max %0d", class_three_min, class_three_max);
   endtask
 
   // watchdog
@@ -515,9 +543,12 @@ module drain_rate_tb;
       marker[s] = 0;
     end
 
-    // offsets and expected hits by case
+    // offsets, frames and expected hits by case
     offsets = '{0, 0, 0, 0};
     expected_hits = -1;
+    cycle_limit = SHORT_CYCLES;
+    frame_count = FRAMES;
+    frame_turns = 1;
     case (case_name)
       "quiet": expected_hits = 0;
       "quiet_offset": begin
@@ -530,6 +561,14 @@ module drain_rate_tb;
       "dense": begin
         offsets = '{0, 1, 0, 1};
         expected_hits = PADS * TURN / 2;
+      end
+      // the dense load over one frame of eleven turns
+      "deep": begin
+        offsets = '{0, 1, 0, 1};
+        cycle_limit = MAX_CYCLES;
+        frame_count = 1;
+        frame_turns = DEEP_TURNS;
+        expected_hits = PADS * TURN / 2 * DEEP_TURNS;
       end
       "random": begin
         for (int k = 0; k < PADS; k++) begin
@@ -549,6 +588,8 @@ module drain_rate_tb;
     word_index = 0;
     frames_read = 0;
     header_seen = 0;
+    class_three_min = 4095;
+    class_three_max = 0;
     model = new(TRACKED_PULSES);
     core_rst_n = 1;
     reg_rst_n = 1;
