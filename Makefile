@@ -102,6 +102,9 @@ $(STAMPS)/5_1_trunks: FORCE flow/route_trunks.tcl flow/clock_nets.tcl
 $(STAMPS)/5_route: FORCE flow/detail_route.tcl flow/detail_route_post.tcl
 	$(write_stamp)
 
+$(STAMPS)/6_1_fill: FORCE flow/split_nets.tcl flow/route_repair.tcl
+	$(write_stamp)
+
 $(STAMPS)/views_lef: FORCE flow/write_lef.tcl
 	$(write_stamp)
 
@@ -217,8 +220,17 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_trunks.odb $(STAMP
 	TRUNK_ODB=$(RESULTS)/5_1_trunks.odb $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, netlist, parasitics and layout
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# The fill step, a copy of the routed database in this flow, writes again the wire of each net
+# that the extraction reads in parts (flow/split_nets.tcl, flow/route_repair.tcl), and the final
+# database must have none.
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/6_1_fill
+	ODB=$< OUTPUT=$(RESULTS)/5_route_split_nets.txt RCX_RULES=$(RCX_RULES) \
+	  $(OPENROAD) flow/split_nets.tcl > $(LOGS)/6_1_split_nets.log 2>&1 || (tail -5 $(LOGS)/6_1_split_nets.log; false)
+	SPLIT_NETS=$(RESULTS)/5_route_split_nets.txt POST_DENSITY_FILL_TCL=$(PROJECT)/flow/route_repair.tcl \
+	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	ODB=$@ OUTPUT=$(REPORTS)/6_final_split_nets.txt RCX_RULES=$(RCX_RULES) FAIL_ON_SPLIT=1 \
+	  $(OPENROAD) flow/split_nets.tcl > $(LOGS)/6_final_split_nets.log 2>&1 || (tail -5 $(LOGS)/6_final_split_nets.log; false)
 
 $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
 

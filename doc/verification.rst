@@ -236,10 +236,15 @@ stream must be idle and ``QUEUE_OVERFLOWS``, ``OVERRUN_COUNT`` and
        that every slot gets two updates on successive edges, 12,288 hits a
        frame
      - *e*\ :sub:`n` + 19
+   * - ``+case=deep``
+     - the ``dense`` load with every hit in class 3 (the three class
+       thresholds at 0) and 11 turns a frame, so that every record holds 66
+       hits and 66 class 3 hits, for one frame
+     - *e*\ :sub:`n` + 19
 
 A pad cannot give two hits in every slot, because two adjacent samples are
 never both peaks, so ``dense`` is the densest load that the pads can make. On
-the RTL before the drain was mended every run fails. Without hits each frame
+the RTL before the drain was mended each of the first five runs fails. Without hits each frame
 took 2,050 cycles, with an idle cycle after the header, the random load held
 drain reads behind lane writes of the acquiring set for frames of 2,167 to
 2,194 cycles, and the densest load held the drain until the next swap found
@@ -248,11 +253,16 @@ the set not drained. The two halves of that change fail it apart:
 ``tests/faults/drain_waits_on_lane_write.patch`` fails ``+case=dense``, and
 both are planted faults of the sign-off configuration.
 
+The ``deep`` run fills bit 6 of the class 3 count, bit 58 of the record, in
+every slot, and catches the mutant that holds that bit of a lane's write data
+at 0. Its one frame is filled in set A, so the same fault on set B's write
+data is not caught, and the bits of each count above bit 6 are never set.
+
 The bench is an extra bench of the sign-off configuration, so it counts for
-coverage and mutants but not at a release, and the five runs take about 2 s
+coverage and mutants but not at a release, and the six runs take about 4 s
 there. ``tests/drain_rate_check.sh`` builds the same runs in Verilator with
-the kit's cell and SRAM models and runs them in ``make ci``, in about 25 s at
-four threads, and it is the command that the two faults run.
+the kit's cell and SRAM models and runs them in ``make ci``, in about 26 s at
+three or four threads, and it is the command that the two faults run.
 
 Clock gate activity
 -------------------
@@ -312,11 +322,15 @@ Mutants
 The sign-off command draws 30 mutants over all modules and 20 more in control
 logic from the text of each expression, so the unchanged RTL gives the same
 draw in every run. Of the 52 tried, mutants 7 and 95 were proved equivalent
-and replaced, so 50 count. The testbench alone catches 28 of 30 and 16 of
-20, which is what binds at a release. With the extra benches the mutant run
-caught 29 of 30 and 20 of 20, and the benches reached 99.1% of the RTL's
-lines and 96.0% of its branches. The table gives the first run to fail, in
-the order of the mutant run (the testbench's runs first, shortest first).
+and replaced, so 50 count. The table is the draw on the RTL of the mended
+drain (commit f57f1d3, whose RTL no later commit changes), in a mutant run of
+the sign-off command alone. The testbench alone catches 27 of 30 and 16 of 20,
+which is what binds at a release. With the extra benches the mutant run caught
+29 of 30 and 20 of 20. In the coverage run at commit 3f988ab the benches
+reached 99.1% of the RTL's lines and 96.0% of its branches, and the testbench
+alone 98.9% and 95.6%. The table gives the first run to
+fail, in the order of the mutant run (the testbench's runs first, shortest
+first), which follows the runs' times and so can differ between runs.
 
 .. list-table::
    :header-rows: 1
@@ -340,11 +354,11 @@ the order of the mutant run (the testbench's runs first, shortest first).
    * - 3
      - ``pileup_resolver.sv``
      - bit 11 of the hit amplitude of pad 2 inverted
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 4
      - ``tag_stage.sv``
      - turn enable of tag stage 2 stuck at 0
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 5
      - ``hit_merger.sv``
      - slot bit 8 of tag stage 0 inverted in the equality that finds the
@@ -365,7 +379,7 @@ the order of the mutant run (the testbench's runs first, shortest first).
    * - 9
      - ``tracked_list.sv``
      - bit 6 of T[4] inverted where the entries of pad 0 load it
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 10
      - ``bank_sram.sv``
      - ``test_mode`` inverted in the memory enable of bank b0
@@ -376,16 +390,16 @@ the order of the mutant run (the testbench's runs first, shortest first).
      - ``+test=baseline``
    * - 12
      - ``bank_lane.sv``
-     - bit 2 of an increment in stage D of lane 1 inverted
-     - ``+test=baseline``
+     - bit 58 of the write data of lane 2 stuck at 0
+     - ``tests/drain_rate_tb.sv`` (``+case=deep``)
    * - 13
      - ``baseline_restorer.sv``
      - bit 1 of the lower step limit (−63) of pad 0 inverted
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 14
      - ``reset_sync.sv``
      - second stage of the ``reg_clk`` reset synchronizer stuck at 1
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 15
      - ``config_register.sv``
      - bit 0 of T[3] of pad 2 stuck at 0
@@ -405,15 +419,15 @@ the order of the mutant run (the testbench's runs first, shortest first).
    * - 19
      - ``shaping_filter.sv``
      - bit 10 of the corrected sample of pad 0 stuck at 1 in the pair sum
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 20
      - ``sync_cell.sv``
      - output of the register port's core reset synchronizer stuck at 0
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 21
      - ``pad_channel.sv``
      - bit 1 of the DAC code of pad 3 stuck at 0
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 22
      - ``slot_tagger.sv``
      - ``counter_valid`` stuck at 0 in the next turn number
@@ -421,15 +435,15 @@ the order of the mutant run (the testbench's runs first, shortest first).
    * - 23
      - ``loss_processor.sv``
      - ``test_mode`` inverted in the test enable of the clock gates
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 24
      - ``register_file.sv``
      - pending access flag stuck at 1
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 25
      - ``register_file.sv``
      - strobe term of a group write inverted
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 26
      - ``hit_merger.sv``
      - order of two queue heads stuck at 0
@@ -445,7 +459,7 @@ the order of the mutant run (the testbench's runs first, shortest first).
    * - 29
      - ``pileup_resolver.sv``
      - sign bit of the residual of pad 0 stuck at 1
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 30
      - ``hit_merger.sv``
      - bit 11 of the class counts of an update stuck at 1
@@ -458,7 +472,7 @@ the order of the mutant run (the testbench's runs first, shortest first).
    * - 91
      - ``pileup_resolver.sv``
      - no-hit and rise term of the peak decision of pad 2 stuck at 1
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 92
      - ``tracked_list.sv``
      - ring pointer of pad 0 without reset
@@ -494,7 +508,7 @@ the order of the mutant run (the testbench's runs first, shortest first).
    * - 100
      - ``pileup_resolver.sv``
      - threshold comparison of pad 0 stuck at 1
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 101
      - ``bank_lane.sv``
      - hold term of the request hold of lane 1 inverted
@@ -518,11 +532,11 @@ the order of the mutant run (the testbench's runs first, shortest first).
    * - 106
      - ``tag_stage.sv``
      - bit 1 of the phase after phase 2 inverted in tag stage 1
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 107
      - ``set_control.sv``
      - started set stuck at 1 in the swap test
-     - ``+test=permit``
+     - ``+test=baseline``
    * - 108
      - ``slot_tagger.sv``
      - bit 1 of the phase increment stuck at 0
