@@ -16,8 +16,8 @@ Outline and orientation
 The block must be placed in R0, because every pin group is on the edge that
 faces its partner. The core has the size fixed at the RTL freeze. The figures
 of the outline, the pins and the supply grid were read from the final
-database of route-15 (release 2.0), and they are equal to those of releases
-1.1 to 1.3.
+database of route-18 (release 2.3), and they are equal to those of route-15
+(release 2.0) and of releases 1.1 to 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -74,16 +74,16 @@ the lane's logic.
      - ``bank_b2``
      - MX
 
-In route-15 the sample and DAC registers of each pad channel and their port
-buffers are placed over the channel's own pins, in the rows below y = 30 um.
+In route-18 the sample and DAC registers of each pad channel and their port
+buffers are placed over the channel's own pins, in the rows below y = 33 um.
 The rest of each channel lies in pad order from west to east. The channels
 of pads 1 and 2 sit in the south band just north of their pins. Those of pads
-0 and 3 lie further north and are drawn toward the centre, and 21 of the 339
-other registers of pad 0 sit at the foot of the spine, up to y = 531 um. The
+0 and 3 lie further north and are drawn toward the centre, and 74 of the 339
+other registers of pad 0 sit at the foot of the spine, up to y = 565 um. The
 table gives cell centres, and for the rest of a channel the span from the 10th
 to the 90th percentile of its other registers, which count the flip-flops, the
 clock gates and the tie cells of the flip-flops. The figures come from
-``make pad_channels`` (``scripts/report_pad_channels.tcl``) on route-15.
+``make pad_channels`` (``scripts/report_pad_channels.tcl``) on route-18.
 
 .. list-table::
    :header-rows: 1
@@ -94,20 +94,20 @@ clock gates and the tie cells of the flip-flops. The figures come from
      - rest of the channel (um)
    * - pad 0
      - 214.56 to 377.76
-     - 221.8 to 382.8
-     - x = 377 to 836, y = 319 to 474
+     - 220.8 to 380.4
+     - x = 443 to 953, y = 327 to 520
    * - pad 1
      - 806.40 to 969.60
-     - 800.2 to 970.3
-     - x = 820 to 1,091, y = 59 to 240
+     - 805.0 to 970.8
+     - x = 728 to 1,050, y = 66 to 232
    * - pad 2
      - 1,398.72 to 1,561.92
-     - 1,393.4 to 1,569.6
-     - x = 1,484 to 1,734, y = 51 to 266
+     - 1,399.7 to 1,563.6
+     - x = 1,493 to 1,783, y = 74 to 271
    * - pad 3
      - 1,990.56 to 2,153.76
-     - 1,986.2 to 2,155.4
-     - x = 1,485 to 2,007, y = 331 to 459
+     - 1,991.5 to 2,155.0
+     - x = 1,588 to 2,016, y = 304 to 459
 
 The spine holds the slot tagger, the permit unit and the register file toward
 its south end, the hit queues and merger in the middle, and the readout stage
@@ -119,7 +119,7 @@ Pins
 Every signal pin sits on the die edge. Pins on the north and south edges are
 0.2 um wide and 1.0 um deep on Metal2, and those on the west and east edges
 are 1.0 × 0.2 um on Metal3. The span gives the centres of the first and last
-pin of a group, read from the route-15 database. Within a bus the bits rise
+pin of a group, read from the route-18 database. Within a bus the bits rise
 from west to east, or from south to north.
 
 .. list-table::
@@ -222,7 +222,7 @@ Supply
 ``VDD`` and ``VSS`` are pins on the block's TopMetal1 straps, which run
 south to north over the whole core, macros included. The macros' ``VDD!`` and
 ``VDDARRAY!`` are joined to ``VDD`` inside the block. The positions are those
-of route-15.
+of route-18.
 
 .. list-table::
    :header-rows: 1
@@ -252,9 +252,9 @@ and 1,361.34, which gives 155 feed points a net. The chip's straps must be at
 least that dense. Wider spacing moves the feed points apart and raises the
 block's share of the drop, which must then be analysed again.
 
-With those feed points and the workload's power of 35.97 mW, sign-off read a
-worst static drop of 1.01 mV on ``VDD`` and 0.81 mV on ``VSS`` (signoff-13 on
-route-15, release 2.0), which is 0.08% of the 1.2 V typical supply. The
+With those feed points and the workload's power of 36.19 mW, sign-off read a
+worst static drop of 1.00 mV on ``VDD`` and 0.83 mV on ``VSS`` (signoff-20 on
+route-18, release 2.3), which is 0.08% of the 1.2 V typical supply. The
 specification's limit of 2% per rail covers the whole path from the chip's
 supply pads to the block's cells, because the drops of the levels add. The
 chip's pads, package and TopMetal2 grid may therefore drop at most the
@@ -267,26 +267,26 @@ least 5.0 um apart, in straps and rings alike. Straps across the block run
 side by side for its full width, and every neighbouring pair with a strap
 wider than 5.0 um is held to 5.0 um. The kit's DRC deck checks the rule among
 its recommended rules, which a chip DRC run must keep enabled. The block
-draws nothing on TopMetal2 (the project's own TopMetal2 check on route-15
-finds no shape in any TopMetal2 datatype), and all of TopMetal2 over the outline is
-the chip's.
+draws nothing on TopMetal2 (the project's own TopMetal2 check on route-18
+finds no shape in any TopMetal2 datatype), and all of TopMetal2 over the
+outline is the chip's.
 
 Clocks
 ------
 
 ``core_clk`` enters at the south centre. A root buffer
-(``core_clk_root_buffer18274``, ``sg13g2_buf_16``) sits at the pin and drives
+(``core_clk_root_buffer18211``, ``sg13g2_buf_16``) sits at the pin and drives
 the main tree, whose trunk runs north up the spine, and two early branches,
 one for the front-end registers and one for the eight SRAM clock pins. The
 front-end branch starts with three delay cells (two ``sg13g2_buf_2`` and a
 ``sg13g2_dlygate4sd3_1``) and reaches the 40 ADC and 32 DAC registers through
 five buffer levels. ``reg_clk`` enters at the north centre through its own
-root buffer (``reg_clk_root_buffer18275``) and reaches the 78 registers of the
+root buffer (``reg_clk_root_buffer18212``) and reaches the 78 registers of the
 ``reg_clk`` domain. It is asynchronous to ``core_clk``, and the chip does not
 balance the two.
 
-The project's own clock check on the release build of release 2.0 (run
-route-15) gave the figures below, at the slow corner with the late derate and
+The project's own clock check on the build of release 2.3 (run route-18)
+gave the figures below, at the slow corner with the late derate and
 extracted parasitics. The spare flip-flops are not clocked and are no sinks.
 
 .. list-table::
@@ -297,25 +297,25 @@ extracted parasitics. The spare flip-flops are not clocked and are no sinks.
      - insertion delay (ns)
    * - registers
      - 4,950
-     - 1.662 to 2.119, mean 1.945
+     - 1.655 to 2.130, mean 1.919
    * - front-end registers
      - 72
-     - 1.921 to 1.926
+     - 1.927 to 1.955
    * - SRAM clock pins
      - 8
-     - 1.769 to 1.863
+     - 1.776 to 1.880
    * - all sinks
      - 5,030
-     - 1.662 to 2.119, mean 1.945, skew 0.457
+     - 1.655 to 2.130, mean 1.919, skew 0.475
    * - clock gates (inputs of gated branches, not sinks)
      - 182
-     - 0.953 to 1.581, mean 1.439
+     - 0.945 to 1.575, mean 1.412
 
 When the chip balances its own ``core_clk`` tree, the block's pin is a sink
-with about 1.95 ns of internal insertion delay (2.119 ns at most). The delays
+with about 1.92 ns of internal insertion delay (2.130 ns at most). The delays
 of the machine-timing, protection and readout ports count from the mean
 arrival at the block's registers. Their budgets in the interface description
-therefore hold for a chip register clocked about 1.95 ns after the block's
+therefore hold for a chip register clocked about 1.92 ns after the block's
 pin, and a chip register clocked earlier or later shifts them by the
 difference. The front-end delays count from the pin itself.
 The chip only has to keep the clock of the ADC and DAC latches aligned with
@@ -332,7 +332,7 @@ pin, with 0.25 ns of setup and 0.05 ns of hold uncertainty. The block keeps
 its output buffer. The ADC data may change at the clock edge at the pin,
 because the input paths are padded to hold at the fast corner.
 
-The figures are from the front-end report of route-15 (release 2.0, built
+The figures are from the front-end report of route-18 (release 2.3, built
 from an empty folder), which lists every bit, with extracted parasitics and
 the grade's derates.
 
@@ -343,28 +343,28 @@ the grade's derates.
      - slow corner
      - fast corner
    * - ``adc_sample`` setup slack, worst
-     - +1.145 ns (``adc_sample[38]``)
-     - +2.160 ns
+     - +1.159 ns (``adc_sample[2]``)
+     - +2.165 ns
    * - ``adc_sample`` hold slack, worst
-     - +0.537 ns
-     - +0.223 ns (``adc_sample[3]``)
+     - +0.517 ns
+     - +0.208 ns (``adc_sample[14]``)
    * - ``dac_baseline`` setup slack, worst
-     - +0.186 ns (``dac_baseline[12]``)
-     - +1.650 ns
+     - +0.170 ns (``dac_baseline[14]``)
+     - +1.635 ns
    * - ``dac_baseline`` hold slack, worst
-     - +2.040 ns
-     - +0.865 ns (``dac_baseline[15]``)
+     - +2.052 ns
+     - +0.870 ns (``dac_baseline[17]``)
    * - ``dac_baseline`` change after the clock edge at the pin
-     - 2.497 ns, latest
-     - 0.915 ns, earliest
+     - 2.513 ns, latest
+     - 0.920 ns, earliest
 
-A DAC code is therefore stable at the pins from 2.497 ns after an edge at the
-pin until at least 0.915 ns after the next one. The block's worst functional
-setup path is also that of a DAC bit, at +0.157 ns in signoff-13, which takes
-12% more wire capacitance at the slow corner than the flow's extraction. The
-front-end registers sit about 0.1 ns later on the tree than in release 1.3
-(1.92 ns in route-15 against 1.81 ns in eco-2), which takes the DAC outputs'
-slack from +0.270 ns (eco-2) to +0.186 ns.
+A DAC code is therefore stable at the pins from 2.513 ns after an edge at the
+pin until at least 0.920 ns after the next one. The block's worst functional
+setup path is also that of a DAC bit, ``dac_baseline[14]`` at +0.143 ns in
+signoff-20, which takes 12% more wire capacitance at the slow corner than the
+flow's extraction. The front-end registers sit about 0.1 ns later on the tree
+than in release 1.3 (1.94 ns in route-18 against 1.81 ns in eco-2), which
+takes the DAC outputs' slack from +0.270 ns (eco-2) to +0.170 ns.
 
 Frequency headroom
 ------------------
@@ -375,8 +375,7 @@ that period and the shortest period the class allows, at the slow corner with
 the grade's derates and clock uncertainty, and the worst hold slack at the
 fast corner. It was made by ``make headroom`` (``scripts/report_headroom.tcl``
 with the classes of ``scripts/headroom_classes.txt``, timer only, extracted
-parasitics and the functional constraints) on route-15 (rebuilt as route-16,
-byte-equal).
+parasitics and the functional constraints) on route-18.
 
 Between registers, at the ports with a fixed budget and on the crossings,
 whose bound is one ``core_clk`` period, the shortest period is the period less
@@ -394,61 +393,61 @@ on the period.
      - hold slack, fast corner
    * - SRAM read into stage D
      - macro clock pins to the lanes' read data registers
-     - +0.341 ns
-     - 7.99 ns
-     - +2.105 ns
+     - +0.299 ns
+     - 8.03 ns
+     - +2.111 ns
    * - lane stage A
      - every path into the lanes' sum registers
-     - +0.800 ns
-     - 7.53 ns
-     - +0.184 ns
+     - +0.676 ns
+     - 7.66 ns
+     - +0.251 ns
    * - resolver multipliers
      - pad-channel registers to the tail and lead products
-     - +0.905 ns
-     - 7.43 ns
-     - +0.428 ns
+     - +1.023 ns
+     - 7.31 ns
+     - +0.386 ns
    * - template to multiplier
      - template and lead-tap registers to the products
-     - +1.058 ns
-     - 7.28 ns
-     - +0.478 ns
+     - +1.059 ns
+     - 7.27 ns
+     - +0.508 ns
    * - hit counters
      - every path into the ``HIT_COUNT`` registers
-     - +1.219 ns
-     - 7.11 ns
-     - +0.233 ns
+     - +1.068 ns
+     - 7.27 ns
+     - +0.236 ns
    * - DAC outputs
      - every path to ``dac_baseline``
-     - +0.186 ns
-     - 7.80 ns (8.15 ns with 5.4 ns fixed)
-     - +0.865 ns
+     - +0.170 ns
+     - 7.85 ns (8.16 ns with 5.4 ns fixed)
+     - +0.870 ns
    * - ADC inputs
      - every path from ``adc_sample``
-     - +1.145 ns
-     - 5.08 ns
-     - +0.223 ns
+     - +1.159 ns
+     - 5.04 ns
+     - +0.208 ns
    * - readout
      - to ``readout_data`` and ``readout_valid``, from ``readout_ready``
-     - +1.195 ns
-     - 7.14 ns
-     - +0.146 ns
+     - +1.923 ns
+     - 6.41 ns
+     - +0.178 ns
    * - permit
      - to ``beam_permit`` and ``injection_inhibit``
-     - +3.365 ns
-     - 4.97 ns
-     - +0.359 ns
+     - +3.246 ns
+     - 5.09 ns
+     - +0.426 ns
    * - machine timing inputs
      - from ``turn_marker`` and ``injection_flag``
-     - +3.028 ns
-     - 5.31 ns
-     - +0.219 ns
+     - +3.095 ns
+     - 5.24 ns
+     - +0.194 ns
    * - register-port crossings
      - the five bounded crossings between ``reg_clk`` and ``core_clk``
-     - +4.252 ns
-     - 4.08 ns
+     - +4.303 ns
+     - 4.03 ns
      - no hold check
 
-The SRAM read therefore sets the block's shortest period at 7.99 ns, with the
+The SRAM read therefore sets the block's shortest period at 8.03 ns, with the
 DAC outputs next. The headroom report names the worst path of each class.
 
 Resets
@@ -534,7 +533,7 @@ earlier than the ``core_clk`` registers. Within each clock, capture has the
 hold timing of ``func``.
 
 There are eight chains from ``scan_in[i]`` to ``scan_out[i]``. The lengths
-below were traced in the final database of release 2.0 (run route-15). The
+below were traced in the final database of release 2.3 (run route-18). The
 spare flip-flops are in no chain, and every chain ends on a register with an
 asynchronous reset, so every ``scan_out`` is known after reset in functional
 mode. The order of every chain is in the netlist.
@@ -548,16 +547,20 @@ mode. The order of every chain is in the netlist.
    * - 0, 1, 2
      - 638 each
      - ``g_pad[1]`` registers
-   * - 3, 5, 6, 7
-     - 637 each
-     - ``g_pad[1]`` to ``g_pad[3]`` registers
+   * - 3
+     - 637
+     - ``u_core_reset_sync.stage2``
    * - 4
      - 637, of which the last 78 are the ``reg_clk`` registers
-     - ``u_register_port.u_core_reset_sync.q``
+     - ``u_register_port.request``
+   * - 5, 6, 7
+     - 637 each
+     - ``g_pad[2]`` and ``g_pad[3]`` registers
 
 Chain 4 passes from its ``core_clk`` cells into the ``reg_clk`` segment
 through the lockup latch ``scan_lockup_4`` (``sg13g2_dllrq_1``), the only latch
-in the block. No chain ends on the first stage of a synchronizer.
+in the block. No chain ends on the first stage of a synchronizer, and chain 3
+ends on the second stage of the core reset synchronizer.
 
 Register port
 -------------
@@ -590,10 +593,10 @@ rest. They are thin-oxide MOS capacitors between ``VDD`` and ``VSS``. The kit
 gives no capacitance for them, so they were simulated from their netlists with
 the typical MOS models at 1.2 V and 27 °C, which gives 35.5 fF for
 ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4``. The layout of
-release 2.0 (route-15) holds 88,136 and 9,674 of them, about 3.3 nF, at a
-leakage of about 74 uW at the typical corner (signoff-13). They are placed
-after routing, and the kit's DRC deck found no marker on route-15 in
-signoff-13. The chip adds its own decoupling outside the block.
+release 2.3 (route-18) holds 87,624 and 9,562 of them, about 3.3 nF, at a
+leakage of about 73 uW at the typical corner (signoff-20). They are placed
+after routing, and the kit's DRC deck found no marker on route-18 in
+signoff-20. The chip adds its own decoupling outside the block.
 
 Changes in metal
 ----------------
@@ -675,12 +678,12 @@ block's own sign-off or treat as stated.
 - The driver into each input. Setup and hold are scalars taken at the slew
   that an ``sg13g2_buf_4`` gives, and include that buffer's delay into the
   pin net, which the chip's own driver counts again. At the slow corner in
-  route-15 it is 31 ps on ``adc_sample[0]`` and 34 ps on ``injection_flag``
-  for a rising input (27 and 30 ps falling), and at most 160 ps, on
-  ``reg_addr[3]``. This is pessimistic for setup. Hold is optimistic by the
-  same delay on the fast corner, 13 ps on ``injection_flag`` and up to 67 ps
-  on the register-port inputs (``reg_addr[3]``), whose hold is far from
-  binding. ``make pad_channels`` lists the delay of every input at both
+  route-18 it is 31 ps on ``adc_sample[0]`` and 32 ps on ``injection_flag``
+  for a rising input (27 and 28 ps falling), and at most 56.5 ps, on
+  ``reg_addr[0]``. This is pessimistic for setup. Hold is optimistic by the
+  same delay on the fast corner, 12 ps on ``injection_flag`` and up to
+  22.4 ps on the register-port inputs (``reg_addr[0]``), whose hold is far
+  from binding. ``make pad_channels`` lists the delay of every input at both
   corners.
 - The clock tree in detail. Insertion delay is given as the earliest and the
   latest register of each clock, and there are no power, transition or
@@ -737,15 +740,16 @@ smaller outline (*Compact derivative* in the specification). It has the
 base's ports, pin layers, pin order on every edge, supply pins, clocks,
 resets, scan access, register port and views, and the chip places it in R0
 too. Only the figures below differ from the base's. They were read from the
-derivative's release build, compact-5, and its sign-off run signoff-18, where
-the outline, pins and grid are those of compact-2, which they equal.
+derivative's build of release 2.3, compact-6, and its sign-off run
+signoff-21, where the outline, pins and grid are those of compact-2, which
+they equal.
 
 The derivative is judged against every target of the base, with the die area
-held to 2,829,000 um², and its release run release-10 gave SIGNOFF PASS.
-Compact-5 was built in a clean clone from an empty build folder with
-``make VARIANT=compact signoff NUM_CORES=8`` and the flow of commit 186186f.
-The run record *Compact derivative* gives the floorplan, the cause of
-compact-2's later tree and the trials of its rebuild.
+held to 2,829,000 um², and signoff-21 gave SIGNOFF PASS. Compact-6 was built
+from an empty build folder at ``NUM_CORES=6`` on the RTL of the mended drain
+(*Release 2.3 build*). The run record *Compact derivative* gives the
+floorplan, the cause of compact-2's later tree and the trials of its
+rebuild.
 
 .. image:: ../runs/layout-compact.png
    :alt: Standard cells of the compact derivative shaded by unit
@@ -759,109 +763,108 @@ compact-2's later tree and the trials of its rebuild.
      - run
    * - core clock, slow corner with end-of-life derate
      - 8.333 ns (120 MHz)
-     - setup +0.219 ns func slow (``dac_baseline[8]``), hold +0.104 ns func
-       fast, +0.094 ns shift fast (``dac_baseline[5]``)
-     - signoff-18
+     - setup +0.234 ns func slow (``dac_baseline[12]``), hold +0.128 ns func
+       fast, +0.100 ns shift fast (``dac_baseline[17]``)
+     - signoff-21
    * - DAC outputs (goal of release 2.2: at least the base's +0.15 ns)
      - 0 ns in sign-off
-     - setup +0.219 ns, shift hold +0.094 ns at the fast corner; front-end
-       registers 0.06 ns before the tree's mean (at most 0.10 ns)
-     - signoff-18, front-end report of compact-5
+     - setup +0.234 ns, shift hold +0.100 ns at the fast corner; front-end
+       registers 0.07 ns before the tree's mean (at most 0.10 ns)
+     - signoff-21, tree report of compact-6
    * - scan ports' shift hold (goal: at least +0.05 ns)
      - 0 ns in sign-off
-     - +0.094 ns and more at every scan port (the DAC outputs are the worst
-       shift hold)
-     - signoff-18
+     - +0.100 ns and more at every port in shift, the worst at a DAC output;
+       +0.135 ns at ``scan_in[6]``
+     - signoff-21
    * - register clock
      - 40 ns (25 MHz)
      - met in both modes
-     - signoff-18
+     - signoff-21
    * - clock uncertainty and late derate
      - 0.25/0.05 ns, 1.113
      - in force, ``sdc`` check and own clock check pass
-     - signoff-18, own check on compact-5
+     - signoff-21, own check on compact-6
    * - maximum transition, data and clock
      - 1.0 ns and 0.4 ns
-     - met; clock at most 0.324 ns at every tree pin; clock-pin slew 100.9 ps
-       at typ (sign-off limit 150 ps)
-     - signoff-18, own check on compact-5
+     - met; clock at most 0.209 ns at every tree pin
+     - signoff-21, own check on compact-6
    * - clock insertion delay
      - 2.7 ns
-     - 2.186 ns (compact-2: 2.349 ns)
-     - own check on compact-5
+     - 2.088 ns (compact-5: 2.186 ns)
+     - own check on compact-6
    * - clock skew
      - 0.6 ns
-     - 0.395 ns over every register and SRAM clock pin
-     - own check on compact-5
+     - 0.451 ns over every register and SRAM clock pin (5,030 sinks)
+     - own check on compact-6
    * - clock trunks on Metal4 and Metal5 at double width and spacing
      - every net above the leaf buffers
-     - all 652 trunk nets: 38.6 mm Metal4 and 60.4 mm Metal5, no lower-layer
+     - all 639 trunk nets: 37.2 mm Metal4 and 58.4 mm Metal5, no lower-layer
        piece away from a pin, no shape of another net within 0.42 um
-     - own check on compact-5
+     - own check on compact-6
    * - front-end delays at the pin
      - 5.4 ns each way
-     - met, worst setup +0.249 ns (``dac_baseline[8]``), worst hold +0.238 ns
-       (``adc_sample[20]``, fast)
-     - front-end report of compact-5
+     - met, worst setup +0.262 ns (``dac_baseline[12]``), worst hold +0.256 ns
+       (``adc_sample[23]``, fast)
+     - front-end report of compact-6
    * - turn marker and injection flag, permit, readout, register port
      - 3.7, 3.3, 4.2 and 18 ns
      - met
-     - signoff-18
+     - signoff-21
    * - scan shift delays at 25 MHz
      - 16 ns each way
-     - met, hold +0.094 ns
-     - signoff-18
+     - met, hold +0.100 ns
+     - signoff-21
    * - static drop per rail
      - 2%
-     - 0.16% (1.91 mV), fed where TopMetal2 straps every 300 um cross (112
-       points a net)
-     - release-10
+     - 0.12% (1.49 mV on ``VSS``), fed where TopMetal2 straps every 300 um
+       cross (112 points a net)
+     - signoff-21
    * - die area
      - at most 2,829,000 um²
      - 2,828,664 um² (2,125.92 × 1,330.56 um)
-     - signoff-18
+     - signoff-21
    * - die aspect, long side south
      - 1.58 to 1.62
      - 1.598
-     - signoff-18
+     - signoff-21
    * - utilization
      - 65.2% planned at the floorplan
-     - 65.1% at the floorplan, 75.3% routed (cells and macros over the core)
-     - ``flow/outline.tcl`` in compact-5, signoff-18
+     - 65.5% at the floorplan, 75.5% routed (cells and macros over the core),
+       with the netlist of the mended drain
+     - ``flow/outline.tcl`` in compact-6, own spare check on compact-6
    * - standard cells
      - as the base
      - the base's netlist
-     - signoff-18
+     - signoff-21
    * - queue overflows, permit latency, hits per slot
      - 0, 14 cycles, at least 4.0
      - 0, 11 cycles, 4.0
-     - signoff-18
+     - signoff-21
    * - DRC and LVS
      - clean, no waiver
      - DRC 0 markers, LVS clean
-     - signoff-18
+     - signoff-21
    * - power on the workload
      - 40 mW
-     - 35.42 mW; 36.84 mW with the macro clock pins weighted by the workload's
+     - 35.45 mW; 36.87 mW with the macro clock pins weighted by the workload's
        enable states
-     - signoff-18, ``make VARIANT=compact power_breakdown``
+     - signoff-21, ``make VARIANT=compact power_breakdown``
    * - spare cells
      - reach 220 um, free leaf within 400 um
-     - 75 islands; farthest standard cell 189.2 um from a spare flip-flop and
-       166.9 um from a spare gate; every island within 318.5 um of a free leaf
+     - 76 islands; farthest standard cell 186.8 um from a spare flip-flop and
+       167.9 um from a spare gate; every island within 312.4 um of a free leaf
        load
-     - own check on compact-5
+     - own check on compact-6
    * - scan chains
      - every chain known after reset
      - 8 chains, each ending on a register with an asynchronous reset; scan
        flush in 1,532 shift cycles; four-state reset passes on the RTL and on
        the netlist
-     - own check on compact-5
+     - own check on compact-6
    * - decap cells
      - the base's density where the rows allow
-     - 1.40 nF, 0.97 nF/mm² of rows (base 1.54); a decap cell on every free
-       site would give 1.10
-     - ``make VARIANT=compact decaps`` on compact-5
+     - 1.37 nF, 0.95 nF/mm² of rows (base 1.53)
+     - ``make VARIANT=compact decaps`` on compact-6
 
 .. list-table::
    :header-rows: 1
@@ -934,20 +937,20 @@ at the base's pitch (``VDD`` at 61.48 + 75.6·k, ``VSS`` at 23.68 + 75.6·k,
 for k = 0 to 27), from y = 10.71 to 1,319.85 um. The block was analysed
 with each net fed where the chip's TopMetal2 straps, 300 um apart, cross
 them, at y = 161.34, 461.34, 761.34 and 1,061.34 um, which gives 112 feed
-points a net. With those feed points and the workload's power of 35.42 mW,
-sign-off read a worst static drop of 1.91 mV on ``VDD`` and 1.04 mV on
-``VSS`` (release-10), 0.16% of the 1.2 V typical supply, which leaves the
-chip 1.84% (22.1 mV) up to the feed points. The drop is about twice the
-base's, with four rows of feed points against the base's five for about the
-same current.
+points a net. With those feed points and the workload's power of 35.45 mW,
+sign-off read a worst static drop of 1.10 mV on ``VDD`` and 1.49 mV on
+``VSS`` (signoff-21), 0.12% of the 1.2 V typical supply, which leaves the
+chip 1.88% (22.5 mV) up to the feed points. The drop is about one and a half
+times the base's, with four rows of feed points against the base's five for
+about the same current.
 
 The clock tree has the base's structure: a root buffer at the south pin,
 the main tree up the spine, and early branches for the front-end registers
-and the eight SRAM clock pins. The derivative's rebuild (compact-5) takes out
-the tree builder's delay buffers where they overshoot, so its tree is earlier
-than the base's. The figures below are at the slow corner with the late
-derate and the flow's extracted parasitics, and the insertion and skew equal
-those of the project's own clock check.
+and the eight SRAM clock pins. Since its rebuild as compact-5, the
+derivative's flow takes out the tree builder's delay buffers where they
+overshoot, so its tree is earlier than the base's. The project's own clock
+check on compact-6 gave the figures below, at the slow corner with the late
+derate and parasitics extracted from the routing.
 
 .. list-table::
    :header-rows: 1
@@ -957,25 +960,25 @@ those of the project's own clock check.
      - insertion delay (ns)
    * - registers
      - 4,950
-     - 1.791 to 2.186, mean 1.921
+     - 1.731 to 2.088, mean 1.882
    * - front-end registers
      - 72
-     - 1.846 to 1.870, mean 1.859
+     - 1.837 to 1.848, mean 1.841
    * - SRAM clock pins
      - 8
-     - 1.845 to 1.995
+     - 1.637 to 1.746
    * - all sinks
      - 5,030
-     - 1.791 to 2.186, mean 1.920, skew 0.395
+     - 1.637 to 2.088, mean 1.881, skew 0.451
    * - clock gates (inputs of gated branches, not sinks)
      - 182
-     - 1.071 to 1.397, mean 1.325
+     - 1.033 to 1.421, mean 1.311
 
-The block's pin is a sink of the chip's tree with about 1.92 ns of internal
-insertion delay (2.186 ns at most), 0.03 ns less than the base, and the
+The block's pin is a sink of the chip's tree with about 1.88 ns of internal
+insertion delay (2.088 ns at most), 0.04 ns less than the base, and the
 machine-timing, protection and readout budgets count from that mean.
 
-The front-end report of compact-5 gives the figures below for the ADC and DAC
+The front-end report of compact-6 gives the figures below for the ADC and DAC
 pins, against the same budgets as the base.
 
 .. list-table::
@@ -985,31 +988,32 @@ pins, against the same budgets as the base.
      - slow corner
      - fast corner
    * - ``adc_sample`` setup slack, worst
-     - +1.038 ns (``adc_sample[19]``)
-     - +2.122 ns
+     - +1.028 ns (``adc_sample[11]``)
+     - +2.113 ns
    * - ``adc_sample`` hold slack, worst
-     - +0.598 ns
-     - +0.238 ns (``adc_sample[20]``)
+     - +0.618 ns
+     - +0.256 ns (``adc_sample[23]``)
    * - ``dac_baseline`` setup slack, worst
-     - +0.249 ns (``dac_baseline[8]``)
-     - +1.665 ns
+     - +0.262 ns (``dac_baseline[12]``)
+     - +1.679 ns
    * - ``dac_baseline`` hold slack, worst
-     - +1.991 ns
-     - +0.846 ns (``dac_baseline[5]``)
+     - +1.974 ns
+     - +0.836 ns (``dac_baseline[17]``)
    * - ``dac_baseline`` change after the clock edge at the pin
-     - 2.434 ns, latest
-     - 0.896 ns, earliest
+     - 2.421 ns, latest
+     - 0.886 ns, earliest
 
-A DAC code is stable at the pins from 2.434 ns after an edge at the pin until
-at least 0.896 ns after the next one. The front-end registers sit at 1.85 to
-1.87 ns, 0.06 ns before the tree's mean, since the flow sets their branch from
-the mean and not from the latest sink. The DAC outputs have +0.219 ns in
-sign-off (signoff-18), and their hold in shift at the fast corner +0.094 ns.
+A DAC code is stable at the pins from 2.421 ns after an edge at the pin until
+at least 0.886 ns after the next one. The front-end registers sit at 1.84 to
+1.85 ns, 0.04 ns before the tree's mean in the final layout (0.07 ns in the
+tree stage's estimate from placement), since the flow sets their branch from
+the mean and not from the latest sink. The DAC outputs have +0.234 ns in
+sign-off (signoff-21), and their hold in shift at the fast corner +0.100 ns.
 
-The fill step placed 35,629 ``sg13g2_decap_8`` and 7,421 ``sg13g2_decap_4``
-cells, 1.40 nF with the capacitances given under *Decap cells*, against the
-base's 3.30 nF, since the rows are fuller. ``make decaps`` gives them by
-region of the floorplan (compact-5 and route-17):
+The fill step placed 34,924 ``sg13g2_decap_8`` and 7,542 ``sg13g2_decap_4``
+cells, 1.37 nF with the capacitances given under *Decap cells*, against the
+base's 3.28 nF, since the rows are fuller. ``make decaps`` gives them by
+region of the floorplan (compact-6 and route-18):
 
 .. list-table::
    :header-rows: 1
@@ -1023,43 +1027,43 @@ region of the floorplan (compact-5 and route-17):
    * - band west
      - 0.270
      - 49%
-     - 328.9
-     - 1.219
-     - 2.080
+     - 331.2
+     - 1.228
+     - 2.076
    * - band centre
      - 0.189
-     - 32%
-     - 132.7
-     - 0.704
-     - 0.928
+     - 31%
+     - 128.9
+     - 0.683
+     - 0.986
    * - band east
      - 0.270
-     - 47%
-     - 314.8
-     - 1.166
-     - 2.004
+     - 44%
+     - 296.8
+     - 1.099
+     - 1.925
    * - spine
      - 0.505
-     - 38%
-     - 463.6
-     - 0.919
-     - 1.469
+     - 37%
+     - 462.2
+     - 0.916
+     - 1.450
    * - each lane channel
      - 0.053
-     - 31% to 33%
-     - 38.3 to 40.9
-     - 0.718 to 0.766
-     - 1.170 to 1.240
+     - 31% to 32%
+     - 37.6 to 40.2
+     - 0.704 to 0.754
+     - 1.198 to 1.273
    * - all rows
      - 1.446
-     - 40%
-     - 1,397.7
-     - 0.966
-     - 1.539
+     - 39%
+     - 1,374.8
+     - 0.951
+     - 1.530
 
 The rows do not allow the base's density anywhere. Every gap of four sites or
 more already holds decap cells, and a decap cell on every free site would give
-1.10 nF/mm² in all (1.59 nF), against the 2.23 nF that the base's density
+1.08 nF/mm² in all (1.56 nF), against the 2.21 nF that the base's density
 needs. A hook that closed gaps too narrow for a decap cell before global
 routing reached 1.54 nF on compact-2's tree, but with the rebuilt tree the
 incremental global route after the repair finished congested, so the
@@ -1069,4 +1073,4 @@ Chains, scan ports and the spare islands follow the base's rules. Every
 ``scan_out`` leaves through a delay cell ahead of its output buffer, so the
 tester sees it about 0.2 ns later than in the base, and the scan ports' hops
 are hold-repaired in shift at the tree stage, so every scan port has at least
-+0.094 ns of shift hold at the fast corner (signoff-18).
++0.100 ns of shift hold at the fast corner (signoff-21).

@@ -67,15 +67,76 @@ limits and testbench, which hold the mask test and the power limit of release
 2.0's commit ``lock`` fails on one file alone, the derivative's limits, which
 that commit does not hold.
 
-The RTL of release 2.0 is frozen at commit 2b18d68, and ``rtl/frozen.sha256``
-holds its hashes, which CI checks. Its synthesis at ``TRACKED_PULSES`` = 2
-gives 41,174 standard cells without buffers (41,465 planned, the first
-synthesis of release 1.0) and 0.593 mm² of standard-cell area beside
-1.201 mm² of macros, 52.0% of the core that the flow holds fixed since
-release 1.0 (2,348.16 × 1,470.42 um, die 2,368.32 × 1,493.10 um). The compact
-derivative puts the same netlist, synthesized to a byte-equal file, in a core
-of 2,105.76 × 1,307.88 um, which it fills to 65.1%. Later RTL changes need a
-reason from a report, a review or a failing test.
+The RTL is frozen at commit 3f988ab, the drain mend of release 2.3 (release
+2.0 froze it first, at 2b18d68), and ``rtl/frozen.sha256`` holds its hashes,
+which CI checks. Its synthesis at ``TRACKED_PULSES`` = 2 gives 41,745 standard
+cells without buffers (41,465 planned, the first synthesis of release 1.0) and
+0.602 mm² of standard-cell area beside 1.201 mm² of macros, 52.2% of the core
+that the flow holds fixed since release 1.0 (2,348.16 × 1,470.42 um, die
+2,368.32 × 1,493.10 um). The compact derivative puts the same netlist,
+synthesized to a byte-equal file, in a core of 2,105.76 × 1,307.88 um, which
+it fills to 65.5%. Later RTL changes need a reason from a report, a review or
+a failing test.
+
+Release 2.3
+-----------
+
+Release 2.3 mends the readout drain, which now gives one record a cycle as
+the specification requires, and rebuilds both layouts on the mended RTL. The
+limits and the locked testbench are unchanged.
+
+What changed from release 2.2:
+
+- RTL (commit 3f988ab): the header of a frame is offered from the cycle in
+  which record 0 reaches its read data register, so no idle cycle follows
+  it, and each macro of a lane takes the lane's sum as write data only in
+  its own lane write, so the drain's zero writes share cycles with lane
+  writes of the acquiring set and no drain read waits for them. The RTL
+  hashes were taken again, and synthesis gives 41,745 standard cells
+  without buffers (41,174 in release 2.2).
+- Tests: the drain-rate bench, an extra bench of both configurations with
+  six runs, and its runner in CI; two planted faults, one for each half of
+  the mend; the bench's ``deep`` run catches mutant 12 (*Drain rate* in the
+  verification document).
+- Flow (commit b1aebb6): the fill step writes again, from its own shapes,
+  the wire of each net that the extraction reads in parts, and the final
+  database must have none (``flow/split_nets.tcl``,
+  ``flow/route_repair.tcl``). Route-18 had one such net.
+- Documents: the interface description gives the edges of the counters and
+  status bits, of the resets and of the drained-set rule, the specification
+  the edges of the sum clears, the merger and the header, and the
+  integration notes capture with one clock at a time.
+
+Both layouts were built from an empty build folder in one working checkout
+whose flow inputs were those of commit 3f988ab, the base at ``NUM_CORES=8``
+(route-18) and the derivative beside it at ``NUM_CORES=6`` (compact-6), and
+their final steps again at b1aebb6. The run record *Release 2.3 build*
+gives the builds, the sign-off runs and the figures.
+
+Open items of release 2.3:
+
+- The drain-rate bench fills the class 3 counts to 66 in one frame of set A
+  only, so it sets bit 6 of a class 3 count in set A alone and no count bit
+  above bit 6.
+- The detailed router's cause for a branch that ends on another branch
+  without a junction is not known. The fill step now rewrites such a wire,
+  and routing the net again on the routed database failed on other nets'
+  wires (*Release 2.3 build*).
+- The derivative's utilization at the floorplan is 65.5%, above the 65.2%
+  of its plan, since the mend added cells. Its die area is unchanged.
+- Both layouts were built in one working checkout with the flow inputs of
+  3f988ab and not in a clean clone, and the derivative at six threads where
+  release 2.2 used eight.
+- ``duplicates`` pairs the drain-rate bench with the other extra benches and
+  the locked testbench (ports, instance and register tasks).
+- Carried over from release 2.2: the electromigration assumptions (current
+  exponent 2, activation energy 0.9 eV), RMS and peak currents not judged,
+  single-cut vias at a margin of about 4, the derivative's decap density,
+  its DAC nets held through the repair after global routing, the DAC
+  headroom's dependence on how the front-end budgets scale, power figures
+  as estimates with a typical-only SRAM model, mutant 5, the overflow bench
+  on the RTL alone, the free-leaf rule counting the SRAM clock leaves, and a
+  ``HIT_THRESHOLD`` write one edge later than in release 1.3.
 
 Release 2.2
 -----------

@@ -425,3 +425,36 @@ cell area after it.
      - 0
      - 0.873 routed
      - :doc:`compact-derivative`, :doc:`release-build-2.2`, :doc:`electromigration-2.2`
+   * - route-18, signoff-19
+     - 3f988ab's flow inputs (working checkout, empty build folder)
+     - release 2.3's base on the mended drain RTL to GDS and views, sign-off
+       stopped after ``parasitics`` failed on one tie net read in parts
+     - +0.170
+     - 0
+     - +0.082 (func, fast)
+     - 0
+     - 0
+     - 0.602 at synthesis
+     - :doc:`release-build-2.3`
+   * - route-18 final, signoff-20
+     - b1aebb6 from the fill step on route-18's routed database
+     - the tie net's wire written again, views, sign-off with ``--record``,
+       own checks and view checks
+     - +0.143
+     - 0
+     - +0.057 (func, fast)
+     - 0
+     - 0
+     - 0.889 placed
+     - :doc:`release-build-2.3`
+   * - compact-6, signoff-21
+     - 3f988ab's flow inputs, final steps again at b1aebb6 (byte-equal)
+     - release 2.3's derivative to GDS and views, sign-off with
+       ``--record``, own checks and view checks
+     - +0.234
+     - 0
+     - +0.100 (shift, fast)
+     - 0
+     - 0
+     - 0.879 placed
+     - :doc:`release-build-2.3`
