@@ -1072,11 +1072,12 @@ Frequency headroom
 The block has one grade, 120 MHz at the slow corner with the end-of-life
 derate, and no speed grade is planned. The shortest period that each path
 class allows is measured on the released layout by ``make headroom`` and
-listed in the integration notes. The figures below are those of route-15.
+listed in the integration notes. The figures below are those of route-18
+(release 2.3).
 
 With the present bank lanes the SRAM read into the stage D register sets the
-shortest period at about 8.0 ns. It had +0.341 ns at 8.333 ns with the
-memories' early clock already in, which gives 7.99 ns. The path runs from the
+shortest period at about 8.0 ns. It had +0.299 ns at 8.333 ns with the
+memories' early clock already in, which gives 8.03 ns. The path runs from the
 macro's clock pin to the read data register at its pins with no logic
 between, so synthesis and repair cannot shorten it, and the skew window is
 already used. A faster grade therefore needs a two-cycle read, and the lanes'
@@ -1084,9 +1085,9 @@ forwarding must change with it, because it covers only the updates in flight
 during a one-cycle read.
 
 The DAC outputs come next. The front-end budgets are 65% of the period
-(5.4 ns at 8.333 ns), so the block keeps 35% of it, and their +0.186 ns
-allows 8.333 − 0.186 / 0.352 = 7.80 ns. If the front end kept 5.4 ns at a
-shorter period, they would allow only 8.15 ns and set the period instead.
+(5.4 ns at 8.333 ns), so the block keeps 35% of it, and their +0.170 ns
+allows 8.333 − 0.170 / 0.352 = 7.85 ns. If the front end kept 5.4 ns at a
+shorter period, they would allow only 8.16 ns and set the period instead.
 Their margin follows the arrival of the front-end registers, and with it the
 tree's mean. The front-end branch must arrive no more than 0.10 ns before
 that mean to keep the DAC outputs' hold in shift, since each 0.1 ns of lead
@@ -1094,8 +1095,8 @@ at the slow corner costs about 0.04 ns of that hold at the fast corner. More
 margin must therefore come from an earlier tree as a whole.
 
 A power limit that scales with the clock applies to the corrected total (with
-the macros' states) as well as to the sign-off figure. The 37.39 mW of
-route-15 would be about 41.5 mW at 7.5 ns. Any netlist that grows needs an
+the macros' states) as well as to the sign-off figure. The 37.61 mW of
+route-18 would be about 41.8 mW at 7.5 ns. Any netlist that grows needs an
 area budget, a starting utilization and an outline entry of its own, because
 the base's outline leaves room for only about 6% more cell area.
 

@@ -133,3 +133,44 @@ hold of +0.019 ns at ``scan_in[5]``, open since release 2.0, is now +0.071 ns
 at ``scan_out[4]``, with no setting of the base's flow changed, so the
 gain comes with the new netlist's placement and tree. The mutant draw of the mended RTL in both runs caught 29 of
 30 and 20 of 20, with mutant 5 the only survivor.
+
+Electromigration
+----------------
+
+``make em`` ran in ``make checks`` of both configurations, on each sign-off
+run's drop run and workload, with the method and limits of *Electromigration
+at end of life*. Every element of both layouts passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-17
+     - route-18
+     - compact-5
+     - compact-6
+   * - current factor of the sustained window
+     - 1.1852
+     - 1.1847
+     - 1.1865
+     - 1.1866
+   * - worst Metal1 rail margin
+     - 2.47 (``VSS``)
+     - 2.16 (``VSS``)
+     - 2.29 (``VDD``)
+     - 2.87 (``VDD``)
+   * - worst clock net margin, a single Via1 cut of ``memory_clock_2_0``
+     - 4.04
+     - 3.99
+     - 4.05
+     - 4.38
+   * - worst signal net margin
+     - 20.05
+     - 25.49
+     - 16.55
+     - 20.23
+   * - elements and nets judged
+     - 673,421 of 55,158
+     - 681,893 of 55,712
+     - 693,671 of 55,028
+     - 694,921 of 55,500
