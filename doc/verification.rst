@@ -765,20 +765,19 @@ runner check each of the three forms in CI.
 Power analysis
 --------------
 
-On the testbench's workload (``+test=workload``, the whole run) release 2.0
-draws 35.97 mW at the typical corner (signoff-13), an estimate since the SRAM
-model is typical only. The timer weighs a macro's ``A_MEN``, ``A_WEN`` and
+On the testbench's workload (``+test=workload``, the whole run) release 2.3
+draws 36.19 mW at the typical corner (signoff-20 on route-18), an estimate
+since the SRAM model is typical only. Release 2.0 drew 35.97 mW (signoff-13). The timer weighs a macro's ``A_MEN``, ``A_WEN`` and
 ``A_REN`` as independent, which books the macros' clock pins low, so
 ``make power_breakdown`` also gives the total with the clock pins weighted by
-the joint states that the workload holds (37.39 mW), and ``make checks``
+the joint states that the workload holds (37.61 mW), and ``make checks``
 holds that total to 40 mW. The read enable of the macros is left as it is,
 because qualifying it would lower the sign-off figure by 8.5 mW for a real
 saving of 0.29 mW. The run record *Workload power of release 2.0* gives each
-measure's saving against the plan. The compact derivative draws 35.42 mW on
-the same workload, 36.84 mW with the macros' enable states (signoff-18 and
-its power breakdown), 1.27 mW less than compact-2, since its rebuilt tree has
-26 delay cells where compact-2 had 82, and its clock tree takes 8.14 mW,
-against 9.36 mW in compact-2 and 8.58 mW in the base.
+measure's saving against the plan. The compact derivative draws 35.45 mW on
+the same workload, 36.87 mW with the macros' enable states (signoff-21 and
+its power breakdown), and its clock tree takes 8.13 mW, against 8.82 mW in
+the base (route-18). The group table below is of releases 1.3 and 2.0.
 
 .. list-table::
    :header-rows: 1
