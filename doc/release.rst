@@ -4,10 +4,12 @@ Release notes
 Releases
 --------
 
-Each release is built from its own commit in a clean clone, from an empty
-build folder, with ``make signoff`` at the thread count of its release build:
-``NUM_CORES=8`` for releases 2.0 to 2.2 and ``NUM_CORES=12`` for the earlier
-ones. The compact derivative is built with
+Each release is built from an empty build folder with ``make signoff`` at
+the thread count of its release build: ``NUM_CORES=8`` for releases 2.0 to
+2.3, ``NUM_CORES=12`` for the earlier ones and ``NUM_CORES=6`` for the
+derivative of release 2.3. Releases up to 2.2 were built in a clean clone of
+their commit, and release 2.3 in a working checkout with the flow inputs of
+its commits (*Release 2.3*). The compact derivative is built with
 ``make VARIANT=compact signoff NUM_CORES=8``, and release 1.3 builds the base
 and then the change. Each is judged there with
 ``signoff run signoff/loss_processor.toml --release``, the derivative with
@@ -22,6 +24,12 @@ and then the change. Each is judged there with
      - layout
      - what it adds
      - release run
+   * - 2.3
+     - 9404948
+     - route-18 (base), compact-6 (compact)
+     - the drain at one record a cycle, the drain-rate bench, the fill step
+       that writes again a wire read in parts
+     - release-11 and release-12, SIGNOFF PASS
    * - 2.2
      - ac665fa (the base judged at 8999819)
      - route-17 (base), compact-5 (compact)
@@ -111,7 +119,13 @@ Both layouts were built from an empty build folder in one working checkout
 whose flow inputs were those of commit 3f988ab, the base at ``NUM_CORES=8``
 (route-18) and the derivative beside it at ``NUM_CORES=6`` (compact-6), and
 their final steps again at b1aebb6. The run record *Release 2.3 build*
-gives the builds, the sign-off runs and the figures.
+gives the builds, the sign-off runs and the figures. From the empty build
+folder the base reached its routed database in 58 minutes and the derivative
+in 81, side by side, and each sign-off command with its power breakdown, own
+checks and view checks took about 100 minutes more, with other runs sharing
+the machine. Release-11 judged the base and release-12 the derivative at
+commit 9404948, each with its own output folder in the same build, and the
+documents were brought up to date after them.
 
 Open items of release 2.3:
 

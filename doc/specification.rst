@@ -1550,8 +1550,8 @@ leaves the nets from the DAC registers to their pins alone
 Figures expected at each stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are those of the release build of the derivative
-(compact-5), and of its first build (compact-1) where compact-5 did not
+The figures below are those of the derivative's build of release 2.3
+(compact-6), and of its first build (compact-1) where compact-6 did not
 report the stage. A later build should come within a few tens of
 picoseconds of them and should show no overflow at any stage.
 
@@ -1561,23 +1561,22 @@ picoseconds of them and should show no overflow at any stage.
    * - stage
      - expected
    * - floorplan
-     - 65.1% utilization; die 2,828,664 um² at 1.598:1
+     - 65.5% utilization; die 2,828,664 um² at 1.598:1
    * - placement, ideal clocks (compact-1)
      - setup +0.50 ns; region densities 0.47 (band west), 0.63 (band
        centre), 0.49 (band east), 0.54 (spine), 0.51 to 0.54 (lane channels);
        no overflow in a global route without a tree
    * - clock tree
-     - 55 of the builder's delay buffers taken out in four rounds; sinks
-       1.815 to 2.243 ns estimated, mean 1.965 ns; front-end branch 1.876 ns
-       (0.089 ns before the mean); setup +0.091 ns; DAC outputs +0.220 ns at
-       the slow corner and +0.131 ns in shift hold at the fast corner
+     - 49 of the builder's delay buffers taken out in three rounds; sinks
+       1.620 to 2.106 ns estimated, mean 1.946 ns; front-end branch 1.876 ns
+       (0.069 ns before the mean); setup +0.211 ns; DAC outputs +0.216 ns at
+       the slow corner and +0.125 ns in shift hold at the fast corner
    * - global route
-     - no overflow, Metal2 and Metal3 at about 56% and 52%; setup about
-       +0.22 ns after repair, bound by the DAC outputs
+     - no overflow, Metal2 and Metal3 at about 55% and 52%
    * - detailed route
-     - about 13,700 violations after the first pass, none after the last
+     - about 13,800 violations after the first pass, none after the last
    * - final layout
-     - 0.873 mm² of cells; insertion 2.186 ns and skew 0.395 ns; DAC outputs
-       +0.249 ns in the front-end report and +0.219 ns in sign-off; drop
-       0.16%; power 35.42 mW
+     - 0.879 mm² of cells; insertion 2.088 ns and skew 0.451 ns; DAC outputs
+       +0.262 ns in the front-end report and +0.234 ns in sign-off; drop
+       0.12%; power 35.45 mW
 

@@ -74,7 +74,13 @@ after b1aebb6) and signoff-21 (``make VARIANT=compact signoff
 SIGNOFF_ARGS=--record NUM_CORES=6`` on compact-6) each gave SIGNOFF PASS with
 31 checks passed, faults 17 of 17 among them, and wrote the new figures to
 ``runs/signoff.csv``. The power breakdown, the own checks and the view checks
-followed in the same commands.
+followed in the same commands and passed. At commit 9404948, which holds the
+recorded figures, release-11 (``signoff run signoff/loss_processor.toml
+--release -j 3 --out build/signoff/release_base``) and release-12 (the
+derivative's configuration, ``-j 4 --out build/signoff/release_compact``) ran
+in the same build with output folders of their own, so that the sign-off
+folders that the own checks read stayed those of signoff-20 and signoff-21.
+Each gave SIGNOFF PASS with 32 checks passed, record 20 of 20 among them.
 
 .. list-table::
    :header-rows: 1

@@ -436,10 +436,11 @@ cell area after it.
      - 0
      - 0.602 at synthesis
      - :doc:`release-build-2.3`
-   * - route-18 final, signoff-20
-     - b1aebb6 from the fill step on route-18's routed database
+   * - route-18 final, signoff-20, release-11
+     - b1aebb6 from the fill step on route-18's routed database, judged at
+       9404948
      - the tie net's wire written again, views, sign-off with ``--record``,
-       own checks and view checks
+       own checks and view checks, then ``--release``
      - +0.143
      - 0
      - +0.057 (func, fast)
@@ -447,10 +448,11 @@ cell area after it.
      - 0
      - 0.889 placed
      - :doc:`release-build-2.3`
-   * - compact-6, signoff-21
-     - 3f988ab's flow inputs, final steps again at b1aebb6 (byte-equal)
+   * - compact-6, signoff-21, release-12
+     - 3f988ab's flow inputs, final steps again at b1aebb6 (byte-equal),
+       judged at 9404948
      - release 2.3's derivative to GDS and views, sign-off with
-       ``--record``, own checks and view checks
+       ``--record``, own checks and view checks, then ``--release``
      - +0.234
      - 0
      - +0.100 (shift, fast)

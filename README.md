@@ -11,61 +11,61 @@ SG13G2, closed at the slow corner with the end-of-life derate.
 
 ## Status
 
-Release 2.2 is signed off in both configurations, each with SIGNOFF PASS and
-32 checks passed: the base by release-9 at commit 8999819, the compact
-derivative by release-10 at ac665fa, both built with the flow of 186186f. The
-base's release build route-17 is byte-equal to route-15, so the table gives
-route-15's sign-off run signoff-13 and own checks (signoff-17 on route-17 gave
-the same 18 recorded figures).
+Release 2.3 mends the readout drain to one record a cycle and rebuilds both
+layouts on the mended RTL (commit 3f988ab) with the flow of b1aebb6. Both
+are signed off, each with SIGNOFF PASS and 31 checks passed: the base's
+route-18 by signoff-20 and the compact derivative's compact-6 by signoff-21.
+Their release runs at commit 9404948, release-11 and release-12, gave
+SIGNOFF PASS with 32 checks passed. The table gives signoff-20 and the own
+checks on route-18.
 
-- Closed in release 2.2: electromigration of the supply grid and of every
-  net on both layouts (`make em`), the derivative's earlier clock tree with
-  its DAC outputs at +0.219 ns, the frequency headroom by path class, and
-  the open items of release 2.1.
-- Open: the base's shift hold of +0.019 ns at `scan_in[5]`, the
-  electromigration result's assumed activation energy (0.9 eV) and current
-  exponent (2), which the kit does not give, single-cut vias at a margin of
-  about 4, and the derivative's decap density below the base's. The
-  *Release notes* list every open item with its reason.
+- Closed in release 2.3: the drain rate (2,049 words in 2,049 cycles with
+  `readout_ready` high, the drain-rate bench), the base's shift hold (now
+  +0.071 ns), a net that the extraction read in parts (the fill step writes
+  its wire again), and mutant 12.
+- Open: the electromigration result's assumed activation energy (0.9 eV)
+  and current exponent (2), which the kit does not give, single-cut vias at
+  a margin of about 4, and the derivative's decap density below the base's.
+  The *Release notes* list every open item with its reason.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner with end-of-life derate | 8.333 ns (120 MHz) | setup +0.157 ns func slow (`dac_baseline[12]`), hold +0.077 ns func fast, +0.019 ns shift fast | signoff-13 |
-| register clock | 40 ns (25 MHz) | met in both modes | signoff-13 |
-| clock uncertainty, setup and hold | 0.25 ns and 0.05 ns | in force, `sdc` check passes | signoff-13 |
-| late cell derate at the slow corner | 1.113 (5% OCV and 6% ageing) | in force, `sdc` check and own clock check pass | signoff-13, own check on route-15 |
-| maximum transition, data and clock | 1.0 ns and 0.4 ns | data at most 0.876 ns, clock at most 0.260 ns at every tree pin | signoff-13, own check on route-15 |
-| clock insertion delay | 2.7 ns | 2.119 ns | own check on route-15 |
-| clock skew | 0.6 ns | 0.457 ns over every register and SRAM clock pin | own check on route-15 |
-| clock trunks on Metal4 and Metal5 at double width and spacing | every net above the leaf buffers | all 679 trunk nets, 39.8 mm Metal4 and 60.4 mm Metal5, routed first and held; no lower-layer piece away from a pin, no other net within 0.42 um | own check on route-15 |
-| front-end delays at the pin | 5.4 ns each way | worst setup +0.186 ns (`dac_baseline[12]`), worst hold +0.223 ns (`adc_sample[3]`, fast) | front-end report of route-15 |
-| turn marker and injection flag, permit, readout and register port delays | 3.7, 3.3, 4.2 and 18 ns | met | signoff-13 |
-| scan shift delays at 25 MHz | 16 ns each way | setup +4.196 ns, hold +0.019 ns | signoff-13 |
-| static drop per rail | 2% | 0.08% (1.01 mV), fed where TopMetal2 straps every 300 um cross | signoff-13 |
-| electromigration, 15 years at 125 °C | the kit's DC average densities, derated | every element passes; worst margin 2.47 (Metal1 rail), 4.04 (single cut of a memory clock net) | `make em` on route-17 with signoff-17's drop run |
-| die area | at most 3,536,200 um² | 3,536,139 um² (2,368.32 × 1,493.10 um) | signoff-13 |
-| die aspect, long side south | 1.58 to 1.62 | 1.586 | signoff-13 |
-| utilization | 52% at the RTL freeze | 52.0% at floorplan, 60.2% routed with 1.05% of spares routed | synthesis of route-15, own spare check on route-15 |
-| standard cells | about 31,000 planned, corrected to 41,465 by the specification | 41,174 at synthesis (`TRACKED_PULSES` 2); `size` passes up to 62,198 | signoff-13 |
-| queue overflows, permit latency and hits per slot under the sustained load | 0, 14 cycles, at least 4.0 | 0, 11 cycles (masked pads or not), 4.0 | signoff-13 (`+test=workload`, `+test=mask`) |
-| DRC and LVS | clean, no waiver | DRC 0 markers, LVS clean | signoff-13 |
-| power on the workload | 40 mW | 35.97 mW; 37.39 mW with the macro clock pins weighted by the workload's enable states | signoff-13, `make power_breakdown` |
-| spare cells | near every unit | 98 islands; farthest cell 210.0 um from a spare flip-flop and 198.3 um from a spare gate (limit 220 um); every island within 369.1 um of a free leaf load (limit 400 um) | own check on route-15 |
-| scan chains | every chain known after reset | 8 chains, each ending on a register with an asynchronous reset; flush in 1,532 shift cycles; four-state reset passes on the RTL and the netlist | own checks on route-15 |
+| core clock, slow corner with end-of-life derate | 8.333 ns (120 MHz) | setup +0.143 ns func slow (`dac_baseline[14]`), hold +0.057 ns func fast, +0.071 ns shift fast | signoff-20 |
+| register clock | 40 ns (25 MHz) | met in both modes | signoff-20 |
+| clock uncertainty, setup and hold | 0.25 ns and 0.05 ns | in force, `sdc` check passes | signoff-20 |
+| late cell derate at the slow corner | 1.113 (5% OCV and 6% ageing) | in force, `sdc` check and own clock check pass | signoff-20, own check on route-18 |
+| maximum transition, data and clock | 1.0 ns and 0.4 ns | met, worst against its limit 0.465 ns of 0.595 ns at an SRAM write enable; clock at most 0.216 ns at every tree pin | signoff-20, own check on route-18 |
+| clock insertion delay | 2.7 ns | 2.130 ns | own check on route-18 |
+| clock skew | 0.6 ns | 0.475 ns over every register and SRAM clock pin | own check on route-18 |
+| clock trunks on Metal4 and Metal5 at double width and spacing | every net above the leaf buffers | all 694 trunk nets, 38.7 mm Metal4 and 61.3 mm Metal5, routed first and held; no lower-layer piece away from a pin, no other net within 0.42 um | own check on route-18 |
+| front-end delays at the pin | 5.4 ns each way | worst setup +0.170 ns (`dac_baseline[14]`), worst hold +0.208 ns (`adc_sample[14]`, fast) | front-end report of route-18 |
+| turn marker and injection flag, permit, readout and register port delays | 3.7, 3.3, 4.2 and 18 ns | met | signoff-20 |
+| scan shift delays at 25 MHz | 16 ns each way | setup +4.106 ns, hold +0.071 ns (`scan_out[4]`) | signoff-20 |
+| static drop per rail | 2% | 0.08% (1.00 mV on `VDD`), fed where TopMetal2 straps every 300 um cross | signoff-20 |
+| electromigration, 15 years at 125 °C | the kit's DC average densities, derated | every element passes; worst margin 2.16 (Metal1 rail), 3.99 (single cut of a memory clock net) | `make em` on route-18 with signoff-20's drop run |
+| die area | at most 3,536,200 um² | 3,536,139 um² (2,368.32 × 1,493.10 um) | signoff-20 |
+| die aspect, long side south | 1.58 to 1.62 | 1.586 | signoff-20 |
+| utilization | 52% at the RTL freeze | 52.2% at floorplan, 60.5% routed with 1.05% of spares | synthesis of route-18, own spare check on route-18 |
+| standard cells | about 31,000 planned, corrected to 41,465 by the specification | 41,745 at synthesis (`TRACKED_PULSES` 2); `size` passes, 41,740 of at most 62,198 | signoff-20 |
+| queue overflows, permit latency and hits per slot under the sustained load | 0, 14 cycles, at least 4.0 | 0, 11 cycles (masked pads or not), 4.0 | signoff-20 (`+test=workload`, `+test=mask`) |
+| DRC and LVS | clean, no waiver | DRC 0 markers, LVS clean | signoff-20 |
+| power on the workload | 40 mW | 36.19 mW; 37.61 mW with the macro clock pins weighted by the workload's enable states | signoff-20, `make power_breakdown` |
+| spare cells | near every unit | 98 islands; farthest cell 191.9 um from a spare flip-flop and 166.4 um from a spare gate (limit 220 um); every island within 338.4 um of a free leaf load (limit 400 um) | own check on route-18 |
+| scan chains | every chain known after reset | 8 chains, each ending on a register with an asynchronous reset; flush in 1,532 shift cycles; four-state reset passes on the RTL and the netlist | own checks on route-18 |
 
 No speed grade is planned. The SRAM read into stage D sets the shortest
-period at about 7.99 ns on route-15 (`make headroom`), and the integration
+period at about 8.03 ns on route-18 (`make headroom`), and the integration
 notes' *Frequency headroom* gives every path class. The run record
-*Electromigration at end of life* gives every element class of both layouts.
+*Release 2.3 build* gives the electromigration result of both layouts, and
+*Electromigration at end of life* the method and every element class.
 
 The compact derivative (`loss_processor_compact`, `make VARIANT=compact`)
 puts the same netlist in 80% of the die area, 2,125.92 × 1,330.56 um
-(2,828,664 um², aspect 1.598). Release-10 signed off its release build
-compact-5. Signoff-18 gives setup +0.219 ns, hold +0.104 ns in func and
-+0.094 ns in shift and 35.42 mW (36.84 mW with the macros' enable states),
-release-10 a drop of 0.16%, and the own clock check 2.186 ns of insertion and
-0.395 ns of skew. The integration notes' *Compact derivative* gives its target
-table and layout picture.
+(2,828,664 um², aspect 1.598). Signoff-21 on compact-6 gives setup
++0.234 ns, hold +0.128 ns in func and +0.100 ns in shift, a drop of 0.12%
+and 35.45 mW (36.87 mW with the macros' enable states), and the own clock
+check 2.088 ns of insertion and 0.451 ns of skew. The integration notes'
+*Compact derivative* gives its target table and layout picture.
 
 ## Build and test
 
@@ -78,7 +78,11 @@ make check_views              # the hand-off views against the routed block
 make em                       # electromigration of the supply grid and of every net
 ```
 
-`make` alone does what `make signoff` does, and neither runs in CI. A flow step reruns
+`make` alone does what `make signoff` does, and neither runs in CI. The
+trial change in metal (`make trial_change`, `trials/spare_clock/`) and
+`scripts/report_eco.tcl` are outside the build and CI, and the layouts of
+this release do not need them. They last ran at commits 36ed17e (run
+change-1) and b16ff92 (release 1.3). A flow step reruns
 when the content of its inputs changes. Every target takes `VARIANT=compact`,
 which adds `flow/compact.mk` to the flow's settings and builds in its own
 folder. The verification document's *Reports and analyses* lists the other
