@@ -421,10 +421,11 @@ The last records wait in the lanes' read data registers until then, so the
 set is not released earlier. A turn that starts with sample *n* goes to the
 drained set only if that edge is *e*\ :sub:`n−1` or earlier.
 
-With no update of the finished set queued or in a lane, the header of a new
-frame is on ``readout_data`` from *e*\ :sub:`n` + *D* + 15, where *n* is the
-first sample of the new frame's first turn. A queued update of the finished set
-delays the header to the eighth edge after its pop. The header is offered when
+With no update of the finished set queued or in a lane, the header of the
+finished frame is on ``readout_data`` from *e*\ :sub:`n` + *D* + 15, where *n*
+is the first sample of the turn that swaps the sets, the first turn of the
+next frame. A queued update of the finished set delays the header to the
+eighth edge after its pop. The header is offered when
 record 0 reaches its read data register, so with ``readout_ready`` high a
 frame has no idle cycle, and its 2,049 words are transferred at 2,049
 successive edges.
