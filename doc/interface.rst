@@ -353,7 +353,8 @@ where a table entry gives a range.
      - ``core_clk``
      - register read or written, read data held, ``access_ack`` raised
      - fourth or fifth ``core_clk`` edge after *R*\ :sub:`0`
-       (25 to 42 ns)
+       (25 to 42 ns), and after core reset not before the sixth
+       ``core_clk`` edge (see *Resets*)
    * - acknowledge
      - ``reg_clk``
      - ``access_ack`` through the two-stage synchronizer
@@ -627,9 +628,13 @@ reset ports act directly.
 Edges after a reset are counted from its rise at the port. The first edge of
 the clock after the rise is the first edge, and a rise that meets an edge can
 add one. After core reset the input registers capture from the third
-``core_clk`` edge, and a request held through core reset has its access edge
-*W* at the sixth. After a register-port reset, a request raised during it or
-before the fourth ``reg_clk`` edge has *R*\ :sub:`0` at that fourth edge.
+``core_clk`` edge, and *W* is never before the sixth: it is the later of the
+sixth ``core_clk`` edge and the access edge that the table of *Register port*
+gives from *R*\ :sub:`0`. A request held through core reset, or captured before
+the third ``core_clk`` edge, thus has *W* at the sixth, or at the seventh where
+the synchronizer adds a cycle to a capture just before the third. After a
+register-port reset, a request raised during it or before the fourth
+``reg_clk`` edge has *R*\ :sub:`0` at that fourth edge.
 
 .. list-table::
    :header-rows: 1

@@ -424,11 +424,13 @@ drained set only if that edge is *e*\ :sub:`n−1` or earlier.
 With no update of the finished set queued or in a lane, the header of the
 finished frame is on ``readout_data`` from *e*\ :sub:`n` + *D* + 15, where *n*
 is the first sample of the turn that swaps the sets, the first turn of the
-next frame. A queued update of the finished set delays the header to the
-eighth edge after its pop. The header is offered when
-record 0 reaches its read data register, so with ``readout_ready`` high a
-frame has no idle cycle, and its 2,049 words are transferred at 2,049
-successive edges.
+next frame. When that turn lasts only *k* = 1 or 2 samples, ended by a late
+marker, the pads pass its first slot as the next turn starts, and the header
+is on ``readout_data`` from *e*\ :sub:`n+k` + *D* + 12. A queued update of the
+finished set delays the header to the eighth edge after its pop. The header is
+offered when record 0 reaches its read data register, so with
+``readout_ready`` high a frame has no idle cycle, and its 2,049 words are
+transferred at 2,049 successive edges.
 
 A frame on the readout stream is a header word followed by 2,048 records in
 slot order, 2,049 words, a third of a turn without back-pressure.
