@@ -311,12 +311,15 @@ extracted parasitics. The spare flip-flops are not clocked and are no sinks.
      - 182
      - 0.945 to 1.575, mean 1.412
 
-When the chip balances its own ``core_clk`` tree, the block's pin is a sink
-with about 1.92 ns of internal insertion delay (2.130 ns at most). The delays
-of the machine-timing, protection and readout ports count from the mean
-arrival at the block's registers. Their budgets in the interface description
-therefore hold for a chip register clocked about 1.92 ns after the block's
-pin, and a chip register clocked earlier or later shifts them by the
+The table counts, as the sign-off does, from the input of the
+``sg13g2_buf_4`` that the constraints put at the pin, whose delay into the
+pin net is 0.053 ns at this corner. When the chip balances its own
+``core_clk`` tree, the block's pin is a sink with about 1.87 ns of internal
+insertion delay from the pin (2.078 ns at most, as the slow model gives it).
+The delays of the machine-timing, protection and readout ports count from
+the mean arrival at the block's registers. Their budgets in the interface
+description therefore hold for a chip register clocked about 1.87 ns after
+the block's pin, and a chip register clocked earlier or later shifts them by the
 difference. The front-end delays count from the pin itself.
 The chip only has to keep the clock of the ADC and DAC latches aligned with
 the edge at the block's pin, and any skew between them counts against the
@@ -675,16 +678,20 @@ block's own sign-off or treat as stated.
   fast model no late one, so an output hold check against the slow model and
   an output setup check against the fast model are not valid. For the ADC and
   DAC bits the front-end report gives both checks at both corners.
-- The driver into each input. Setup and hold are scalars taken at the slew
-  that an ``sg13g2_buf_4`` gives, and include that buffer's delay into the
-  pin net, which the chip's own driver counts again. At the slow corner in
-  route-18 it is 31 ps on ``adc_sample[0]`` and 32 ps on ``injection_flag``
-  for a rising input (27 and 28 ps falling), and at most 56.5 ps, on
-  ``reg_addr[0]``. This is pessimistic for setup. Hold is optimistic by the
-  same delay on the fast corner, 12 ps on ``injection_flag`` and up to
-  22.4 ps on the register-port inputs (``reg_addr[0]``), whose hold is far
-  from binding. ``make pad_channels`` lists the delay of every input at both
-  corners.
+- The driver into each pin. The constraints drive every input, the clock
+  pins among them, through an ``sg13g2_buf_4``, and the model counts from the
+  pins: that buffer's delay into the pin net is taken out of every figure,
+  so the chip counts its own driver once. On ``core_clk`` and ``reg_clk`` in
+  route-18 it is 52.7 ps at the slow corner (rising edge, late side) and
+  22.6 ps at the fast corner (rising edge, early side). It comes out of the
+  clock latency inside the input arcs, every clock-to-output arc and the
+  insertion delays. On the data inputs at the slow corner it is 31 ps on
+  ``adc_sample[0]`` and 32 ps on ``injection_flag`` for a rising input (27
+  and 28 ps falling), and at most 56.5 ps, on ``reg_addr[0]``, and it comes
+  out of their setup and hold. ``make pad_channels`` lists the delay of every
+  data input at both corners. Setup and hold are scalars taken at the slew
+  that the buffer gives at the pin, so a chip driver with a slower edge
+  changes them by an amount that the model does not give.
 - The clock tree in detail. Insertion delay is given as the earliest and the
   latest register of each clock, and there are no power, transition or
   capacitance limits on the pins.
@@ -974,8 +981,10 @@ derate and parasitics extracted from the routing.
      - 182
      - 1.033 to 1.421, mean 1.311
 
-The block's pin is a sink of the chip's tree with about 1.88 ns of internal
-insertion delay (2.088 ns at most), 0.04 ns less than the base, and the
+The table counts from the input of the constraints' driver, as the base's
+does. From the pin, 0.053 ns later, the block is a sink of the chip's tree
+with about 1.83 ns of internal insertion delay (2.036 ns at most, as its slow
+model gives it), 0.04 ns less than the base, and the
 machine-timing, protection and readout budgets count from that mean.
 
 The front-end report of compact-6 gives the figures below for the ADC and DAC

@@ -1117,7 +1117,11 @@ The Liberty models at the slow and the fast corner are timed from the routed
 block with its extracted parasitics and the functional constraints of their
 corner, with the ports' driving cells and loads and the grade's derates in
 force, so every arc already holds the end-of-life and on-chip variation
-allowance. Each gives the setup and hold of every input that reaches a
+allowance. The arcs count from the pins: the delay of each port's driving
+cell into its pin net, which the chip's own driver replaces, is taken out of
+every figure, the clock latency inside the input arcs, the clock-to-output
+arcs and the insertion delays included, and each figure is taken at the slew
+that the driving cell gives at the pin. Each gives the setup and hold of every input that reaches a
 register, the clock-to-output delay and transition of every output against
 its load, and the earliest and latest insertion delay of ``core_clk`` and
 ``reg_clk``. The slow model serves setup at the chip, so its clock-to-output
@@ -1130,14 +1134,16 @@ indexed by the load outside. The resets and ``scan_in`` are budgeted by a
 maximum delay that ignores clock latency, so their setup arcs leave out the
 latency of the capturing clock inside the block.
 
-Each figure must agree with the routed block timed the same way to within the
-larger of 2% and 10 ps, with the outputs loaded with 20 fF. The model and the
+Each figure must agree with the routed block timed the same way, with the
+drivers' delays into the pin nets taken out, to within the larger of 2% and
+10 ps, with the outputs loaded with 20 fF. The model and the
 block come from the same timer, database and parasitics, so rounding and the
 interpolation of the output tables between load points (4 ps on route-10) are
 all that may differ, while a model without the derates is off by at least 5%
 on every arc. Each model is also timed in use, as one cell in a wrapper that
 brings every port out, against the same wrapper with the routed block flat
-under the corner's constraints at the wrapper ports. The worst setup and hold
+under the corner's constraints at the wrapper ports, whose driving cells
+drive the model's pins as they drive the block's. The worst setup and hold
 slack of every port must agree within the same tolerance. The slow model is
 compared on input setup, input hold and output setup, and the fast model on
 input setup, input hold and output hold.

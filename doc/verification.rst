@@ -709,10 +709,14 @@ compact derivative's final layout as on the base's
        testbench on the RTL
    * - ``scripts/check_liberty.tcl``
      - every arc of each corner's Liberty model against the routed block
-       timed the same way
+       timed the same way, with the delay of each port's driving cell into
+       its pin net taken out (a fast model that still holds the clock pins'
+       driver fails on every insertion delay)
    * - ``scripts/compare_model.tcl``
      - each corner's Liberty model as one cell in a wrapper against the
-       routed block flat in the same wrapper, port by port
+       routed block flat in the same wrapper, port by port, the ports'
+       driving cells driving both with the grade's derates and the model's
+       cell taking none again
 
    * - ``scripts/scan_chain_report.tcl``
      - each chain traced from ``scan_in`` to ``scan_out`` on the final

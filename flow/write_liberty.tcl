@@ -34,6 +34,74 @@ proc read_lines { path } {
 # grade's derates in force, before the model is written, and then put in its place.
 set figures {}
 
+# drivers at the pins
+# The constraints drive every input through an sg13g2_buf_4, and the timer counts that buffer's
+# delay into the pin net, in the data of each input and in the clock latency from each clock
+# port. The chip's own driver takes its place, so the model counts from the pins: the buffer's
+# delay is taken out of every figure, and the tables stay at the slew that it gives at the pin.
+# Its delay is the arrival at a load of the pin net less the arrival at the port, taken for
+# each load, side and edge before any path is walked.
+proc pin_arrival { pin side rf } {
+  set value [get_property $pin arrival_${side}_$rf]
+  if { ![string is double -strict $value] || abs($value) > 1e6 } {
+    error "[get_full_name $pin] has no $side $rf arrival"
+  }
+  return $value
+}
+
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set drivers {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+    error "$name has no net in the database"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set load_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set load [get_pins -quiet $load_name]
+    if { [llength $load] != 1 } {
+      error "$load_name, a load of $name, is not one pin to the timer"
+    }
+    # a port that is held by case analysis or never timed has no arrival, and no path uses it
+    foreach side {min max} {
+      foreach rf {rise fall} {
+        if { ![catch { expr {[pin_arrival $load $side $rf] - [pin_arrival [sta::get_port_pin $port] $side $rf]} } delay] } {
+          dict set drivers $name $load_name $side $rf $delay
+        }
+      }
+    }
+  }
+}
+
+# the driver's delay at the load that a path from the port passes, in ns
+proc input_driver { name path side rf } {
+  global drivers
+  set pins [lmap pin [$path pins] { get_full_name $pin }]
+  set at [lsearch -exact $pins $name]
+  if { $at < 1 || ![dict exists $drivers $name [lindex $pins [expr {$at - 1}]] $side $rf] } {
+    error "no load of $name on the path [lreverse $pins]"
+  }
+  return [dict get $drivers $name [lindex $pins [expr {$at - 1}]] $side $rf]
+}
+
+# the clock driver's delay, at the clock port's one load
+proc clock_driver { port side rf } {
+  global drivers
+  if { ![dict exists $drivers $port] || [dict size [dict get $drivers $port]] != 1 } {
+    error "the clock port $port does not drive exactly one timed pin"
+  }
+  set delays [lindex [dict values [dict get $drivers $port]] 0]
+  if { ![dict exists $delays $side $rf] } {
+    error "the clock port $port has no $side $rf arrival at its load"
+  }
+  return [dict get $delays $side $rf]
+}
+
 # ports budgeted without clock latency
 # A set_max_delay or set_min_delay -ignore_clock_latency from a port leaves the capture clock
 # latency out of the required time, so the arcs of that port leave it out as well and the top,
@@ -74,8 +142,11 @@ foreach port [all_inputs] {
         error "$name is captured on a falling clock edge, which this model does not describe"
       }
       set related [dict get $clock_port [get_name [$path_end target_clk]]]
-      set data [ns [expr {[$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]}]]
-      set latency [ns [$path_end target_clk_delay]]
+      set side [$path_end min_max]
+      set capture_side [expr {$side == "max" ? "min" : "max"}]
+      set data [expr {[ns [expr {[$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]}]] \
+        - [input_driver $name [$path_end path] $side $rf]}]
+      set latency [expr {[ns [$path_end target_clk_delay]] - [clock_driver $related $capture_side rise]}]
       if { [dict exists $ignore_latency $name] } {
         if { ![$path_end is_path_delay] } {
           error "$name is budgeted without clock latency, but the timer ends its path at a plain check"
@@ -101,8 +172,8 @@ dict for {clock port} $clock_port {
   foreach line [split $report "\n"] {
     regexp {^(rise|fall) -> } $line -> edge
     if { $edge != "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> early late] } {
-      dict set figures [list $port "" min_clock_tree_path cell_$edge] $early
-      dict set figures [list $port "" max_clock_tree_path cell_$edge] $late
+      dict set figures [list $port "" min_clock_tree_path cell_$edge] [expr {$early - [clock_driver $port min $edge]}]
+      dict set figures [list $port "" max_clock_tree_path cell_$edge] [expr {$late - [clock_driver $port max $edge]}]
       set edge ""
     }
   }
@@ -170,8 +241,8 @@ foreach load [lsort -real -unique $loads] {
           error "[get_full_name $port] is launched on a falling clock edge, which this model does not describe"
         }
         set key [list [get_full_name $port] [dict get $clock_port $clock] rising_edge]
-        keep_worst [list {*}$key cell_$rf $load] [ns [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]] \
-          $arrival
+        keep_worst [list {*}$key cell_$rf $load] [expr {[ns [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]] \
+          - [clock_driver [dict get $clock_port $clock] $arrival rise]}] $arrival
         dict set figures [list {*}$key ${rf}_transition $load] [get_property $pin slew_${arrival}_$rf]
       }
       $paths finish

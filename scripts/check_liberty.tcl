@@ -212,6 +212,44 @@ foreach line $sdc_lines {
   }
 }
 
+# drivers at the pins
+# The model counts from the pins, so the delay of the constraints' sg13g2_buf_4 into each pin net
+# is taken out of the block's figures: for each input the latest of its loads on the late side
+# and the earliest on the early side, less the arrival at the port.
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set driver {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set loads {}
+  if { $net != "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  foreach side {min max} {
+    foreach rf {rise fall} {
+      set start [get_property [sta::get_port_pin $port] arrival_${side}_$rf]
+      set arrivals [lmap load $loads { get_property $load arrival_${side}_$rf }]
+      if { ![string is double -strict $start] || abs($start) > 1e6 || [llength $arrivals] == 0
+           || [lsearch -not -regexp $arrivals {^-?[0-9.]+(e[-+]?[0-9]+)?$}] >= 0 } {
+        continue
+      }
+      dict set driver $name $side $rf [expr {[tcl::mathfunc::$side {*}$arrivals] - $start}]
+    }
+  }
+}
+proc driver_delay { name side rf } {
+  global driver
+  if { ![dict exists $driver $name $side $rf] } {
+    give_up "$name has no $side $rf arrival at its loads, so its driver cannot be taken out"
+  }
+  return [dict get $driver $name $side $rf]
+}
+
 # inputs: the worst setup and hold over the endpoints
 foreach port [all_inputs] {
   set name [get_full_name $port]
@@ -226,8 +264,12 @@ foreach port [all_inputs] {
       }
       set edge [expr {[[$path_end target_clk_edge] transition] == "^" ? "rising" : "falling"}]
       set related [dict get $clock_port [get_name [$path_end target_clk]]]
-      set data [ns [expr {[$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]}]]
-      set latency [expr {[dict exists $ignore_latency $name] ? 0.0 : [ns [$path_end target_clk_delay]]}]
+      set side [$path_end min_max]
+      set data [expr {[ns [expr {[$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]}]] \
+        - [driver_delay $name $side $rf]}]
+      set clock_edge [expr {$edge == "rising" ? "rise" : "fall"}]
+      set latency [expr {[dict exists $ignore_latency $name] ? 0.0 : [ns [$path_end target_clk_delay]]
+        - [driver_delay $related [expr {$side == "max" ? "min" : "max"}] $clock_edge]}]
       set margin [ns [$path_end margin]]
       if { [$path_end min_max] == "max" } {
         keep_worst [list $name $related setup_$edge ${rf}_constraint] [expr {$data - $latency + $margin}]
@@ -253,7 +295,8 @@ foreach port [all_outputs] {
         set type [expr {$edge == "^" ? "rising_edge" : "falling_edge"}]
         set time [[sta::find_clock $clock] time [expr {$edge == "^" ? "rise" : "fall"}]]
         keep_worst [list [get_full_name $port] [dict get $clock_port $clock] $type cell_$rf] \
-          [ns [expr {[$path arrival] - $time}]] $arrival
+          [expr {[ns [expr {[$path arrival] - $time}]] \
+            - [driver_delay [dict get $clock_port $clock] $arrival [expr {$edge == "^" ? "rise" : "fall"}]]}] $arrival
         dict set timing [list [get_full_name $port] [dict get $clock_port $clock] $type ${rf}_transition] \
           [get_property $pin slew_${arrival}_$rf]
       }
@@ -271,8 +314,8 @@ dict for {clock port} $clock_port {
   foreach line [split $report "\n"] {
     regexp {^(rise|fall) -> } $line -> edge
     if { $edge != "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> early late] } {
-      dict set timing [list $port "" min_clock_tree_path cell_$edge] $early
-      dict set timing [list $port "" max_clock_tree_path cell_$edge] $late
+      dict set timing [list $port "" min_clock_tree_path cell_$edge] [expr {$early - [driver_delay $port min $edge]}]
+      dict set timing [list $port "" max_clock_tree_path cell_$edge] [expr {$late - [driver_delay $port max $edge]}]
       set edge ""
     }
   }

@@ -105,12 +105,33 @@ proc port_slacks { } {
 if { [info exists ::env(MODEL_SESSION)] } {
   set scratch $::env(MODEL_SESSION)
   quietly "reading $::env(MODEL)" { read_liberty $::env(MODEL) }
+  # The ports' driving cells come from the corner's libraries, read as the flat session reads
+  # them, with the notes that reading the kit's files prints set aside.
+  foreach liberty $::env(LIBERTY) {
+    sta::redirect_string_begin
+    set status [catch { read_liberty $liberty } result]
+    sta::redirect_string_end
+    if { $status } {
+      give_up "reading $liberty: $result"
+    }
+  }
   quietly "linking the wrapper on the model" {
     read_verilog $scratch/wrapper.v
     link_design $wrapper
   }
   check_wrapper
   quietly "constraints on the model" { read_sdc $scratch/model.sdc }
+  # The model holds the block's derates, so its cell takes none again. The ports' driving cells
+  # stand for the chip's drivers, which the chip derates as the flat session derates them, so
+  # the grade is read here too.
+  quietly "the grade in the model session" {
+    source [file join [file dirname [file dirname [file normalize [info script]]]] constraints grade.sdc]
+    set_timing_derate -early -cell_delay 1.0 [get_lib_cells */$block]
+    set_timing_derate -late -cell_delay 1.0 [get_lib_cells */$block]
+  }
+  if { $grade_corner ne $::env(CORNER) } {
+    give_up "the grade in the model session takes the libraries for the $grade_corner corner, CORNER is $::env(CORNER)"
+  }
   dict for {port checks} [port_slacks] {
     dict for {check worst} [dict remove $checks direction] {
       if { [llength $worst] } {
@@ -225,9 +246,10 @@ foreach line [read_lines $::env(SDC)] {
     "\[get_cells \{" "\[get_cells \{$instance/"] $line]
   set command [lindex [split $line] 0]
 
-  # The model holds the derates and the delay of the ports' driving cells in its arcs, so
-  # neither is applied to it again.
-  if { $command in {set_timing_derate set_driving_cell} } {
+  # The model holds the derates in its arcs, so the model session reads the grade with the
+  # model's cell set apart. Its arcs count from the pins, so the ports' driving cells drive the
+  # model's pins as they drive the block's.
+  if { $command in {set_timing_derate} } {
     continue
   }
   if { [regexp {^(set_input_delay|set_output_delay) ([-0-9.]+) (.*)-reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} \

@@ -108,6 +108,9 @@ fast_liberty_check liberty_fast_slow_tables "$scratch/fast_slow_tables.lib"
 expect liberty_fast_slow_tables "^FAIL setup: " "^FAIL hold: " "^FAIL clock_to_output: " "^FAIL clock_tree: "
 fast_liberty_check liberty_fast_missing "$scratch/missing.lib"
 expect liberty_fast_missing "^FAIL check_liberty: cannot read $scratch/missing.lib"
+awk -f "$cases/liberty_fast_clock_driver.awk" "$fast_model" > "$scratch/fast_clock_driver.lib"
+fast_liberty_check liberty_fast_clock_driver "$scratch/fast_clock_driver.lib"
+expect liberty_fast_clock_driver "^FAIL clock_tree: 8 arcs of the block, [1-8] wrong"
 
 # each model against the block timed flat in the same wrapper
 model_check model_slow_built slow "$model"
@@ -128,6 +131,8 @@ expect_pass model_fast_built
 awk -f "$cases/model_slow_arc.awk" "$fast_model" > "$scratch/fast_slow_arc.lib"
 model_check model_fast_slow_arc fast "$scratch/fast_slow_arc.lib"
 expect model_fast_slow_arc "^beam_permit  *hold  *[-0-9.]*  *[-0-9.]*  *+0\.\(19\|20\)[0-9]*  *[0-9.]*  *FAIL$"
+model_check model_fast_clock_driver fast "$scratch/fast_clock_driver.lib"
+expect model_fast_clock_driver "^FAIL output hold: 132 compared, [1-9][0-9]* failed"
 model_check model_fast_hold_off fast "$scratch/fast_hold_off.lib"
 # the planted 100 ps comes out within a few picoseconds of it, beside the model's own error
 expect model_fast_hold_off "^adc_sample\[12\]  *hold  *[-0-9.]*  *[-0-9.]*  *-0\.\(09[5-9]\|10[0-5]\)[0-9]*  *[0-9.]*  *FAIL$"
