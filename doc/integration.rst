@@ -689,7 +689,9 @@ block's own sign-off or treat as stated.
   ``adc_sample[0]`` and 32 ps on ``injection_flag`` for a rising input (27
   and 28 ps falling), and at most 56.5 ps, on ``reg_addr[0]``, and it comes
   out of their setup and hold. ``make pad_channels`` lists the delay of every
-  data input at both corners. Setup and hold are scalars taken at the slew
+  data input at both corners. The delay taken out is the arrival at the pin
+  net's load less that at the port, so the port wire's own delay to that
+  load goes with it (0.0 ps at four digits on the clock pins). Setup and hold are scalars taken at the slew
   that the buffer gives at the pin, so a chip driver with a slower edge
   changes them by an amount that the model does not give.
 - The clock tree in detail. Insertion delay is given as the earliest and the

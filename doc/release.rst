@@ -9,7 +9,8 @@ the thread count of its release build: ``NUM_CORES=8`` for releases 2.0 to
 2.3, ``NUM_CORES=12`` for the earlier ones and ``NUM_CORES=6`` for the
 derivative of release 2.3. Releases up to 2.2 were built in a clean clone of
 their commit, and release 2.3 in a working checkout with the flow inputs of
-its commits (*Release 2.3*). The compact derivative is built with
+its commits (*Release 2.3*). Release 2.4 writes release 2.3's Liberty models
+again in that build folder (*Release 2.4*). The compact derivative is built with
 ``make VARIANT=compact signoff NUM_CORES=8``, and release 1.3 builds the base
 and then the change. Each is judged there with
 ``signoff run signoff/loss_processor.toml --release``, the derivative with
@@ -24,6 +25,11 @@ and then the change. Each is judged there with
      - layout
      - what it adds
      - release run
+   * - 2.4
+     - ef56ced
+     - route-18 (base), compact-6 (compact), release 2.3's
+     - Liberty models that count from the pins
+     - release-13 and release-14, SIGNOFF PASS
    * - 2.3
      - 9404948
      - route-18 (base), compact-6 (compact)
@@ -85,6 +91,71 @@ that the flow holds fixed since release 1.0 (2,348.16 × 1,470.42 um, die
 synthesized to a byte-equal file, in a core of 2,105.76 × 1,307.88 um, which
 it fills to 65.5%. Later RTL changes need a reason from a report, a review or
 a failing test.
+
+Release 2.4
+-----------
+
+Release 2.4 gives both layouts' Liberty models from the pins. The layouts,
+the RTL, the constraints, the flow and the limits are those of release 2.3,
+and the LEF abstracts are unchanged.
+
+What changed from release 2.3:
+
+- Views (commit ef56ced): the constraints drive every input, the clock pins
+  among them, through an ``sg13g2_buf_4``, and release 2.3's models held
+  that buffer's delay into each pin net, which a chip driving the pins with
+  its own driver counts again. The view writer now takes it out of every
+  figure. On the clock pins it is 52.7 ps at the slow corner and 22.6 ps at
+  the fast corner, so every clock-to-output arc is that much earlier, and
+  release 2.3's fast model had made output hold at the chip read 22.6 ps
+  better than the block gives. Input setup arcs moved by −62.8 to +21.3 ps
+  and hold arcs by −28.8 to +5.5 ps over both layouts and corners.
+- Checks: ``scripts/check_liberty.tcl`` takes the driver out of the block's
+  figures its own way, and ``scripts/compare_model.tcl`` drives the model's
+  pins with the constraints' driving cells, derated as in the flat block, so
+  the model's input capacitance is now exercised. A fast model that still
+  holds the clock driver is a new bad input that both refuse.
+- Documents: the specification's models, the integration notes' *Views and
+  timing model* and the insertion delay from the pin, the verification
+  document's own checks; and the specification's header edge after a first
+  turn of one or two samples and the interface description's floor on the
+  access edge after core reset (commit c5cb033).
+
+The run record *Release 2.4 build* gives the cause, the figures of both
+layouts' view checks and the release runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on release 2.4's models
+     - route-18
+     - compact-6
+   * - ``check_liberty.tcl``, slow and fast
+     - pass, largest difference 2.1 ps
+     - pass, 3.8 ps
+   * - ``compare_model.tcl``, slow
+     - pass, largest difference 3.8 ps
+     - pass, 9.2 ps (``reg_addr[5]`` hold)
+   * - ``compare_model.tcl``, fast
+     - pass, largest difference 2.8 ps
+     - pass, 4.4 ps
+   * - bad inputs of the view checks
+     - 34 of 34 refused
+     - 34 of 34 refused
+
+Open items of release 2.4:
+
+- The delay taken out of each arc is the arrival at the pin net's load less
+  that at the port, so it also holds the port wire's delay to that load,
+  0.0 ps at four digits on the clock pins and not measured apart on the
+  data inputs.
+- A Liberty pin holds one lumped capacitance. The comparison, in which the
+  driving cells see the model's pins that way, leaves up to 9.2 ps
+  (``reg_addr[5]`` of compact-6, slow corner), against a tolerance of 10 ps.
+- Setup and hold are scalars at the slew of an ``sg13g2_buf_4``.
+- ``duplicates`` pairs the new bad input with the slow-arc bad input, which
+  has the same shape.
+- Every open item of release 2.3 below, since its layouts are release 2.4's.
 
 Release 2.3
 -----------

@@ -460,3 +460,14 @@ cell area after it.
      - 0
      - 0.879 placed
      - :doc:`release-build-2.3`
+   * - route-18 and compact-6 views, release-13 and release-14
+     - ef56ced
+     - both layouts' Liberty models written again from the pins, view
+       checks, then ``--release`` on each layout
+     - +0.143 and +0.234 (layouts unchanged)
+     - 0
+     - +0.057 (func, fast) and +0.100 (shift, fast)
+     - 0
+     - 0
+     - 0.889 and 0.879 placed
+     - :doc:`release-build-2.4`

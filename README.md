@@ -11,18 +11,23 @@ SG13G2, closed at the slow corner with the end-of-life derate.
 
 ## Status
 
-Release 2.3 mends the readout drain to one record a cycle and rebuilds both
-layouts on the mended RTL (commit 3f988ab) with the flow of b1aebb6. Both
-are signed off, each with SIGNOFF PASS and 31 checks passed: the base's
-route-18 by signoff-20 and the compact derivative's compact-6 by signoff-21.
-Their release runs at commit 9404948, release-11 and release-12, gave
-SIGNOFF PASS with 32 checks passed. The table gives signoff-20 and the own
-checks on route-18.
+Release 2.4 gives the Liberty models of both layouts from the pins: the
+delay of the constraints' driver into each pin net, which a chip counts with
+its own driver, is out of every arc (52.7 ps on the clock pins at the slow
+corner, 22.6 ps at the fast). The layouts are release 2.3's, which mended
+the readout drain to one record a cycle and rebuilt both on the mended RTL
+(commit 3f988ab) with the flow of b1aebb6: the base's route-18, signed off by
+signoff-20, and the compact derivative's compact-6, signed off by
+signoff-21, each with SIGNOFF PASS and 31 checks passed. The release runs of
+release 2.4 at commit ef56ced, release-13 and release-14, gave
+SIGNOFF PASS with 32 checks passed, `rebuilt` and `record` among them. The table gives signoff-20 and the own checks on
+route-18.
 
-- Closed in release 2.3: the drain rate (2,049 words in 2,049 cycles with
-  `readout_ready` high, the drain-rate bench), the base's shift hold (now
-  +0.071 ns), a net that the extraction read in parts (the fill step writes
-  its wire again), and mutant 12.
+- Closed in release 2.4: the clock and input drivers held in the Liberty
+  models. Closed in release 2.3: the drain rate (2,049 words in 2,049
+  cycles with `readout_ready` high, the drain-rate bench), the base's shift
+  hold (now +0.071 ns), a net that the extraction read in parts (the fill
+  step writes its wire again), and mutant 12.
 - Open: the electromigration result's assumed activation energy (0.9 eV)
   and current exponent (2), which the kit does not give, single-cut vias at
   a margin of about 4, and the derivative's decap density below the base's.
